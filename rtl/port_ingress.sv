@@ -1,0 +1,586 @@
+// ============================================================================
+// port_ingress.sv   Ingress parsing, staging and cell writes
+// ============================================================================
+
+module port_ingress
+  import sangay_pkg::*;
+#(
+  parameter int PORT = 0
+)
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 port_reset,
+  input  logic                 port_enable,
+
+  // MAC byte stream
+  input  logic                 rx_valid,
+  input  logic [7:0]           rx_data,
+  input  logic                 rx_last,
+  input  logic                 rx_error,
+  output logic                 rx_ready,
+
+  // Classifier
+  output logic                 hdr_req,
+  output logic                 hdr_tagged,
+  output logic [11:0]          hdr_vid,
+  output logic                 hdr_rtag,
+  output logic [SEQ_W-1:0]     hdr_seq,
+  input  logic                 hdr_done,
+  input  logic                 hdr_accept,
+  input  logic [NUM_PORTS-1:0] hdr_mask,
+  input  logic [HANDLE_W-1:0]  hdr_handle,
+  input  logic [TC_W-1:0]      hdr_tc,
+  input  logic                 hdr_recover,
+
+  // Sequence recovery
+  output logic                 eof_req,
+  output logic [HANDLE_W-1:0]  eof_handle,
+  output logic [SEQ_W-1:0]     eof_seq,
+  input  logic                 eof_done,
+  input  logic                 eof_accept,
+
+  // Buffer manager
+  output logic                 alloc_req,
+  output logic [REF_W-1:0]     alloc_refs,
+  output logic                 alloc_link,
+  output logic [CELL_W-1:0]    alloc_prev,
+  input  logic                 alloc_grant,
+  input  logic                 alloc_fail,
+  input  logic [CELL_W-1:0]    alloc_cell,
+  output logic                 free_req,
+  output logic [CELL_W-1:0]    free_first,
+  output logic [CELL_W-1:0]    free_last,
+  input  logic                 free_ack,
+
+  // Crossbar
+  output logic                 wr_req,
+  output logic [1:0]           wr_bank,
+  output logic [ROW_W-1:0]     wr_row,
+  output logic [63:0]          wr_data,
+  output logic                 wr_prio,
+  input  logic                 wr_ready,
+
+  // Queue manager
+  output logic                 link_req,
+  output logic                 link_drop,
+  output logic [NUM_PORTS-1:0] link_mask,
+  output logic [TC_W-1:0]      link_tc,
+  output logic [CELL_W-1:0]    link_first,
+  output logic [LEN_W-1:0]     link_length,
+  input  logic                 link_ack,
+
+  // Events
+  output logic                 ev_rx_good,
+  output logic                 ev_rx_bad,
+  output logic                 ev_drop_dup,
+  output logic                 ev_drop_rogue,
+  output logic                 ev_drop_nobuf
+);
+
+  // ==========================================================================
+  // Frame state
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    FRAME_IDLE,
+    FRAME_RECEIVE,
+    FRAME_SKIP,
+    FRAME_CLOSE,
+    FRAME_EOF,
+    FRAME_FREE,
+    FRAME_LINK
+  } frame_state_t;
+
+  localparam int STAGING_WORDS = 4;
+
+  frame_state_t      state;
+  frame_state_t      close_next;
+
+  logic [LEN_W-1:0]  byte_count;
+  logic              too_long;
+  logic              ended;
+  logic              error_seen;
+  logic              aborted;
+  logic              skip_rest;
+  logic              accepted;
+  logic              rejected;
+  logic              recover;
+  logic              no_cell;
+
+  logic [2:0]        held;
+  logic [1:0]        fill_entry;
+  logic [1:0]        read_entry;
+  logic [7:0]        send_word;
+  logic [4:0]        cells_granted;
+  logic [CELL_W-1:0] last_cell;
+  logic [CELL_W-1:0] previous_cell;
+  logic              xb_pending;
+
+  // ==========================================================================
+  // Byte acceptance
+  // ==========================================================================
+
+  logic       abort_now;
+  logic       frame_bad;
+  logic       mac_good;
+  logic       store_ok;
+  logic       keep_bytes;
+  logic       at_limit;
+  logic       room;
+  logic [2:0] lane;
+  logic       take;
+  logic       start;
+  logic       frame_byte;
+  logic       store_byte;
+
+  assign lane       = byte_count[2:0];
+  assign abort_now  = (state == FRAME_RECEIVE || state == FRAME_CLOSE) && (port_reset || !port_enable);
+  assign mac_good   = !error_seen && !too_long && byte_count >= LEN_W'(FRAME_MIN);
+  assign frame_bad  = too_long || no_cell || aborted || (ended && !mac_good);
+  assign store_ok   = accepted && !frame_bad;
+  assign keep_bytes = !rejected && !no_cell && !too_long;
+  assign at_limit   = byte_count == LEN_W'(FRAME_MAX);
+  assign room       = lane != 3'd0 || held != 3'(STAGING_WORDS);
+
+  always_comb begin
+    case (state)
+      FRAME_IDLE:    rx_ready = 1'b1;
+      FRAME_RECEIVE: rx_ready = !abort_now && (!keep_bytes || at_limit || room);
+      FRAME_SKIP:    rx_ready = 1'b1;
+      default:       rx_ready = 1'b0;
+    endcase
+  end
+
+  assign take       = rx_valid && rx_ready;
+  assign start      = take && state == FRAME_IDLE && port_enable && !port_reset;
+  assign frame_byte = start || (take && state == FRAME_RECEIVE);
+  assign store_byte = frame_byte && keep_bytes && !at_limit;
+
+  // ==========================================================================
+  // Cell and word readiness
+  // ==========================================================================
+
+  logic              partial;
+  logic              words_ready;
+  logic              cell_ready;
+  logic [CELL_W-1:0] send_cell;
+  logic              send;
+  logic              new_entry;
+  logic              need_cell;
+  logic              alloc_start;
+
+  assign partial     = state == FRAME_RECEIVE && lane != 3'd0;
+  assign words_ready = held > 3'(partial);
+  assign cell_ready  = cells_granted > send_word[7:3];
+  assign send_cell   = (cells_granted == send_word[7:3] + 5'd1) ? last_cell : previous_cell;
+  assign send        = store_ok && (state == FRAME_RECEIVE || state == FRAME_CLOSE) && words_ready && cell_ready && (!wr_req || wr_ready);
+  assign new_entry   = store_byte && lane == 3'd0;
+
+  assign need_cell   = byte_count > {cells_granted, 6'd0};
+  assign alloc_start = store_ok && (state == FRAME_RECEIVE || state == FRAME_CLOSE) && need_cell && !alloc_req;
+
+  // ==========================================================================
+  // Frame end
+  // ==========================================================================
+
+  logic close_ready;
+  logic finish;
+  logic flush;
+
+  assign close_ready = state == FRAME_CLOSE && !hdr_req && !alloc_req && !wr_req && !xb_pending && (!store_ok || held == 3'd0);
+  assign finish      = (close_ready && !accepted) || (state == FRAME_LINK && link_ack);
+  assign flush       = finish || abort_now || (hdr_req && hdr_done && !hdr_accept) || (alloc_req && alloc_fail);
+
+  always_comb begin
+    if (!accepted) begin
+      close_next = skip_rest ? FRAME_SKIP : FRAME_IDLE;
+    end else if (frame_bad) begin
+      close_next = (cells_granted != 5'd0) ? FRAME_FREE : FRAME_LINK;
+    end else if (recover) begin
+      close_next = FRAME_EOF;
+    end else begin
+      close_next = FRAME_LINK;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= FRAME_IDLE;
+    end else begin
+      case (state)
+        FRAME_IDLE: begin
+          if (start) begin
+            state <= rx_last ? FRAME_CLOSE : FRAME_RECEIVE;
+          end else if (take && !port_reset && !rx_last) begin
+            state <= FRAME_SKIP;
+          end
+        end
+        FRAME_RECEIVE: begin
+          if (abort_now || (take && rx_last)) begin
+            state <= FRAME_CLOSE;
+          end
+        end
+        FRAME_SKIP: begin
+          if (port_reset || (take && rx_last)) begin
+            state <= FRAME_IDLE;
+          end
+        end
+        FRAME_CLOSE: begin
+          if (close_ready) begin
+            state <= close_next;
+          end
+        end
+        FRAME_EOF: begin
+          if (eof_done) begin
+            state <= eof_accept ? FRAME_LINK : FRAME_FREE;
+          end
+        end
+        FRAME_FREE: begin
+          if (free_ack) begin
+            state <= FRAME_LINK;
+          end
+        end
+        FRAME_LINK: begin
+          if (link_ack) begin
+            state <= skip_rest ? FRAME_SKIP : FRAME_IDLE;
+          end
+        end
+        default: begin
+          state <= FRAME_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign eof_req  = state == FRAME_EOF;
+  assign free_req = state == FRAME_FREE;
+  assign link_req = state == FRAME_LINK;
+
+  // ==========================================================================
+  // Frame flags
+  // ==========================================================================
+
+  // A port reset also restarts the MAC on a frame boundary, so only a frame
+  // cut by port_enable leaves bytes to skip.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_count <= '0;
+      too_long   <= 1'b0;
+      ended      <= 1'b0;
+      error_seen <= 1'b0;
+      aborted    <= 1'b0;
+      skip_rest  <= 1'b0;
+      accepted   <= 1'b0;
+      rejected   <= 1'b0;
+      no_cell    <= 1'b0;
+      link_drop  <= 1'b0;
+    end else if (finish) begin
+      byte_count <= '0;
+      too_long   <= 1'b0;
+      ended      <= 1'b0;
+      error_seen <= 1'b0;
+      aborted    <= 1'b0;
+      skip_rest  <= 1'b0;
+      accepted   <= 1'b0;
+      rejected   <= 1'b0;
+      no_cell    <= 1'b0;
+      link_drop  <= 1'b0;
+    end else begin
+      if (frame_byte && !at_limit) begin
+        byte_count <= byte_count + LEN_W'(1);
+      end
+      if (frame_byte && at_limit) begin
+        too_long <= 1'b1;
+      end
+      if (frame_byte && rx_last) begin
+        ended      <= 1'b1;
+        error_seen <= rx_error;
+      end
+
+      if (abort_now) begin
+        aborted <= 1'b1;
+      end
+      if (abort_now && state == FRAME_RECEIVE) begin
+        skip_rest <= !port_reset;
+      end else if (port_reset) begin
+        skip_rest <= 1'b0;
+      end
+
+      if (hdr_req && hdr_done && hdr_accept) begin
+        accepted <= 1'b1;
+      end
+      if (hdr_req && hdr_done && !hdr_accept) begin
+        rejected <= 1'b1;
+      end
+      if (alloc_req && alloc_fail) begin
+        no_cell <= 1'b1;
+      end
+
+      if (state == FRAME_CLOSE && close_ready && close_next == FRAME_LINK) begin
+        link_drop <= frame_bad;
+      end
+      if (state == FRAME_FREE) begin
+        link_drop <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Header parsing
+  // ==========================================================================
+
+  localparam logic [15:0] TPID_VLAN = 16'h8100;
+  localparam logic [15:0] TYPE_RTAG = 16'hF1C1;
+
+  logic [7:0]  previous_byte;
+  logic [15:0] field;
+  logic        parse_byte;
+  logic        header_ready;
+
+  assign field      = {previous_byte, rx_data};
+  assign parse_byte = frame_byte && !at_limit;
+
+  always_comb begin
+    header_ready = 1'b0;
+    if (parse_byte) begin
+      case (byte_count)
+        LEN_W'(13): header_ready = field != TPID_VLAN && field != TYPE_RTAG;
+        LEN_W'(17): header_ready = hdr_tagged ? field != TYPE_RTAG : hdr_rtag;
+        LEN_W'(21): header_ready = hdr_tagged && hdr_rtag;
+        default:    header_ready = 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_req    <= 1'b0;
+      hdr_tagged <= 1'b0;
+      hdr_rtag   <= 1'b0;
+    end else if (finish) begin
+      hdr_req    <= 1'b0;
+      hdr_tagged <= 1'b0;
+      hdr_rtag   <= 1'b0;
+    end else begin
+      if (header_ready && !rx_last) begin
+        hdr_req <= 1'b1;
+      end else if (hdr_done) begin
+        hdr_req <= 1'b0;
+      end
+
+      if (parse_byte && byte_count == LEN_W'(13)) begin
+        hdr_tagged <= field == TPID_VLAN;
+        hdr_rtag   <= field == TYPE_RTAG;
+      end
+      if (parse_byte && byte_count == LEN_W'(17) && hdr_tagged) begin
+        hdr_rtag <= field == TYPE_RTAG;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (parse_byte) begin
+      previous_byte <= rx_data;
+    end
+    if (parse_byte && byte_count == LEN_W'(15) && hdr_tagged) begin
+      hdr_vid <= {previous_byte[3:0], rx_data};
+    end
+    if (parse_byte && byte_count == LEN_W'(17) && !hdr_tagged && hdr_rtag) begin
+      hdr_seq <= field;
+    end
+    if (parse_byte && byte_count == LEN_W'(21) && hdr_tagged && hdr_rtag) begin
+      hdr_seq <= field;
+    end
+  end
+
+  // ==========================================================================
+  // Header result
+  // ==========================================================================
+
+  function automatic logic [REF_W-1:0] count_ports(input logic [NUM_PORTS-1:0] mask);
+    logic [REF_W-1:0] total;
+    total = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      total = total + REF_W'(mask[port]);
+    end
+    return total;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recover <= 1'b0;
+    end else if (hdr_req && hdr_done && hdr_accept) begin
+      recover <= hdr_recover;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hdr_req && hdr_done && hdr_accept) begin
+      link_mask  <= hdr_mask;
+      link_tc    <= hdr_tc;
+      eof_handle <= hdr_handle;
+      alloc_refs <= count_ports(hdr_mask);
+    end
+  end
+
+  assign eof_seq     = hdr_seq;
+  assign link_length = byte_count;
+
+  // ==========================================================================
+  // Staging
+  // ==========================================================================
+
+  logic [STAGING_WORDS-1:0][7:0][7:0] staging;
+
+  always_ff @(posedge clk) begin
+    if (store_byte) begin
+      staging[fill_entry][lane] <= rx_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held       <= '0;
+      fill_entry <= '0;
+      read_entry <= '0;
+    end else if (flush) begin
+      held       <= '0;
+      fill_entry <= '0;
+      read_entry <= '0;
+    end else begin
+      held <= held + 3'(new_entry) - 3'(send);
+      if (store_byte && lane == 3'd7) begin
+        fill_entry <= fill_entry + 2'd1;
+      end
+      if (send) begin
+        read_entry <= read_entry + 2'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Cell allocation
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_req     <= 1'b0;
+      cells_granted <= '0;
+    end else begin
+      if (alloc_start) begin
+        alloc_req <= 1'b1;
+      end else if (alloc_grant || alloc_fail) begin
+        alloc_req <= 1'b0;
+      end
+
+      if (finish) begin
+        cells_granted <= '0;
+      end else if (alloc_req && alloc_grant) begin
+        cells_granted <= cells_granted + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_req && alloc_grant) begin
+      previous_cell <= last_cell;
+      last_cell     <= alloc_cell;
+    end
+    if (alloc_req && alloc_grant && cells_granted == 5'd0) begin
+      link_first <= alloc_cell;
+    end
+  end
+
+  assign alloc_link = cells_granted != 5'd0;
+  assign alloc_prev = last_cell;
+  assign free_first = link_first;
+  assign free_last  = last_cell;
+
+  // ==========================================================================
+  // Crossbar writes
+  // ==========================================================================
+
+  // A word handed to the crossbar is written once wr_ready is seen again.
+  // Free and link wait for that, so no late word lands in a reused cell.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_req     <= 1'b0;
+      xb_pending <= 1'b0;
+      send_word  <= '0;
+    end else begin
+      if (send) begin
+        wr_req <= 1'b1;
+      end else if (wr_ready) begin
+        wr_req <= 1'b0;
+      end
+
+      if (wr_req && wr_ready) begin
+        xb_pending <= 1'b1;
+      end else if (wr_ready) begin
+        xb_pending <= 1'b0;
+      end
+
+      if (finish) begin
+        send_word <= '0;
+      end else if (send) begin
+        send_word <= send_word + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      wr_bank <= send_cell[1:0];
+      wr_row  <= {send_cell[CELL_W-1:2], send_word[2:0]};
+      wr_data <= staging[read_entry];
+    end
+  end
+
+  // The frame end also raises the priority, so that its link is not held
+  // behind other requesters of the bank.
+  assign wr_prio = held >= 3'(STAGING_WORDS - 1) || state == FRAME_CLOSE;
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+
+  // The end-of-frame pass returns no reason to the port, so its rejects are
+  // counted as duplicates.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_rx_good    <= 1'b0;
+      ev_rx_bad     <= 1'b0;
+      ev_drop_dup   <= 1'b0;
+      ev_drop_nobuf <= 1'b0;
+    end else begin
+      ev_rx_good    <= close_ready && !aborted && mac_good;
+      ev_rx_bad     <= close_ready && !aborted && !mac_good;
+      ev_drop_dup   <= state == FRAME_EOF && eof_done && !eof_accept;
+      ev_drop_nobuf <= alloc_req && alloc_fail;
+    end
+  end
+
+  assign ev_drop_rogue = 1'b0;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
+  // Requests held until answered
+  assert property (@(posedge clk) disable iff (in_reset) (hdr_req && !hdr_done) |=> hdr_req && $stable(hdr_seq));
+  assert property (@(posedge clk) disable iff (in_reset) (alloc_req && !alloc_grant && !alloc_fail) |=> alloc_req && $stable(alloc_prev) && $stable(alloc_link));
+  assert property (@(posedge clk) disable iff (in_reset) (wr_req && !wr_ready) |=> wr_req && $stable(wr_row) && $stable(wr_data));
+
+  // Staging bounds and cell order
+  assert property (@(posedge clk) disable iff (in_reset) held <= 3'(STAGING_WORDS));
+  assert property (@(posedge clk) disable iff (in_reset) send |-> cells_granted <= send_word[7:3] + 5'd2);
+
+  // The ingress port never receives its own frame
+  assert property (@(posedge clk) disable iff (in_reset) (link_req && !link_drop) |-> !link_mask[PORT]);
+
+endmodule
