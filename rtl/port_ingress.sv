@@ -39,6 +39,7 @@ module port_ingress
   output logic [SEQ_W-1:0]     eof_seq,
   input  logic                 eof_done,
   input  logic                 eof_accept,
+  input  logic                 eof_reason,
 
   // Buffer manager
   output logic                 alloc_req,
@@ -545,23 +546,21 @@ module port_ingress
   // Events
   // ==========================================================================
 
-  // The end-of-frame pass returns no reason to the port, so its rejects are
-  // counted as duplicates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_rx_good    <= 1'b0;
       ev_rx_bad     <= 1'b0;
       ev_drop_dup   <= 1'b0;
+      ev_drop_rogue <= 1'b0;
       ev_drop_nobuf <= 1'b0;
     end else begin
       ev_rx_good    <= close_ready && !aborted && mac_good;
       ev_rx_bad     <= close_ready && !aborted && !mac_good;
-      ev_drop_dup   <= state == FRAME_EOF && eof_done && !eof_accept;
+      ev_drop_dup   <= state == FRAME_EOF && eof_done && !eof_accept && !eof_reason;
+      ev_drop_rogue <= state == FRAME_EOF && eof_done && !eof_accept && eof_reason;
       ev_drop_nobuf <= alloc_req && alloc_fail;
     end
   end
-
-  assign ev_drop_rogue = 1'b0;
 
   // ==========================================================================
   // Assertions
