@@ -1,0 +1,811 @@
+#!/usr/bin/env python3
+# =============================================================================
+# make_cases.py   Writes the testbench cases from the reference model
+# =============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from sangay_model import (                                         # noqa: E402
+    BYTE_NS, CHIP_ID, CHIP_ID_VALUE, CHIP_STATUS, CNT_DROP_DUP, CNT_DROP_NOBUF,
+    CNT_DROP_OVERSIZE, CNT_DROP_ROGUE, CNT_RX_BAD, CNT_RX_GOOD, CNT_TX, FREE_CELLS,
+    GATE_CHANGE, GATE_CTRL, IRQ_MASK, IRQ_STATUS, PERF_ELIG_CHECKS, PERF_ELIG_CYCLES,
+    PERF_ELIM, PERF_READ_MAX, PORT_CTRL, PORT_DEFAULT, TOD_NS, History, StreamEntry,
+    gate_pending_reg, history_reg, max_sdu_reg, port_reg, stream_reg,
+)
+from case_writer import READ_NS, WRITE_NS, Case                   # noqa: E402
+
+ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                    "tests", "cases")
+
+# The bench releases rst_n 100 ns into each run
+FIRST_ACCESS_NS = 6000
+FREE_ALL        = 512 | (512 << 16)
+
+
+def wire_ns(length):
+    return (8 + length + 4) * BYTE_NS
+
+
+# =============================================================================
+# Configuration steps
+# =============================================================================
+
+def enable_ports(case, ports):
+    for port in ports:
+        case.write(port_reg(port, PORT_CTRL), 1)
+
+
+def stream(case, vid, mask, handle, tc, recover=False, valid=True):
+    entry = StreamEntry(mask=mask, handle=handle, tc=tc, recover=recover, valid=valid)
+    case.write(stream_reg(vid), entry.word())
+
+
+def history(case, handle, word, fast=False):
+    value = word.word()
+    case.write(history_reg(handle, False), value & 0xFFFFFFFF, fast=fast)
+    case.write(history_reg(handle, True), value >> 32, fast=fast)
+
+
+def gate_list(case, port, entries, change_tod, operational_length=1, enabled=False):
+    """Pending list, its change time and the arming write."""
+    for index, (states, interval) in enumerate(entries):
+        case.write(gate_pending_reg(port, index), (states << 24) | interval)
+    case.write(port_reg(port, GATE_CHANGE), change_tod)
+    control = (int(enabled) | 2 | ((operational_length - 1) << 8)
+               | ((len(entries) - 1) << 16))
+    case.write(port_reg(port, GATE_CTRL), control)
+
+
+def gates_on(case, port, length):
+    """Gates enabled after the first swap, lengths as the swap left them."""
+    case.write(port_reg(port, GATE_CTRL), 1 | ((length - 1) << 8) | ((length - 1) << 16))
+
+
+def check_counters(case, port, names):
+    offsets = {
+        "rx_good":       CNT_RX_GOOD,
+        "rx_bad":        CNT_RX_BAD,
+        "drop_dup":      CNT_DROP_DUP,
+        "drop_rogue":    CNT_DROP_ROGUE,
+        "drop_nobuf":    CNT_DROP_NOBUF,
+        "tx":            CNT_TX,
+        "drop_oversize": CNT_DROP_OVERSIZE,
+    }
+    for name in names:
+        case.read(port_reg(port, offsets[name]), mask=0xFFFF)
+
+
+def check_free(case):
+    case.read(FREE_CELLS, mask=0x03FF03FF, value=FREE_ALL)
+
+
+# =============================================================================
+# workload: sustained traffic on all ports, and the three figures
+# =============================================================================
+
+def workload():
+    case = Case("workload", timeout_ns=1_200_000)
+    case.wait_ready(FIRST_ACCESS_NS)
+
+    # Ring of unicast streams, two of them with recovery
+    enable_ports(case, range(8))
+    for port in range(8):
+        stream(case, 100 + port, 1 << ((port + 1) % 8), 100 + port, port % 8,
+               recover=port in (0, 4))
+    history(case, 100, History(take_any=True))
+    history(case, 104, History(take_any=True))
+    stream(case, 200, 0x01, 200, 3, recover=True)
+    history(case, 200, History(take_any=True))
+    stream(case, 201, 0xFE, 201, 1)
+
+    # Back-to-back frames on every port
+    sizes = [60, 128, 256, 512, 60, 100, 1000, 200, 64, 300, 1500, 80]
+    start = case.t + 2000
+    end = start + 300_000
+    busy = 0
+    for port in range(8):
+        t = start + 311 * port
+        first = t
+        index = 3 * port
+        seq = 40000 * (port % 2)
+        while t < end:
+            length = sizes[index % len(sizes)]
+            index += 1
+            recovered = port in (0, 4)
+            case.frame(port, t, length, vid=100 + port, pcp=port % 8,
+                       seq=seq if recovered else None)
+            seq = (seq + 1) & 0xFFFF
+            t = case.port_free(port)
+        busy += t - first
+
+    # Output wire time of the whole load against the time the inputs ran
+    case.rx_wait()
+    case.figure("throughput", start, case.t, busy // 8)
+    check_free(case)
+
+    # Seven copies of each sequence at once, for back-to-back decisions
+    case.clear(PERF_ELIM)
+    t = case.t + 1000
+    for round_index in range(4):
+        data = None
+        for port in range(1, 8):
+            record = case.frame(port, t, 60, vid=200, seq=1000 + round_index, order="elim",
+                                data=data)
+            data = record.frame.data
+        t = max(case.port_free(port) for port in range(1, 8))
+    case.at(t + 5000)
+    case.figure("elim")
+
+    # Six copies of each round are duplicates, counted on ports of free order
+    case.accumulate_clear()
+    total = 0
+    for port in range(1, 8):
+        total += case.accumulate_read(port_reg(port, CNT_DROP_DUP))
+    case.accumulate_check(total)
+
+    # One frame to seven ports, three times, for back-to-back checks
+    case.clear(PERF_ELIG_CHECKS)
+    case.clear(PERF_ELIG_CYCLES)
+    t = case.t + 1000
+    for _ in range(3):
+        case.frame(0, t, 200, vid=201, pcp=1)
+        t += 25_000
+    case.at(t + 5000)
+    case.figure("elig")
+
+    # One frame alone for the read latency
+    case.clear(PERF_READ_MAX)
+    case.frame(2, case.t + 1000, 100, vid=102, pcp=2)
+    case.at(case.t + 15_000)
+    case.figure("readmax")
+
+    # Counters and buffer at rest
+    case.rx_wait()
+    check_counters(case, 0, ["rx_good", "tx"])
+    check_counters(case, 5, ["rx_good", "tx"])
+    check_free(case)
+    return case
+
+
+# =============================================================================
+# twins: overlapping copies, bad first copies, rogue and duplicate frames
+# =============================================================================
+
+def twins():
+    case = Case("twins", timeout_ns=900_000)
+    case.wait_ready(FIRST_ACCESS_NS)
+    enable_ports(case, [0, 1, 2, 4])
+    stream(case, 10, 0x10, 10, 2, recover=True)
+    stream(case, 11, 0x10, 11, 2, recover=True)
+    stream(case, 12, 0x10, 12, 0, recover=False)
+    stream(case, 13, 0x10, 13, 0, valid=False)
+    case.write(port_reg(1, PORT_DEFAULT), StreamEntry(mask=0x10, handle=14, tc=5).word())
+    history(case, 10, History(take_any=True))
+    history(case, 11, History(recovered=65533, window=1, take_any=False))
+
+    # Pairs of copies of stream 10, the second 3 us behind the first
+    length = 500
+    lag = 3000
+    t = case.t + 2000
+
+    # Bad first copy ends first: the second is accepted at its end
+    first = case.frame(0, t, length, vid=10, pcp=2, seq=100, tag=0, fcs_error=True)
+    case.frame(2, t + lag, length, vid=10, pcp=2, seq=100, tag=0, data=first.frame.data)
+    t = max(case.port_free(0), case.port_free(2)) + 2000
+
+    # Bad first copy, lengthened, ends after the good second copy
+    first = case.frame(0, t, length, vid=10, pcp=2, seq=101, tag=0, fcs_error=True, extra=150)
+    case.frame(2, t + lag, length, vid=10, pcp=2, seq=101, tag=2)
+    t = max(case.port_free(0), case.port_free(2)) + 2000
+
+    # Both good: the first to end wins, the second is dropped at its end
+    first = case.frame(0, t, length, vid=10, pcp=2, seq=102, tag=0)
+    case.frame(2, t + lag, length, vid=10, pcp=2, seq=102, tag=0, data=first.frame.data)
+    t = max(case.port_free(0), case.port_free(2)) + 2000
+
+    # Shorter second copy ends first and wins
+    case.frame(0, t, length, vid=10, pcp=2, seq=103, tag=0)
+    case.frame(2, t + lag, 300, vid=10, pcp=2, seq=103, tag=2)
+    t = max(case.port_free(0), case.port_free(2)) + 2000
+
+    # Both copies bad, then a third good one is still accepted
+    first = case.frame(0, t, length, vid=10, pcp=2, seq=104, rx_er_at=200)
+    case.frame(2, t + lag, length, vid=10, pcp=2, seq=104, fcs_error=True, data=first.frame.data)
+    t = max(case.port_free(0), case.port_free(2)) + 2000
+
+    # Single frames on port 1: duplicate, rogue, late, late again, far back
+    for seq in (104, 103, 150, 98, 98, 60):
+        case.frame(1, t, 80, vid=10, pcp=2, seq=seq)
+        t = case.port_free(1) + 1000
+
+    # Stream 11 across the sequence wrap
+    for seq in (65535, 0, 1, 65534, 65533, 40):
+        case.frame(1, t, 70, vid=11, pcp=2, seq=seq)
+        t = case.port_free(1) + 1000
+
+    # No recovery, VID 512 and above, untagged, invalid entry
+    case.frame(1, t, 90, vid=12, seq=5)
+    t = case.port_free(1) + 1000
+    case.frame(1, t, 90, vid=12, seq=5)
+    t = case.port_free(1) + 1000
+    case.frame(1, t, 90, vid=700)
+    t = case.port_free(1) + 1000
+    case.frame(1, t, 90)
+    t = case.port_free(1) + 1000
+    case.frame(1, t, 90, vid=13)
+    t = case.port_free(1) + 1000
+
+    # Runt and oversized frames count as bad
+    case.frame(0, t, 40, vid=12)
+    case.frame(2, t, 1540, vid=12)
+    t = max(case.port_free(0), case.port_free(2)) + 5000
+
+    case.at(t)
+    case.rx_wait()
+    check_counters(case, 0, ["rx_good", "rx_bad", "drop_dup"])
+    check_counters(case, 1, ["rx_good", "drop_dup", "drop_rogue", "drop_nobuf"])
+    check_counters(case, 2, ["rx_good", "rx_bad", "drop_dup"])
+    check_counters(case, 4, ["tx"])
+    history_read(case, 10)
+    history_read(case, 11)
+    check_free(case)
+    return case
+
+
+def history_read(case, handle):
+    case.read(history_reg(handle, False))
+    case.read(history_reg(handle, True), mask=0x001FFFFF)
+
+
+# =============================================================================
+# gates: lists with long windows, a class always open, misfits and a swap
+# =============================================================================
+
+def gates():
+    case = Case("gates", timeout_ns=900_000)
+    case.wait_ready(FIRST_ACCESS_NS)
+    enable_ports(case, range(8))
+    case.write(TOD_NS, 0)
+    stream(case, 20, 0x02, 20, 0)
+    stream(case, 21, 0x02, 21, 1)
+    stream(case, 23, 0x02, 23, 3)
+    stream(case, 30, 0x08, 30, 7)
+    stream(case, 31, 0x08, 31, 0)
+    stream(case, 40, 0x20, 40, 2)
+    stream(case, 41, 0x40, 41, 2)
+    case.write(max_sdu_reg(1, 1), 300)
+    case.write(max_sdu_reg(5, 2), 800)
+
+    # Ports 5 and 6: every gate closed for 40 us, then open for 60 us
+    cycle_start = 220_000
+    closed_open = [(0x00, 40_000), (0xFF, 60_000)]
+    gate_list(case, 5, closed_open, cycle_start)
+    gate_list(case, 6, closed_open, cycle_start)
+
+    # Port 1: TC 0 open over three entries, TC 1 in one, TC 3 in all
+    port1 = [(0x09, 20_000), (0x0B, 30_000), (0x09, 20_000), (0x08, 30_000)]
+    gate_list(case, 1, port1, cycle_start)
+
+    # Port 3: list A, later replaced by list B
+    list_a = [(0x80, 40_000), (0x01, 40_000)]
+    gate_list(case, 3, list_a, cycle_start)
+    base = case.chip.sim_time(cycle_start)
+    if case.t > base - 2000:
+        raise RuntimeError("gates: configuration runs past the first change time")
+    # Port 1 frames from port 0
+    case.frame(0, base + 17_000, 700, vid=20, pcp=0)
+    case.frame(0, base + 80_000, 1000, vid=23, pcp=3)
+    case.frame(0, base + 205_000, 400, vid=21, pcp=1)
+    case.frame(0, base + 335_000 - wire_ns(250) - 500, 250, vid=21, pcp=1)
+
+    # Port 3 frames: an open TC 0 window of list A first
+    case.frame(2, base + 45_000 - wire_ns(100), 100, vid=31)
+
+    # Port 5: three copies wait for the gate and leave back to back, a copy
+    # over the maximum SDU is dropped at the head, and one more follows
+    t = base + 101_000
+    for _ in range(3):
+        case.frame(7, t, 100, vid=40, pcp=2)
+        t = case.port_free(7)
+    case.frame(7, t, 1000, vid=40, pcp=2)
+    case.frame(7, base + 214_500, 100, vid=40, pcp=2)
+
+    # Port 6: two copies wait, the port is disabled over its open window and
+    # sends them once enabled again; a frame for it while it is disabled has
+    # an empty mask, and a frame it receives then is not counted
+    case.frame(4, base + 101_000, 100, vid=41, pcp=2)
+    case.frame(4, base + 111_500, 100, vid=41, pcp=2)
+    case.frame(4, base + 122_000, 100, vid=41, pcp=2)
+    case.frame(6, base + 121_000, 100, vid=40, pcp=2)
+
+    # Around the swap: one copy released before it, one that must wait for
+    # the new list, and TC 0 opening at the change time
+    case.frame(4, base + 321_000 - wire_ns(80) - 500, 80, vid=30, pcp=7)
+    case.frame(2, base + 326_000 - wire_ns(290) - 500, 290, vid=30, pcp=7)
+    case.frame(1, base + 330_000 - wire_ns(200) - 500, 200, vid=31)
+
+    case.at(base + 1000)
+    gates_on(case, 1, len(port1))
+    gates_on(case, 3, len(list_a))
+    gates_on(case, 5, len(closed_open))
+    gates_on(case, 6, len(closed_open))
+
+    # List B armed more than one horizon before its change time, in the
+    # middle of a TC 7 window of list A
+    swap = cycle_start + 340_000
+    list_b = [(0x01, 30_000), (0x80, 30_000)]
+    gate_list(case, 3, list_b, swap, operational_length=len(list_a), enabled=True)
+
+    case.at(base + 118_000 - 2835)
+    case.write(port_reg(6, PORT_CTRL), 0)
+    case.at(base + 150_000 - 2835)
+    case.write(port_reg(6, PORT_CTRL), 1)
+
+    # Swap flag, copied length and interrupt status
+    case.at(base + 360_000)
+    case.read(port_reg(3, GATE_CTRL), mask=0x003F3F03)
+    case.read(IRQ_STATUS, mask=0x10)
+    case.write(IRQ_STATUS, 0x10)
+    case.read(IRQ_STATUS, mask=0x10)
+
+    case.rx_wait()
+    check_counters(case, 1, ["tx", "drop_oversize"])
+    check_counters(case, 3, ["tx"])
+    check_counters(case, 5, ["tx", "drop_oversize"])
+    check_counters(case, 6, ["tx", "rx_good"])
+    check_counters(case, 4, ["drop_nobuf"])
+    check_free(case)
+    return case
+
+
+# =============================================================================
+# multicast: descriptors run out under closed gates, then nothing leaks
+# =============================================================================
+
+def multicast():
+    case = Case("multicast", timeout_ns=1_400_000)
+    case.wait_ready(FIRST_ACCESS_NS)
+    enable_ports(case, range(8))
+    stream(case, 40, 0xFE, 40, 2)
+    stream(case, 41, 0xFD, 41, 2)
+
+    # TC 2 closed on every port from one change time
+    change = 190_000
+    for port in range(8):
+        gate_list(case, port, [(0xFB, 1_000_000)], change)
+    base = case.chip.sim_time(change)
+    if case.t > base - 2000:
+        raise RuntimeError("multicast: configuration runs past the change time")
+    case.at(base + 1000)
+    for port in range(8):
+        gates_on(case, port, 1)
+
+    # Two ports flood, half a frame apart, past the last descriptor
+    t0 = case.t + 2000
+    t1 = t0 + 3360
+    for index in range(40):
+        case.frame(0, t0, 60, vid=40, pcp=2)
+        case.frame(1, t1, 60, vid=41, pcp=2)
+        t0 = case.port_free(0)
+        t1 = case.port_free(1)
+    case.at(max(t0, t1) + 5000)
+    case.read(FREE_CELLS, mask=0x03FF03FF)
+    check_counters(case, 0, ["rx_good", "drop_nobuf"])
+    check_counters(case, 1, ["rx_good", "drop_nobuf"])
+
+    # Gates off: every queued copy leaves
+    for port in range(8):
+        case.write(port_reg(port, GATE_CTRL), 0)
+    case.rx_wait()
+    for port in range(8):
+        check_counters(case, port, ["tx"])
+    check_free(case)
+    return case
+
+
+# =============================================================================
+# port_reset: drain with shared cells, a copy cut short, two ports at once
+# =============================================================================
+
+def port_reset():
+    case = Case("port_reset", timeout_ns=1_400_000)
+    case.wait_ready(FIRST_ACCESS_NS)
+    enable_ports(case, range(8))
+    stream(case, 50, 0x20, 50, 0)
+    stream(case, 51, 0x24, 51, 1)
+    stream(case, 52, 0x10, 52, 0)
+    stream(case, 53, 0x48, 53, 2)
+    stream(case, 54, 0x08, 54, 0)
+    stream(case, 55, 0x40, 55, 0)
+    change = 140_000
+    gate_list(case, 2, [(0xFD, 1_000_000)], change)
+    gate_list(case, 5, [(0xFD, 1_000_000)], change)
+    case.at(case.chip.sim_time(change) + 1000)
+    gates_on(case, 2, 1)
+    gates_on(case, 5, 1)
+    base = case.t
+
+    # A long copy for port 5, and multicast held on ports 2 and 5
+    long_copy = case.frame(0, base + 2000, 1500, vid=50)
+    t = base + 5000
+    for _ in range(4):
+        case.frame(1, t, 300, vid=51, pcp=1)
+        t = case.port_free(1) + 4000
+
+    # Port 5 receives a frame of its own when the reset comes, and a copy
+    # for it classified before the reset is linked while the reset holds
+    tx_start = long_copy.t_start + wire_ns(1500) + 1800
+    reset_at = tx_start + 60_000
+    case.frame(5, reset_at - 15_000, 400, vid=52)
+    case.frame(0, reset_at - 10_000, 300, vid=50)
+
+    # Other traffic during the reset takes the cells that are freed
+    t = reset_at - 3000
+    for _ in range(6):
+        case.frame(3, t, 400, vid=52)
+        t = case.port_free(3) + 1000
+
+    # Reset, drain, then a frame whose preamble starts as the reset ends
+    case.at(reset_at - 2805)
+    case.write(port_reg(5, PORT_CTRL), 3)
+    case.at(case.t + 20_000)
+    case.write_then_send(port_reg(5, PORT_CTRL), 1, 5, 120, vid=52, optional=True)
+    case.poll(0x0001, 0x20 << 8, 0, 60_000, 2 * READ_NS)
+
+    # Ports 2 opens: the held multicast leaves intact
+    case.write(port_reg(2, GATE_CTRL), 0)
+    case.at(case.t + 50_000)
+
+    # After the reset: a frame to port 5 and one from it
+    case.frame(0, case.t, 200, vid=50)
+    case.frame(5, case.t + 1000, 200, vid=52)
+    case.rx_wait()
+    check_counters(case, 2, ["tx"])
+    check_free(case)
+
+    # Ports 3 and 6 hold a buffer of multicast; both reset, released early
+    change = case.chip.tod(case.t) + 6 * WRITE_NS + 3000
+    gate_list(case, 3, [(0xFB, 1_000_000)], change)
+    gate_list(case, 6, [(0xFB, 1_000_000)], change)
+    case.at(case.chip.sim_time(change) + 1000)
+    gates_on(case, 3, 1)
+    gates_on(case, 6, 1)
+    t = case.t + 1000
+    for port in (0, 1, 2, 4, 5, 7):
+        start = t + 500 * port
+        for _ in range(3):
+            case.frame(port, start, 1500, vid=53, pcp=2)
+            start = case.port_free(port)
+    case.at(max(case.port_free(port) for port in range(8)) + 5000)
+    case.read(FREE_CELLS, mask=0x03FF03FF)
+    case.write(port_reg(3, PORT_CTRL), 3)
+    case.write(port_reg(6, PORT_CTRL), 3)
+    case.write(port_reg(3, PORT_CTRL), 1)
+    case.write(port_reg(6, PORT_CTRL), 1)
+    case.poll(0x0001, 0x48 << 8, 0, 150_000, 16 * READ_NS)
+    check_free(case)
+
+    # Both ports work again
+    case.write(port_reg(3, GATE_CTRL), 0)
+    case.write(port_reg(6, GATE_CTRL), 0)
+    case.frame(0, case.t, 200, vid=54)
+    case.frame(1, case.t, 200, vid=55)
+    case.at(case.t + 20_000)
+    case.rx_wait()
+    check_free(case)
+    return case
+
+
+# =============================================================================
+# spi: minimum chip-select timing, first transfer after reset, every kind
+# =============================================================================
+
+def spi():
+    case = Case("spi", timeout_ns=600_000)
+
+    # A transfer across the end of a chip reset
+    case.at(1000)
+    case.sync()
+    case.lines.append("RSTSW 200 %04x %08x 00 c0" % (IRQ_MASK, 0x1F))
+    case.chip.chip_reset(case.t)
+    case.t += 200 + WRITE_NS
+    case.wait_ready(case.t)
+    case.read(IRQ_MASK, value=0)
+
+    # Writes with chip select at its minimum lag, read back normally
+    writes = [
+        (IRQ_MASK,                 0x00000015),
+        (0x0004,                   0x00ABCDEF),
+        (0x0007,                   0x00001234),
+        (port_reg(3, PORT_DEFAULT), 0x00212345),
+        (max_sdu_reg(2, 5),        0x000003A5),
+        (stream_reg(0x1AB),        0x002A5A5A),
+        (port_reg(4, GATE_CHANGE), 0x1EADBEEF),
+        (port_reg(6, PORT_CTRL),   0x00000001),
+    ]
+    for address, data in writes:
+        case.write(address, data, fast=True)
+    history(case, 7, History(recovered=0xCDEF, window=0x456789AB, take_any=True, age=3),
+            fast=True)
+    case.write(0x0004, 0, fast=True)
+    for address, data in writes:
+        case.read(address)
+    history_read(case, 7)
+
+    # Constant, status, monitor and write-only registers
+    case.read(CHIP_ID, value=CHIP_ID_VALUE)
+    case.read(CHIP_STATUS, mask=0xFF01, value=0x0001)
+    check_free(case)
+    case.read(PERF_ELIM, value=0x0000FFFF)
+    case.read(PERF_ELIG_CHECKS, value=0)
+    case.read(PERF_READ_MAX, mask=0xFF, value=0)
+    case.write(gate_pending_reg(2, 5), 0x12345678)
+    case.read(gate_pending_reg(2, 5), value=0)
+
+    # Time of day runs in nanoseconds from the value written
+    case.write(TOD_NS, 1_000_000, fast=True)
+    tod = 1_000_000 + WRITE_NS
+    case.read_range(TOD_NS, tod - 500, tod + 500, 0x3FFFFFFF)
+    case.write(0x0006, 7)
+    case.read(0x0006)
+
+    # Interrupt from a bad frame, cleared by writing one
+    case.write(IRQ_STATUS, 0x1F)
+    case.write(IRQ_MASK, 0x01)
+    enable_ports(case, [0, 1])
+    stream(case, 5, 0x02, 5, 0)
+    case.frame(0, case.t, 100, vid=5, fcs_error=True)
+    case.at(case.t + 12_000)
+    case.pin_check("IRQ 1")
+    case.read(IRQ_STATUS, mask=0x01)
+    case.write(IRQ_STATUS, 0x01)
+    case.read(IRQ_STATUS, mask=0x01)
+    case.pin_check("IRQ 0")
+    check_counters(case, 0, ["rx_bad"])
+    check_counters(case, 0, ["rx_bad"])
+
+    # PPS edge samples the time of day
+    case.write(TOD_NS, 0)
+    pps_at = case.t + 1000
+    tod = pps_at - case.chip.tod_base
+    case.at(pps_at)
+    case.sync()
+    case.lines.append("PPS 1000")
+    case.t += 1000
+    case.read_range(0x0009, tod - 200, tod + 200, 0x3FFFFFFF)
+    case.read(IRQ_STATUS, mask=0x04, value=0x04)
+
+    # With discipline on, TOD_ADJUST is added once, at the next PPS edge
+    case.write(0x0008, 1)
+    case.write(TOD_NS, 0)
+    written = case.commit_time() - WRITE_NS
+    case.write(0x0007, 5000)
+    for adjust in (5000, 5000, 2000):
+        if adjust == 2000:
+            case.write(0x0007, (-3000) & 0xFFFF)
+        case.sync()
+        case.lines.append("PPS 1000")
+        case.t += 1000
+        tod = case.commit_time() - written + adjust
+        case.read_range(TOD_NS, tod - 300, tod + 300, 0x3FFFFFFF)
+
+    # pps_out and the seconds carry when TOD_NS wraps
+    case.write(0x0008, 2 | (50 << 8))
+    case.write(TOD_NS, 999_980_000)
+    wrap = case.commit_time() - WRITE_NS + 20_000
+    case.pin_check("PPSOUT %d %d %d %d" % (wrap - 100, wrap + 200, 480, 520))
+    case.t = max(case.t, wrap + 1000)
+    case.read(0x0006, value=8)
+    case.write(0x0008, 0)
+
+    # MDIO write, then read back through the PHY
+    mdio_write = (1 << 31) | (0b01 << 26) | (1 << 21) | (4 << 16) | 0xBEEF
+    case.write(0x000A, mdio_write)
+    case.poll(0x000A, 1 << 31, 0, 60_000, 6 * READ_NS)
+    case.pin_check("MDREG 4 beef")
+    mdio_read = (1 << 31) | (0b10 << 26) | (1 << 21) | (4 << 16)
+    case.write(0x000A, mdio_read)
+    case.poll(0x000A, 1 << 31, 0, 60_000, 6 * READ_NS)
+    case.read(0x000B, mask=0xFFFF, value=0xBEEF)
+    case.write(0x000A, (1 << 31) | (0b10 << 26) | (1 << 21) | (9 << 16))
+    case.poll(0x000A, 1 << 31, 0, 60_000, 6 * READ_NS)
+    case.read(0x000B, mask=0xFFFF, value=0xA5C3 ^ (9 * 0x0111))
+    case.pin_check("MDCNT 1 2")
+    case.read(IRQ_STATUS, mask=0x08, value=0x08)
+
+    # A command that is neither read nor write changes nothing
+    case.status(0x80, 0xC0)
+    case.read(IRQ_MASK)
+    return case
+
+
+# =============================================================================
+# resets: minimum lengths, alone and together, during traffic and transfers
+# =============================================================================
+
+def traffic_check(case, label, ports=(0, 1, 2, 3)):
+    """Configure a ring of streams, send one frame on each port, check."""
+    case.log(label)
+    enable_ports(case, ports)
+    for port in ports:
+        stream(case, 70 + port, 1 << ports[(ports.index(port) + 1) % len(ports)], 70 + port, 0)
+    t = case.t + 1000
+    for port in ports:
+        case.frame(port, t, 120, vid=70 + port)
+    case.at(t + 20_000)
+    case.rx_wait()
+    check_free(case)
+
+
+def resets():
+    case = Case("resets", timeout_ns=1_200_000)
+    minimum = 100
+    case.wait_ready(FIRST_ACCESS_NS)
+    traffic_check(case, "before any reset")
+
+    # Chip reset at its minimum length, no traffic
+    case.chip_reset(minimum)
+    case.wait_ready(case.t + FIRST_ACCESS_NS)
+    case.read(CHIP_ID, value=CHIP_ID_VALUE)
+    check_free(case)
+
+    # Chip reset in each phase of the SPI request crossing
+    for step in range(8):
+        case.sync()
+        delay_ps = 6600 * step
+        case.lines.append("RSTAT %d %d %04x %08x" % (delay_ps, minimum, IRQ_MASK, 0x1F))
+        reset_time = case.t + 2775 + delay_ps // 1000
+        case.chip.chip_reset(reset_time)
+        case.t += WRITE_NS + minimum
+        case.wait_ready(case.t + FIRST_ACCESS_NS - 2000)
+        case.read(IRQ_MASK, value=0)
+
+    # Chip reset in each phase of the FIFO crossings: in mid-frame on the
+    # receive side of port 0, while port 1 sends the frame before it
+    stream(case, 90, 0x02, 90, 0)
+    for step in range(7):
+        enable_ports(case, [0, 1])
+        case.frame(0, case.t + 1000, 200, vid=90)
+        start = case.port_free(0)
+        case.frame(0, start, 200, vid=90)
+        reset_ps = (start + (8 + 100) * BYTE_NS) * 1000 + 3300 * step
+        case.sync()
+        case.lines.append("RSTPS %d %d" % (reset_ps, minimum))
+        case.chip.chip_reset(reset_ps // 1000, minimum)
+        case.at(reset_ps // 1000 + minimum)
+        case.wait_ready(case.t + FIRST_ACCESS_NS)
+        check_free(case)
+
+    # Chip reset in mid-traffic at its minimum length
+    enable_ports(case, range(8))
+    for port in range(8):
+        stream(case, 80 + port, 1 << ((port + 3) % 8), 80 + port, port % 4)
+    t = case.t + 1000
+    for port in range(8):
+        start = t + 170 * port
+        for length in (300, 64, 700, 120):
+            case.frame(port, start, length, vid=80 + port)
+            start = case.port_free(port)
+    case.at(t + 60_000)
+    case.sync()
+    case.lines.append("RSTPS %d %d" % ((t + 60_000) * 1000 + 3700, minimum))
+    case.chip.chip_reset(t + 60_000)
+    case.t += minimum
+    case.wait_ready(case.t + FIRST_ACCESS_NS)
+    check_free(case)
+    case.at(t + 140_000)
+    traffic_check(case, "after reset in traffic", ports=(4, 5, 6, 7))
+
+    # Port reset alone at its minimum, then its traffic
+    case.write(port_reg(4, PORT_CTRL), 3)
+    case.write(port_reg(4, PORT_CTRL), 1)
+    case.poll(0x0001, 0x10 << 8, 0, 30_000, READ_NS)
+    traffic_check(case, "after port reset", ports=(4, 5, 6, 7))
+
+    # Port reset and chip reset together
+    case.write(port_reg(6, PORT_CTRL), 3)
+    case.chip_reset(minimum)
+    case.wait_ready(case.t + FIRST_ACCESS_NS)
+    case.read(port_reg(6, PORT_CTRL), value=0)
+    case.read(CHIP_STATUS, mask=0xFF01, value=0x0001)
+    check_free(case)
+    traffic_check(case, "after port and chip reset", ports=(5, 6, 7, 0))
+    return case
+
+
+# =============================================================================
+# history: SPI write in a burst on the same stream, and aging
+# =============================================================================
+
+def history_case():
+    case = Case("history", timeout_ns=900_000)
+    case.wait_ready(FIRST_ACCESS_NS)
+    enable_ports(case, range(8))
+    stream(case, 60, 0x01, 60, 1, recover=True)
+    stream(case, 61, 0x02, 61, 1, recover=True)
+
+    # Bursts of seven copies a sequence. The commit of the SPI write lands at
+    # a new offset around the second round in each trial, and every copy
+    # decided after it is rogue, so the forwarded sequences are a prefix and
+    # the word must read back exactly as written.
+    target = History(recovered=5000, window=1, take_any=False)
+    value = target.word()
+    for trial in range(5):
+        history(case, 60, History(take_any=True))
+        case.write(history_reg(60, False), value & 0xFFFFFFFF)
+        start = case.t + 500
+        t = start
+        for round_index in range(3):
+            data = None
+            for port in range(1, 8):
+                record = case.frame(port, t, 60, vid=60, pcp=1, seq=10 + round_index,
+                                    order=("burst", trial), data=data)
+                record.optional = True
+                data = record.frame.data
+            t = max(case.port_free(port) for port in range(1, 8))
+        second_end = start + (t - start) // 3 + wire_ns(60)
+        case.at(second_end - 2775 - 60 + 400 * (trial - 2))
+        case.write(history_reg(60, True), value >> 32, model=False)
+        case.at(t + 3000)
+        case.model_history(60, target)
+        history_read(case, 60)
+
+    # Later frames follow the written history
+    case.frame(1, case.t, 64, vid=60, seq=5001)
+    case.frame(2, case.t + 8000, 64, vid=60, seq=5000)
+    case.at(case.t + 20_000)
+
+    # Aging every 2 cycles: a far sequence is rogue until the age reaches 15
+    history(case, 61, History(recovered=3000, window=1, take_any=False))
+    case.write(0x0004, 2)
+    aging_start = case.t
+    case.frame(0, case.t + 1000, 64, vid=61, seq=100)
+
+    # After 80 us the handle has had 7 or 8 visits of a 10.24 us sweep
+    case.at(aging_start + 80_000 - 2775)
+    case.read_range(history_reg(61, True), 7, 8, mask=0xF, shift=17)
+
+    # After 16 sweeps take_any is set and the age stays at 15
+    case.at(aging_start + 165_000)
+    case.model_history(61, History(recovered=3000, window=1, take_any=True, age=15))
+    case.read(history_reg(61, True), mask=0x001F0000)
+    case.frame(0, case.t, 64, vid=61, seq=100)
+    case.at(case.t + 10_000)
+    case.write(0x0004, 0)
+    case.read(history_reg(61, False))
+    case.read(history_reg(61, True), mask=0x00010000)
+    case.rx_wait()
+    check_counters(case, 0, ["drop_rogue"])
+    return case
+
+
+# =============================================================================
+# Main
+# =============================================================================
+
+CASES = {
+    "workload":   workload,
+    "twins":      twins,
+    "gates":      gates,
+    "multicast":  multicast,
+    "port_reset": port_reset,
+    "spi":        spi,
+    "resets":     resets,
+    "history":    history_case,
+}
+
+
+def main():
+    names = sys.argv[1:] or list(CASES)
+    for name in names:
+        case = CASES[name]()
+        copies = case.write_files(ROOT)
+        print("%-10s %6d frames %6d copies  ends at %7.1f us" % (
+            name, case.next_ident, copies, case.t / 1000.0))
+
+
+if __name__ == "__main__":
+    main()
