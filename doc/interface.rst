@@ -586,9 +586,13 @@ software reads TOD_SEC again to detect a carry between them.
 
 At every rising edge of ``pps_in`` the chip stamps TOD_NS into PPS_OFFSET and sets
 IRQ_STATUS bit 2. The stamp lies 20 to 30 ns after the edge at the pin. With PPS_CTRL
-bit 0 set, the signed value of TOD_ADJUST is added to TOD_NS once, at the first
-``pps_in`` edge after TOD_ADJUST was written. The correction range of 32,767 ns a second
-holds the time only while ``clk_core`` stays within 32 ppm of the PPS source.
+bit 0 set, every ``pps_in`` edge steps TOD_NS so that the edge falls on a second
+boundary, the nearer way round. A stamp below 500,000,000 ns is taken as a late edge and
+TOD_NS restarts from the latency of the edge, and a stamp at or above it as an early edge,
+after which TOD_NS and TOD_SEC carry into the next second. The signed value of TOD_ADJUST
+is added to TOD_NS once, at the first ``pps_in`` edge after TOD_ADJUST was written,
+whether or not the discipline is enabled, so that software can also steer the time by
+itself.
 
 With PPS_CTRL bit 1 set, ``pps_out`` rises in the cycle in which TOD_NS returns to 0 and
 stays high for PPS_CTRL [31:8] cycles. A width of 0 gives no pulse.
@@ -669,7 +673,8 @@ accepted in every other case. A frame accepted at its end updates the word as fo
 * In every case age = 0.
 
 With AGING_PERIOD above 0 the chip visits one handle every AGING_PERIOD cycles, in
-turn, and adds one to its age, up to 15. When the age reaches 15, take_any is set.
+turn, and adds one to its age, up to 15. A visit takes a read and a write slot of the
+history memory, which come in pairs of two cycles, so a period of 1 acts as 2. When the age reaches 15, take_any is set.
 
 A write of the low half is held in the chip. A write of the high half writes both halves
 into the history word as one update. Each half read is a separate read of the word, so

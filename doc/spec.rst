@@ -516,8 +516,8 @@ in-flight table. Each port uses only its own record.
 5.5 Aging and SPI access
 ------------------------
 
-The aging sweep visits one handle every AGING_PERIOD cycles (0 turns it off) and adds one
-to its age, saturating. When the age reaches 15, take_any is set. A stream with no
+The aging sweep visits one handle every AGING_PERIOD cycles (0 turns it off, and 1 acts
+as 2 because a visit needs a read and a write slot) and adds one to its age, saturating. When the age reaches 15, take_any is set. A stream with no
 accepted frame therefore gets take_any between 14 and 15 full sweeps after its last
 accepted frame, a sweep taking 512 x AGING_PERIOD cycles. The SPI reads and writes a
 history word as two 32-bit halves, and the write of the high half commits both halves
