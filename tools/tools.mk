@@ -1,0 +1,65 @@
+# ============================================================================
+# tools.mk   Calls of gatesyn, laypnr and eqcheck for the Makefile
+# ============================================================================
+
+TOOLS          := gatesyn laypnr eqcheck poppy
+EQCHECK_BUDGET ?= 3600
+
+SYNTH_MACROS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+                RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist \
+                RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(1) netlist, $(2) folder for stages, reports and log. The sources are
+# copied first, so that the equivalence check reads exactly what was built.
+synthesize = mkdir -p $(2) && rm -rf $(2)/sources && mkdir $(2)/sources && \
+    cp $(SOURCES) $(2)/sources/ && \
+    echo $(addprefix $(2)/sources/,$(notdir $(SOURCES))) > $(2)/sources.txt && \
+    env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$$(cat $(2)/sources.txt)" SYNTH_NETLIST=$(1) \
+        SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2) NUM_TC=$(NUM_TC) \
+        SYNTH_THREADS=$(THREADS) SYNTH_MACROS="$(SYNTH_MACROS)" \
+        gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || \
+    { tail -30 $(2)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# OpenROAD's warnings for an SDC name that matches nothing, or a
+# constraint left empty by one
+UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found| does nothing)
+
+# $(1) stage script under flow/, $(2) input database or empty for the
+# netlist, $(3) sign-off mode for reports
+layout = mkdir -p $(LAYOUT) && \
+    env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(THREADS) FLOW_TOP=$(TOP) \
+        FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_RESULTS=$(LAYOUT) \
+        $(if $(2),FLOW_INPUT_DB=$(2)) $(if $(3),FLOW_MODE=$(3)) \
+        laypnr -exit flow/$(1).tcl > $(LAYOUT)/$(1).log 2>&1 || \
+    { tail -30 $(LAYOUT)/$(1).log; exit 1; }; \
+    if grep -E '$(UNMATCHED)' $(LAYOUT)/$(1).log; then \
+        echo "$(1): a constraint matches nothing"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# $(1) work folder, $(2) netlist, $(3) folder of its synthesis
+equivalence = env TOP=$(TOP) NUM_TC=$(NUM_TC) THREADS=$(THREADS) \
+        SYNTH_MACROS="$(SYNTH_MACROS)" EQCHECK_BUDGET=$(EQCHECK_BUDGET) \
+        bash tools/eqcheck/run.sh $(1) $(2) $(3)/stages $$(cat $(3)/sources.txt) > $(1).log 2>&1 || \
+    { grep -v 'SV-265' $(1).log | tail -20; exit 1; }; \
+    tail -1 $(1).log
+
+# ----------------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------------
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
