@@ -1,0 +1,27 @@
+# ============================================================================
+# flow.sdc   Constraints for synthesis, placement and repair
+# ============================================================================
+
+source constraints/func_timing.sdc
+
+# ----------------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------------
+
+# test_mode and scan_en stay free here, so the clock muxes carry clk_core
+# into every domain and repair sees the shift paths for hold. Both come
+# from the tester on clk_core.
+set test_inputs [get_ports {test_mode scan_en}]
+set_input_delay -clock clk_core -max 2.0 $test_inputs
+set_input_delay -clock clk_core -min 0.0 $test_inputs
+
+# ----------------------------------------------------------------------------
+# Clock muxes
+# ----------------------------------------------------------------------------
+
+# With test_mode free the muxes carry clk_core into the MAC and SPI domains
+# as well, where it stands for scan shift only. The three clocks are kept
+# apart here, so the board's inputs are not timed against clk_core and
+# shift paths keep their own clk_core timing; the crossing bounds stay in the
+# sign-off modes.
+set_clock_groups -asynchronous -group clk_core -group ref_clk -group spi_sck

@@ -1,0 +1,102 @@
+# ============================================================================
+# settings.tcl   Floorplan, pad ring and scan settings of the chip
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Standard-cell area, with every flop counted as its scan flop, over the core
+# less macros, halos and the keep-out
+set utilization_target    0.53
+
+# Bond pad (70 um) and seal-ring offset (70 um) outside the pad ring
+set pad_ring_offset       140.0
+set pad_depth             180.0
+set pad_width             80.0
+set core_to_pads          35.0
+
+# Least flank and channel widths that the north-south traffic needs
+set flank_min             120.0
+set channel_min           100.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Instance, orientation and lower-left corner relative to the core's
+# lower-left corner, in um. Banks 0 and 1 face the spine from above, banks 2
+# and 3 from below.
+set macro_halo            20.0
+set macro_places {
+    u_bank0         R0  200.0   1043.5
+    u_bank1         R0  1115.5  1043.5
+    u_bank2         MX  200.0   300.0
+    u_bank3         MX  1115.5  300.0
+    u_gate_list     R0  200.0   1714.6
+    u_copy_desc     MX  1115.5  1400.0
+    u_cell_link     MX  1572.0  1400.0
+    u_history       MX  200.0   0.0
+    u_stream_table  MX  1115.5  0.0
+}
+
+# Process monitor and ESD clamp area at the core's north-east corner
+set keepout_size          300.0
+
+# ----------------------------------------------------------------------------
+# Pad ring
+# ----------------------------------------------------------------------------
+
+# Pads of each side in row order: north and south from west to east, east
+# and west from south to north. VDD, VSS, IOVDD and IOVSS stand for the next
+# free supply pad of that kind. GAP takes an equal share of the spare length.
+# Supply pads stand in front of the keep-out and of the macros on the edge.
+set rmii_pins {rxd[0] rxd[1] crs_dv rx_er txd[0] txd[1] tx_en}
+
+proc rmii_pads {port} {
+    lmap pin $::rmii_pins { string cat rmii${port}_ $pin }
+}
+
+set pads_north [list {*}[rmii_pads 0] spi_sck spi_cs_n spi_mosi spi_miso GAP \
+                     {*}[rmii_pads 1] VDD VSS IOVDD IOVSS]
+set pads_east  [list {*}[rmii_pads 3] pps_in pps_out GAP \
+                     {*}[rmii_pads 2] VDD VSS IOVDD IOVSS]
+set pads_south [list {*}[rmii_pads 5] VDD VSS GAP \
+                     clk_core ref_clk rst_n scan_en test_mode GAP {*}[rmii_pads 4]]
+set pads_west  [list {*}[rmii_pads 6] GAP mdc mdio irq VDD VSS IOVDD IOVSS GAP \
+                     {*}[rmii_pads 7]]
+
+# Some supply pads break the kit's rules where they abut another pad
+set pad_spacing           2.0
+
+set supply_masters {
+    VDD    sg13g2_IOPadVdd
+    VSS    sg13g2_IOPadVss
+    IOVDD  sg13g2_IOPadIOVdd
+    IOVSS  sg13g2_IOPadIOVss
+}
+set corner_master         sg13g2_Corner
+set io_fillers            {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+                           sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bond_pad_master       bondpad_70x70
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers         {Metal2 Metal5}
+set keepout_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains           8
+set scan_balance          4
+set scan_flops {
+    sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+}
+set scan_mux              sg13g2_mux2_1
