@@ -1,0 +1,223 @@
+// ============================================================================
+// eligibility.sv   One release check per cycle over eight ports
+// ============================================================================
+
+module eligibility
+  import sangay_pkg::*;
+#(
+  parameter int NUM_TC = 8
+) (
+  input  logic                                         clk,
+  input  logic                                         rst_n,
+
+  input  logic [NUM_PORTS-1:0][TC_MAX-1:0]             head_valid,
+  input  logic [NUM_PORTS-1:0][TC_MAX-1:0]             second_valid,
+  input  logic [NUM_PORTS-1:0][TC_MAX-1:0][LEN_W-1:0]  head_length,
+  input  logic [NUM_PORTS-1:0][TC_MAX-1:0][LEN_W-1:0]  second_length,
+
+  input  logic [NUM_PORTS-1:0][TC_MAX-1:0]             gate_states,
+  output logic [NUM_PORTS-1:0]                         ann_valid,
+  output logic [NUM_PORTS-1:0][TC_W-1:0]               ann_tc,
+  input  logic [NUM_PORTS-1:0]                         ge_open,
+  input  logic [NUM_PORTS-1:0][TIME_W-1:0]             ge_time_left,
+
+  output logic                                         release_valid,
+  output logic [2:0]                                   release_port,
+  output logic [TC_W-1:0]                              release_tc,
+
+  input  logic [NUM_PORTS-1:0]                         copy_done,
+  input  logic [NUM_PORTS-1:0]                         port_reset,
+  input  logic [NUM_PORTS-1:0]                         port_enable,
+
+  output logic                                         check,
+  output logic                                         pending
+);
+
+  localparam logic [TIME_W-1:0] START_ALLOWANCE = TIME_W'(64);
+  localparam logic [LEN_W:0]    WIRE_OVERHEAD   = (LEN_W+1)'(24);
+
+  // Candidate under check
+  logic                                  candidate_valid;
+  logic [2:0]                            candidate_port;
+  logic [TC_W-1:0]                       candidate_tc;
+
+  // Per-port release state
+  logic [NUM_PORTS-1:0][TIME_W-1:0]      committed;
+  logic [NUM_PORTS-1:0][1:0]             released;
+  logic [NUM_PORTS-1:0][TIME_W-1:0]      younger_reload;
+  logic [NUM_PORTS-1:0]                  done;
+  logic [NUM_PORTS-1:0][TIME_W-1:0]      reload;
+  logic [NUM_PORTS-1:0][TIME_W-1:0]      committed_now;
+  logic [NUM_PORTS-1:0][1:0]             released_now;
+
+  // Check
+  logic                                  use_second;
+  logic                                  candidate_present;
+  logic [LEN_W-1:0]                      candidate_length;
+  logic [TIME_W-1:0]                     candidate_tx;
+  logic signed [TIME_W+1:0]              budget;
+  logic signed [TIME_W+1:0]              limit;
+  logic                                  fits;
+  logic                                  release_now;
+  logic [TIME_W-1:0]                     committed_sum;
+
+  // Selection
+  logic [NUM_PORTS-1:0][TC_MAX-1:0]      ready;
+  logic [NUM_PORTS-1:0]                  port_ok;
+  logic [NUM_PORTS-1:0][TC_W-1:0]        best_tc;
+  logic [2:0]                            first_port;
+  logic [2:0]                            scan_port;
+  logic                                  select_any;
+  logic [2:0]                            select_port;
+  logic                                  stale;
+  logic                                  checking;
+
+  // Copies finished and the committed time they leave: the other released
+  // copy's transmission time plus the start allowance
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      done[p]          = copy_done[p] && (released[p] != 2'd0);
+      reload[p]        = (released[p] == 2'd2) ? younger_reload[p] : START_ALLOWANCE;
+      committed_now[p] = done[p] ? reload[p] : committed[p];
+      released_now[p]  = released[p] - 2'(done[p]);
+    end
+  end
+
+  // The head shown for the queue released last cycle has already gone, so
+  // its second copy is the one to check
+  assign use_second        = release_valid && (release_port == candidate_port) && (release_tc == candidate_tc);
+  assign candidate_present = use_second ? second_valid[candidate_port][candidate_tc] : head_valid[candidate_port][candidate_tc];
+  assign candidate_length  = use_second ? second_length[candidate_port][candidate_tc] : head_length[candidate_port][candidate_tc];
+  assign candidate_tx      = TIME_W'({({1'b0, candidate_length} + WIRE_OVERHEAD), 3'b000});
+
+  // Fit test as length <= (time left - committed) / 8 - 24, which is exact
+  // for a transmission time of 8 cycles a byte and keeps one adder before
+  // the compare
+  assign budget = signed'({2'b00, ge_time_left[candidate_port]}) - signed'({2'b00, committed_now[candidate_port]});
+  assign limit  = (budget >>> 3) - signed'((TIME_W+2)'(24));
+  assign fits   = !limit[TIME_W+1] && (signed'({{(TIME_W+2-LEN_W){1'b0}}, candidate_length}) <= limit);
+
+  assign release_now = candidate_valid
+                    && candidate_present
+                    && ge_open[candidate_port]
+                    && port_enable[candidate_port]
+                    && !port_reset[candidate_port]
+                    && (released_now[candidate_port] < 2'd2)
+                    && fits;
+
+  assign committed_sum = committed_now[candidate_port] + candidate_tx;
+
+  // Committed time, released copies and their transmission times
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed      <= '0;
+      released       <= '0;
+      younger_reload <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (port_reset[p]) begin
+          committed[p] <= '0;
+          released[p]  <= '0;
+        end else if (release_now && (candidate_port == 3'(p))) begin
+          committed[p] <= committed_sum;
+          released[p]  <= released_now[p] + 2'd1;
+          if (released_now[p] == 2'd1) begin
+            younger_reload[p] <= candidate_tx + START_ALLOWANCE;
+          end
+        end else begin
+          released[p] <= released_now[p];
+          if (done[p]) begin
+            committed[p] <= reload[p];
+          end else if (committed[p] != '0) begin
+            committed[p] <= committed[p] - TIME_W'(1);
+          end
+        end
+      end
+    end
+  end
+
+  // Release to the queue manager
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+      release_port  <= '0;
+      release_tc    <= '0;
+    end else begin
+      release_valid <= release_now;
+      release_port  <= candidate_port;
+      release_tc    <= candidate_tc;
+    end
+  end
+
+  // Next candidate. The check running now is assumed to release, so its
+  // queue offers its second copy and its port one slot fewer. A queue with a
+  // release still unseen by the queue manager and one under check offers
+  // nothing, because its third copy is not in registers.
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ready[p]   = '0;
+      best_tc[p] = '0;
+      for (int t = 0; t < TC_MAX; t++) begin
+        stale    = release_valid && (release_port == 3'(p)) && (release_tc == TC_W'(t));
+        checking = candidate_valid && (candidate_port == 3'(p)) && (candidate_tc == TC_W'(t));
+        if (t < NUM_TC) begin
+          if (stale && checking) begin
+            ready[p][t] = 1'b0;
+          end else if (stale || checking) begin
+            ready[p][t] = gate_states[p][t] && second_valid[p][t];
+          end else begin
+            ready[p][t] = gate_states[p][t] && head_valid[p][t];
+          end
+        end
+        if (ready[p][t]) begin
+          best_tc[p] = TC_W'(t);
+        end
+      end
+      port_ok[p] = port_enable[p]
+                && !port_reset[p]
+                && ((3'(released[p]) + 3'(candidate_valid && (candidate_port == 3'(p)))) < 3'd2)
+                && (ready[p] != '0);
+    end
+  end
+
+  // Round robin over ports
+  always_comb begin
+    select_any  = 1'b0;
+    select_port = '0;
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      scan_port = first_port + 3'(k);
+      if (!select_any && port_ok[scan_port]) begin
+        select_any  = 1'b1;
+        select_port = scan_port;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate_port  <= '0;
+      candidate_tc    <= '0;
+      first_port      <= '0;
+    end else begin
+      candidate_valid <= select_any;
+      candidate_port  <= select_port;
+      candidate_tc    <= best_tc[select_port];
+      if (select_any) begin
+        first_port <= select_port + 3'd1;
+      end
+    end
+  end
+
+  // Announcement to the gate engines
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ann_valid[p] = select_any && (select_port == 3'(p));
+      ann_tc[p]    = best_tc[p];
+    end
+  end
+
+  assign check   = candidate_valid;
+  assign pending = select_any;
+
+endmodule
