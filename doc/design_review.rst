@@ -197,7 +197,7 @@ of the Sangay-TSN specification, section 15.
        can overrun its gate.
      - Serious
      - On each copy completion the committed time is reloaded with the other released
-       copy's duration plus START_ALLOWANCE (64 cycles).
+       copy's duration plus START_ALLOWANCE (256 cycles).
      - gates
    * - 25
      - Several ports reset together with the buffer full of seven-way multicast need

@@ -238,8 +238,9 @@ A frame accepted at its end gets one copy in the queue of (port, class) on each 
 its final mask. Each queue sends in the order in which its copies were linked. A copy is
 released only when its class's gate is open and its whole transmission (length + 24
 bytes of FCS, preamble and gap, at 80 ns a byte) ends before that gate closes. The
-candidate of a port is its highest class that is open and not empty, so a lower class is
-checked only when no higher class is open and not empty. A head copy longer than
+candidate of a port is its highest class that is open and not empty. After a failed check
+of a class, the port's next candidate is the highest open non-empty class below it, so a
+class whose head copy doesn't fit never holds back a lower class whose copy fits. A head copy longer than
 MAX_SDU of its port and class is not sent. With GATE_CTRL bit 0 at 0 every gate of the
 port is open and never closes.
 

@@ -644,7 +644,10 @@ allowed, because its close times can then fall behind.
 The candidate for cycle k is chosen in cycle k-1 by round robin over the ports that have
 a free release slot (fewer than two released copies), are enabled and not in reset, and
 have a non-empty queue whose gate is open. Within a port the highest class that is
-non-empty and open is taken. In cycle k the candidate is released when
+non-empty and open is taken, except after a failed check of class t on that port, when
+the highest open non-empty class below t is taken (wrapping to the top after the
+lowest). A class whose head copy does not fit therefore never keeps a lower class whose
+copy fits from being sent. In cycle k the candidate is released when
 
     open and committed + tx_time(length) <= time_left,
 
@@ -659,14 +662,17 @@ The committed time is counted in core cycles while the bytes leave at the rate o
 ``ref_clk``, which is asynchronous to ``clk_core``. Without correction the difference
 would add up over back-to-back frames. When ``port_egress`` reports that a copy is done,
 the port's committed time is therefore reloaded with the other released copy's tx_time
-(zero if there is none) plus START_ALLOWANCE, 64 cycles. The error is then bounded by one
+(zero if there is none) plus START_ALLOWANCE, 256 cycles. The error is then bounded by one
 or two frames of clock difference, which is 2.5 cycles over two maximum frames at
 100 ppm.
 
-START_ALLOWANCE covers the time from the copy-done report to the end of that copy's FCS
-at the pins, and the next copy's tx_time counts its gap, preamble, bytes and FCS from
-there. ``port_egress`` therefore reports a copy done no earlier than 64 cycles (eight
-byte times) before the copy's last FCS bit leaves the pins. On a port that was idle for
+START_ALLOWANCE covers the time from the copy-done report to the end of that copy's gap
+at the pins, and the next copy's tx_time counts its preamble, bytes, FCS and gap from
+there. ``port_egress`` reports a copy done when its last byte enters the transmit FIFO.
+Behind it the port still sends at most 8 bytes from the FIFO, about 5 bytes from the FCS
+delay line, the 4-byte FCS and the 12-byte gap, which is 29 byte times or 232 cycles, so
+256 cycles bound it with margin. Only transmitted copies are reported done, because a
+drained copy never held a release slot. On a port that was idle for
 at least one gap, the 96 cycles of gap in tx_time cover the release latency instead, so
 the first preamble bit of a copy released to an idle port must reach the pins within
 96 cycles (960 ns) of its release.
