@@ -7,6 +7,7 @@ module bank_arbiter #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [REQUESTERS-1:0] request,
   input  logic [REQUESTERS-1:0] prio,
   output logic [REQUESTERS-1:0] grant
@@ -69,14 +70,36 @@ module bank_arbiter #(
   end
 
   // Pointer update on grant
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic high_clock;
+  logic low_clock;
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (use_high),
+    .test_enable (scan_en),
+    .gclk        (high_clock)
+  );
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (!use_high && (|request)),
+    .test_enable (scan_en),
+    .gclk        (low_clock)
+  );
+
+  always_ff @(posedge high_clock or negedge rst_n) begin
     if (!rst_n) begin
       mask_high <= '1;
-      mask_low  <= '1;
-    end else if (use_high) begin
+    end else begin
       mask_high <= high_next;
-    end else if (|request) begin
-      mask_low  <= low_next;
+    end
+  end
+
+  always_ff @(posedge low_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_low <= '1;
+    end else begin
+      mask_low <= low_next;
     end
   end
 

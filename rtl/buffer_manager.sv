@@ -7,6 +7,7 @@ module buffer_manager
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic [NUM_PORTS-1:0]               alloc_req,
   input  logic [NUM_PORTS-1:0]               alloc_link,
@@ -68,12 +69,20 @@ module buffer_manager
 
   // Every cell is written once with next = cell + 1, so the free list starts as 0, 1, ... 511
   logic [COUNT_W-1:0] init_count;
+  logic               init_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (!init_done),
+    .test_enable (scan_en),
+    .gclk        (init_clock)
+  );
+
+  always_ff @(posedge init_clock or negedge rst_n) begin
     if (!rst_n) begin
       init_count <= '0;
       init_done  <= 1'b0;
-    end else if (!init_done) begin
+    end else begin
       init_count <= init_count + 1'b1;
       init_done  <= (init_count == COUNT_W'(NUM_CELLS - 1));
     end
@@ -211,17 +220,38 @@ module buffer_manager
   logic [LINK_W-1:0] link_data;
   logic [LINK_W-1:0] sram_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic slot_clock;
+  logic turn_clock;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (issue_slot),
+    .test_enable (scan_en),
+    .gclk        (slot_clock)
+  );
+
+  clock_gate u_turn_gate (
+    .clk         (clk),
+    .enable      (issue_request),
+    .test_enable (scan_en),
+    .gclk        (turn_clock)
+  );
+
+  always_ff @(posedge slot_clock or negedge rst_n) begin
     if (!rst_n) begin
       op_read   <= '0;
       op_modify <= '0;
-      turn_mask <= '1;
-    end else if (issue_slot) begin
+    end else begin
       op_read   <= issue;
       op_modify <= op_read;
-      if (issue_request) begin
-        turn_mask <= turn_next;
-      end
+    end
+  end
+
+  always_ff @(posedge turn_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_mask <= '1;
+    end else begin
+      turn_mask <= turn_next;
     end
   end
 
@@ -263,21 +293,56 @@ module buffer_manager
     released    = (op_modify.op == OP_DECREMENT) && (decremented == '0);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Operations that move the head, and the free-list state they load
+  logic head_load;
+  logic count_load;
+  logic spare_load;
+  logic write_clock;
+  logic head_clock;
+  logic count_clock;
+  logic spare_clock;
+
+  assign head_load  = modify && ((op_modify.op == OP_REFILL) || (op_modify.op == OP_FREE) ||
+                                 ((op_modify.op == OP_DECREMENT) && released));
+  assign count_load = !init_done || head_load;
+  assign spare_load = modify && (op_modify.op == OP_REFILL);
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (modify),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gclk        (head_clock)
+  );
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gclk        (count_clock)
+  );
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gclk        (spare_clock)
+  );
+
+  // Write register of the link memory
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid  <= 1'b0;
-      write_cell   <= '0;
-      write_data   <= '0;
-      write_mask   <= '0;
-      head         <= '0;
-      list_count   <= '0;
-      spare_valid  <= 1'b0;
-      spare_cell   <= '0;
-      refill_busy  <= 1'b0;
-      chain_count  <= '0;
-    end else if (!init_done) begin
-      list_count <= COUNT_W'(NUM_CELLS);
-    end else if (modify) begin
+      write_valid <= 1'b0;
+      write_cell  <= '0;
+      write_data  <= '0;
+      write_mask  <= '0;
+    end else begin
       write_valid <= 1'b0;
       write_cell  <= op_modify.address;
       write_data  <= '0;
@@ -288,11 +353,6 @@ module buffer_manager
           write_valid <= 1'b1;
           write_data  <= LINK_W'(op_modify.refs) << REFS_LSB;
           write_mask  <= REFS_MASK;
-          if (op_modify.link) begin
-            chain_count[op_modify.port] <= chain_count[op_modify.port] + 1'b1;
-          end else begin
-            chain_count[op_modify.port] <= COUNT_W'(1);
-          end
         end
 
         OP_LINK: begin
@@ -301,22 +361,11 @@ module buffer_manager
           write_mask  <= NEXT_MASK;
         end
 
-        OP_REFILL: begin
-          spare_valid <= 1'b1;
-          spare_cell  <= op_modify.address;
-          head        <= merged_next;
-          list_count  <= list_count - 1'b1;
-          refill_busy <= 1'b0;
-        end
-
         // Splice: last.next = head, head = first
         OP_FREE: begin
           write_valid <= 1'b1;
           write_data  <= LINK_W'(head) << NEXT_LSB;
           write_mask  <= NEXT_MASK;
-          head        <= op_modify.operand;
-          list_count  <= list_count + chain_count[op_modify.port];
-          chain_count[op_modify.port] <= '0;
         end
 
         // Push at zero writes the whole word
@@ -325,8 +374,6 @@ module buffer_manager
           if (released) begin
             write_data <= LINK_W'(head) << NEXT_LSB;
             write_mask <= NEXT_MASK | REFS_MASK;
-            head       <= op_modify.address;
-            list_count <= list_count + 1'b1;
           end else begin
             write_data <= LINK_W'(decremented) << REFS_LSB;
             write_mask <= REFS_MASK;
@@ -336,6 +383,55 @@ module buffer_manager
         default: begin
         end
       endcase
+    end
+  end
+
+  // Head of the free list
+  always_ff @(posedge head_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      case (op_modify.op)
+        OP_REFILL: head <= merged_next;
+        OP_FREE:   head <= op_modify.operand;
+        default:   head <= op_modify.address;
+      endcase
+    end
+  end
+
+  // Cells on the list, set to all cells during the initialisation
+  always_ff @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      list_count <= '0;
+    end else if (!init_done) begin
+      list_count <= COUNT_W'(NUM_CELLS);
+    end else begin
+      case (op_modify.op)
+        OP_REFILL: list_count <= list_count - 1'b1;
+        OP_FREE:   list_count <= list_count + chain_count[op_modify.port];
+        default:   list_count <= list_count + 1'b1;
+      endcase
+    end
+  end
+
+  always_ff @(posedge spare_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_cell <= '0;
+    end else begin
+      spare_cell <= op_modify.address;
+    end
+  end
+
+  // Spare cell and refill state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      refill_busy <= 1'b0;
+    end else if (modify) begin
+      if (op_modify.op == OP_REFILL) begin
+        spare_valid <= 1'b1;
+        refill_busy <= 1'b0;
+      end
     end else if (issue_slot) begin
       if (issue.op == OP_ALLOC) begin
         spare_valid <= 1'b0;
@@ -344,6 +440,34 @@ module buffer_manager
         refill_busy <= 1'b1;
       end
     end
+  end
+
+  // Cells allocated to each port's frame so far
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_chain
+    logic               chain_clock;
+    logic [COUNT_W-1:0] count;
+
+    clock_gate u_chain_gate (
+      .clk         (clk),
+      .enable      (modify && (op_modify.port == PORT_W'(p)) &&
+                    ((op_modify.op == OP_ALLOC) || (op_modify.op == OP_FREE))),
+      .test_enable (scan_en),
+      .gclk        (chain_clock)
+    );
+
+    always_ff @(posedge chain_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (op_modify.op == OP_FREE) begin
+        count <= '0;
+      end else if (op_modify.link) begin
+        count <= count + 1'b1;
+      end else begin
+        count <= COUNT_W'(1);
+      end
+    end
+
+    assign chain_count[p] = count;
   end
 
   // ==========================================================================
@@ -361,22 +485,48 @@ module buffer_manager
     if (!rst_n) begin
       alloc_grant <= '0;
       alloc_fail  <= '0;
-      alloc_cell  <= '0;
       free_ack    <= '0;
       bm_ack      <= '0;
-      bm_next     <= '0;
     end else begin
       alloc_grant <= (op_modify.op == OP_ALLOC) ? modify_port : '0;
       alloc_fail  <= (op_modify.op == OP_FAIL) ? modify_port : '0;
       free_ack    <= (op_modify.op == OP_FREE) ? modify_port : '0;
       bm_ack      <= ((op_modify.op == OP_READ_NEXT) || (op_modify.op == OP_DECREMENT)) ?
                      modify_port : '0;
-      if (modify && (op_modify.op == OP_ALLOC)) begin
-        alloc_cell <= op_modify.address;
-      end
-      if (modify && (op_modify.op == OP_READ_NEXT)) begin
-        bm_next <= merged_next;
-      end
+    end
+  end
+
+  // Answer fields
+  logic cell_clock;
+  logic next_clock;
+
+  clock_gate u_cell_gate (
+    .clk         (clk),
+    .enable      (modify && (op_modify.op == OP_ALLOC)),
+    .test_enable (scan_en),
+    .gclk        (cell_clock)
+  );
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (modify && (op_modify.op == OP_READ_NEXT)),
+    .test_enable (scan_en),
+    .gclk        (next_clock)
+  );
+
+  always_ff @(posedge cell_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_cell <= '0;
+    end else begin
+      alloc_cell <= op_modify.address;
+    end
+  end
+
+  always_ff @(posedge next_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bm_next <= '0;
+    end else begin
+      bm_next <= merged_next;
     end
   end
 

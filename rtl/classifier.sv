@@ -10,6 +10,7 @@ module classifier
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // Header requests
   input  logic [NUM_PORTS-1:0]               hdr_req,
@@ -201,12 +202,22 @@ module classifier
     read_table   <= lookup_table;
     read_rtag    <= lookup_rtag;
     read_seq     <= lookup_seq;
-    if (read_valid) begin
-      entry_port <= read_port;
-      entry_rtag <= read_rtag;
-      entry_seq  <= read_seq;
-      entry_word <= read_table ? table_rdata : port_default[read_port];
-    end
+  end
+
+  logic entry_clock;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gclk        (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry_port <= read_port;
+    entry_rtag <= read_rtag;
+    entry_seq  <= read_seq;
+    entry_word <= read_table ? table_rdata : port_default[read_port];
   end
 
   // ==========================================================================
@@ -316,16 +327,23 @@ module classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide_load) begin
-      decide_port    <= entry_port;
-      decide_mask    <= entry_mask;
-      decide_tc      <= entry_tc;
-      decide_usable  <= entry_usable;
-      decide_recover <= entry_check;
-      hc_handle      <= entry_word[HANDLE_LSB +: HANDLE_W];
-      hc_seq         <= entry_seq;
-    end
+  logic decide_clock;
+
+  clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (decide_load),
+    .test_enable (scan_en),
+    .gclk        (decide_clock)
+  );
+
+  always_ff @(posedge decide_clock) begin
+    decide_port    <= entry_port;
+    decide_mask    <= entry_mask;
+    decide_tc      <= entry_tc;
+    decide_usable  <= entry_usable;
+    decide_recover <= entry_check;
+    hc_handle      <= entry_word[HANDLE_LSB +: HANDLE_W];
+    hc_seq         <= entry_seq;
   end
 
   // ==========================================================================
@@ -356,12 +374,19 @@ module classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      res_mask   <= kept_mask;
-      res_handle <= hc_handle;
-      res_tc     <= decide_tc;
-    end
+  logic result_clock;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gclk        (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    res_mask   <= kept_mask;
+    res_handle <= hc_handle;
+    res_tc     <= decide_tc;
   end
 
   // ==========================================================================
@@ -390,10 +415,17 @@ module classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (spi_read) begin
-      st_rdata <= table_rdata;
-    end
+  logic spi_clock;
+
+  clock_gate u_spi_gate (
+    .clk         (clk),
+    .enable      (spi_read),
+    .test_enable (scan_en),
+    .gclk        (spi_clock)
+  );
+
+  always_ff @(posedge spi_clock) begin
+    st_rdata <= table_rdata;
   end
 
   // ==========================================================================

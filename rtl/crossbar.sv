@@ -7,6 +7,7 @@ module crossbar
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   input  logic [NUM_PORTS-1:0]               wr_req,
   input  logic [NUM_PORTS-1:0]               wr_prio,
@@ -63,15 +64,11 @@ module crossbar
     if (!rst_n) begin
       request_valid <= '0;
       request_prio  <= '0;
-      request_bank  <= '0;
-      request_row   <= '0;
     end else begin
       request_prio <= incoming_prio;
       for (int i = 0; i < REQUESTERS; i++) begin
         if (incoming_req[i] && ready[i]) begin
           request_valid[i] <= 1'b1;
-          request_bank[i]  <= incoming_bank[i];
-          request_row[i]   <= incoming_row[i];
         end else if (granted[i]) begin
           request_valid[i] <= 1'b0;
         end
@@ -79,12 +76,40 @@ module crossbar
     end
   end
 
-  // Write data
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NUM_PORTS; i++) begin
-      if (wr_req[i] && ready[i]) begin
-        request_data[i] <= wr_data[i];
+  // Address and write data, each requester on its own gated clock
+  for (genvar i = 0; i < REQUESTERS; i++) begin : g_request
+    logic             load_clock;
+    logic [1:0]       bank;
+    logic [ROW_W-1:0] row;
+
+    clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (incoming_req[i] && ready[i]),
+      .test_enable (scan_en),
+      .gclk        (load_clock)
+    );
+
+    always_ff @(posedge load_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        bank <= '0;
+        row  <= '0;
+      end else begin
+        bank <= incoming_bank[i];
+        row  <= incoming_row[i];
       end
+    end
+
+    assign request_bank[i] = bank;
+    assign request_row[i]  = row;
+
+    if (i < NUM_PORTS) begin : g_write
+      logic [63:0] data;
+
+      always_ff @(posedge load_clock) begin
+        data <= wr_data[i];
+      end
+
+      assign request_data[i] = data;
     end
   end
 
@@ -115,6 +140,7 @@ module crossbar
     ) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
+      .scan_en (scan_en),
       .request (bank_request[b]),
       .prio    (request_prio),
       .grant   (bank_grant[b])

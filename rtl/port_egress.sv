@@ -9,6 +9,7 @@ module port_egress
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              port_reset,
 
   input  logic              copy_valid,
@@ -59,31 +60,51 @@ module port_egress
   logic [1:0][LEN_W-1:0]  slot_length;
   logic [1:0]             slot_drain;
   logic [1:0]             copy_count;
+  logic [1:0]             count_next;
   logic                   copy_write;
   logic                   copy_read;
   logic                   oldest_walked;
   logic                   accept;
   logic                   release_copy;
 
-  assign copy_ready = (copy_count != 2'd2);
   assign accept     = copy_valid && copy_ready;
+  assign count_next = copy_count + {1'b0, accept} - {1'b0, release_copy};
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      slot_first[copy_write]  <= copy_first;
-      slot_length[copy_write] <= copy_length;
-      slot_drain[copy_write]  <= copy_drain;
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic              load_clock;
+    logic [CELL_W-1:0] first;
+    logic [LEN_W-1:0]  length;
+    logic              drain;
+
+    clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (accept && (copy_write == 1'(i))),
+      .test_enable (scan_en),
+      .gclk        (load_clock)
+    );
+
+    always_ff @(posedge load_clock) begin
+      first  <= copy_first;
+      length <= copy_length;
+      drain  <= copy_drain;
     end
+
+    assign slot_first[i]  = first;
+    assign slot_length[i] = length;
+    assign slot_drain[i]  = drain;
   end
 
-  // A copy is held from its acceptance to the decrement of its last cell
+  // A copy is held from its acceptance to the decrement of its last cell. copy_ready is loaded
+  // from the next count, so other units see a register and the same cycle timing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_count <= '0;
+      copy_ready <= 1'b1;
       copy_write <= 1'b0;
       copy_read  <= 1'b0;
     end else begin
-      copy_count <= copy_count + {1'b0, accept} - {1'b0, release_copy};
+      copy_count <= count_next;
+      copy_ready <= (count_next != 2'd2);
       if (accept) begin
         copy_write <= !copy_write;
       end
@@ -120,9 +141,13 @@ module port_egress
   logic               cell_issued;
   logic               drain_mode;
   logic               advance;
+  logic               walk_step;
+  logic               next_load;
 
   logic [COUNT_W-1:0] inflight;
+  logic [COUNT_W-1:0] inflight_next;
   logic [COUNT_W-1:0] staged;
+  logic [COUNT_W-1:0] staged_next;
   logic               load_read;
   logic               capture;
 
@@ -140,41 +165,30 @@ module port_egress
   assign advance = walk_active && !decrement_pending && (drain_mode || cell_issued) &&
                    (last_cell || next_valid);
 
+  assign walk_step = load_copy || (advance && !last_cell);
+  assign next_load = bm_req && bm_ack && (bm_op == BM_READ_NEXT);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_active     <= 1'b0;
-      walk_cell       <= '0;
-      walk_cells_left <= '0;
-      walk_last_words <= '0;
-      walk_last_bytes <= '0;
-      walk_drain      <= 1'b0;
-      walk_word       <= '0;
-      next_cell       <= '0;
-      next_valid      <= 1'b0;
-      oldest_walked   <= 1'b0;
+      walk_active   <= 1'b0;
+      walk_word     <= '0;
+      next_valid    <= 1'b0;
+      oldest_walked <= 1'b0;
     end else begin
       if (load_copy) begin
-        walk_active     <= 1'b1;
-        walk_cell       <= slot_first[load_slot];
-        walk_cells_left <= load_offset[LEN_W-1:6];
-        walk_last_words <= load_offset[5:3];
-        walk_last_bytes <= load_offset[2:0];
-        walk_drain      <= slot_drain[load_slot];
-        walk_word       <= '0;
-        next_valid      <= 1'b0;
+        walk_active <= 1'b1;
+        walk_word   <= '0;
+        next_valid  <= 1'b0;
       end else if (advance && last_cell) begin
-        walk_active     <= 1'b0;
+        walk_active <= 1'b0;
       end else if (advance) begin
-        walk_cell       <= next_cell;
-        walk_cells_left <= walk_cells_left - 1'b1;
-        walk_word       <= '0;
-        next_valid      <= 1'b0;
+        walk_word   <= '0;
+        next_valid  <= 1'b0;
       end else if (load_read) begin
-        walk_word       <= walk_word + 4'd1;
+        walk_word   <= walk_word + 4'd1;
       end
 
-      if (bm_req && bm_ack && (bm_op == BM_READ_NEXT)) begin
-        next_cell  <= bm_next;
+      if (next_load) begin
         next_valid <= 1'b1;
       end
 
@@ -186,19 +200,78 @@ module port_egress
     end
   end
 
+  // Copy fields
+  logic copy_clock;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (load_copy),
+    .test_enable (scan_en),
+    .gclk        (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_last_words <= '0;
+      walk_last_bytes <= '0;
+      walk_drain      <= 1'b0;
+    end else begin
+      walk_last_words <= load_offset[5:3];
+      walk_last_bytes <= load_offset[2:0];
+      walk_drain      <= slot_drain[load_slot];
+    end
+  end
+
+  // Current cell
+  logic step_clock;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (walk_step),
+    .test_enable (scan_en),
+    .gclk        (step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_cell       <= '0;
+      walk_cells_left <= '0;
+    end else if (load_copy) begin
+      walk_cell       <= slot_first[load_slot];
+      walk_cells_left <= load_offset[LEN_W-1:6];
+    end else begin
+      walk_cell       <= next_cell;
+      walk_cells_left <= walk_cells_left - 1'b1;
+    end
+  end
+
+  // Next cell of the chain
+  logic next_clock;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gclk        (next_clock)
+  );
+
+  always_ff @(posedge next_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      next_cell <= '0;
+    end else begin
+      next_cell <= bm_next;
+    end
+  end
+
   // A cell is decremented only after its last read has come back, because a freed cell may be
   // written again at once. A drain uses none of the data, so its decrement goes at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decrement_pending <= 1'b0;
-      decrement_cell    <= '0;
-      decrement_final   <= 1'b0;
       decrement_wait    <= '0;
     end else begin
       if (advance) begin
         decrement_pending <= 1'b1;
-        decrement_cell    <= walk_cell;
-        decrement_final   <= last_cell;
         decrement_wait    <= drain_mode ? '0 : (inflight - COUNT_W'(capture));
       end else begin
         if (bm_req && bm_ack && (bm_op == BM_DECREMENT)) begin
@@ -211,6 +284,26 @@ module port_egress
     end
   end
 
+  // Cell to decrement
+  logic decrement_clock;
+
+  clock_gate u_decrement_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gclk        (decrement_clock)
+  );
+
+  always_ff @(posedge decrement_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      decrement_cell  <= '0;
+      decrement_final <= 1'b0;
+    end else begin
+      decrement_cell  <= walk_cell;
+      decrement_final <= last_cell;
+    end
+  end
+
   assign release_copy = bm_req && bm_ack && (bm_op == BM_DECREMENT) && decrement_final;
 
   // ==========================================================================
@@ -219,25 +312,40 @@ module port_egress
 
   logic start_decrement;
   logic start_read_next;
+  logic request_load;
+  logic bm_req_next;
 
   assign start_decrement = decrement_pending && ((decrement_wait == '0) || port_reset);
   assign start_read_next = walk_active && !last_cell && !next_valid;
+  assign request_load    = !bm_req && (start_decrement || start_read_next);
+  assign bm_req_next     = bm_req ? !bm_ack : (start_decrement || start_read_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bm_req  <= 1'b0;
+      bm_req <= 1'b0;
+    end else begin
+      bm_req <= bm_req_next;
+    end
+  end
+
+  // Request fields
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gclk        (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
       bm_op   <= BM_READ_NEXT;
       bm_cell <= '0;
-    end else if (bm_req) begin
-      if (bm_ack) begin
-        bm_req <= 1'b0;
-      end
     end else if (start_decrement) begin
-      bm_req  <= 1'b1;
       bm_op   <= BM_DECREMENT;
       bm_cell <= decrement_cell;
-    end else if (start_read_next) begin
-      bm_req  <= 1'b1;
+    end else begin
       bm_op   <= BM_READ_NEXT;
       bm_cell <= walk_cell;
     end
@@ -259,15 +367,31 @@ module port_egress
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_req  <= 1'b0;
+      rd_req <= 1'b0;
+    end else if (load_read) begin
+      rd_req <= 1'b1;
+    end else if (rd_ready) begin
+      rd_req <= 1'b0;
+    end
+  end
+
+  // Read address
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (load_read),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
       rd_bank <= '0;
       rd_row  <= '0;
-    end else if (load_read) begin
-      rd_req  <= 1'b1;
+    end else begin
       rd_bank <= walk_cell[1:0];
       rd_row  <= {walk_cell[CELL_W-1:2], walk_word[2:0]};
-    end else if (rd_ready) begin
-      rd_req  <= 1'b0;
     end
   end
 
@@ -291,7 +415,8 @@ module port_egress
   logic [POINTER_W-1:0]  track_write;
   logic [POINTER_W-1:0]  track_read;
 
-  assign capture = rd_valid;
+  assign capture       = rd_valid;
+  assign inflight_next = inflight + COUNT_W'(load_read) - COUNT_W'(capture);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -316,20 +441,33 @@ module port_egress
       if (capture) begin
         track_read <= track_read + 1'b1;
       end
-      inflight <= inflight + COUNT_W'(load_read) - COUNT_W'(capture);
+      inflight <= inflight_next;
     end
   end
 
   // Cycles from the request register to the staging capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lat_valid  <= 1'b0;
-      lat_cycles <= '0;
+      lat_valid <= 1'b0;
     end else begin
       lat_valid <= capture;
-      if (capture) begin
-        lat_cycles <= (track_age[track_read] == 8'hFF) ? 8'hFF : (track_age[track_read] + 8'd1);
-      end
+    end
+  end
+
+  logic latency_clock;
+
+  clock_gate u_latency_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gclk        (latency_clock)
+  );
+
+  always_ff @(posedge latency_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lat_cycles <= '0;
+    end else begin
+      lat_cycles <= (track_age[track_read] == 8'hFF) ? 8'hFF : (track_age[track_read] + 8'd1);
     end
   end
 
@@ -351,27 +489,42 @@ module port_egress
   // Words of a port in reset are dropped
   assign keep = capture && !port_reset;
 
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      stage_data[stage_write]  <= rd_data;
-      stage_last[stage_write]  <= track_last[track_read];
-      stage_bytes[stage_write] <= track_bytes[track_read];
+  for (genvar i = 0; i < DEPTH; i++) begin : g_stage
+    logic        load_clock;
+    logic [63:0] data;
+    logic        last;
+    logic [2:0]  bytes;
+
+    clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (keep && (stage_write == POINTER_W'(i))),
+      .test_enable (scan_en),
+      .gclk        (load_clock)
+    );
+
+    always_ff @(posedge load_clock) begin
+      data  <= rd_data;
+      last  <= track_last[track_read];
+      bytes <= track_bytes[track_read];
     end
+
+    assign stage_data[i]  = data;
+    assign stage_last[i]  = last;
+    assign stage_bytes[i] = bytes;
   end
 
   assign send        = !port_reset && (staged != '0) && (!tx_valid || tx_ready);
   assign end_of_word = (byte_index == stage_bytes[stage_read]);
   assign pop         = send && end_of_word;
+  assign staged_next = port_reset ? '0 : (staged + COUNT_W'(keep) - COUNT_W'(pop));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_write <= '0;
       stage_read  <= '0;
-      staged      <= '0;
       byte_index  <= '0;
     end else if (port_reset) begin
       stage_read  <= stage_write;
-      staged      <= '0;
       byte_index  <= '0;
     end else begin
       if (keep) begin
@@ -383,7 +536,14 @@ module port_egress
       end else if (send) begin
         byte_index <= byte_index + 3'd1;
       end
-      staged <= staged + COUNT_W'(keep) - COUNT_W'(pop);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged <= '0;
+    end else begin
+      staged <= staged_next;
     end
   end
 
@@ -391,19 +551,45 @@ module port_egress
   // MAC transmit register
   // ==========================================================================
 
+  logic tx_valid_next;
+
+  always_comb begin
+    if (port_reset) begin
+      tx_valid_next = 1'b0;
+    end else if (send) begin
+      tx_valid_next = 1'b1;
+    end else if (tx_ready) begin
+      tx_valid_next = 1'b0;
+    end else begin
+      tx_valid_next = tx_valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_valid <= 1'b0;
-      tx_data  <= '0;
-      tx_last  <= 1'b0;
-    end else if (port_reset) begin
-      tx_valid <= 1'b0;
-    end else if (send) begin
-      tx_valid <= 1'b1;
-      tx_data  <= stage_data[stage_read][byte_index*8 +: 8];
-      tx_last  <= stage_last[stage_read] && end_of_word;
-    end else if (tx_ready) begin
-      tx_valid <= 1'b0;
+    end else begin
+      tx_valid <= tx_valid_next;
+    end
+  end
+
+  // Byte to the MAC
+  logic byte_clock;
+
+  clock_gate u_byte_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gclk        (byte_clock)
+  );
+
+  always_ff @(posedge byte_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_data <= '0;
+      tx_last <= 1'b0;
+    end else begin
+      tx_data <= stage_data[stage_read][byte_index*8 +: 8];
+      tx_last <= stage_last[stage_read] && end_of_word;
     end
   end
 
@@ -418,8 +604,15 @@ module port_egress
     end
   end
 
-  assign idle = (copy_count == '0) && (inflight == '0) && (staged == '0) && !tx_valid &&
-                !bm_req;
+  // Idle, loaded from the next state of every part of the port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= (count_next == '0) && (inflight_next == '0) && (staged_next == '0) &&
+              !tx_valid_next && !bm_req_next;
+    end
+  end
 
   // ==========================================================================
   // Properties

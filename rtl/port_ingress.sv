@@ -10,6 +10,7 @@ module port_ingress
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 port_reset,
   input  logic                 port_enable,
 
@@ -266,7 +267,6 @@ module port_ingress
   // cut by port_enable leaves bytes to skip.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_count <= '0;
       too_long   <= 1'b0;
       ended      <= 1'b0;
       error_seen <= 1'b0;
@@ -277,7 +277,6 @@ module port_ingress
       no_cell    <= 1'b0;
       link_drop  <= 1'b0;
     end else if (finish) begin
-      byte_count <= '0;
       too_long   <= 1'b0;
       ended      <= 1'b0;
       error_seen <= 1'b0;
@@ -288,9 +287,6 @@ module port_ingress
       no_cell    <= 1'b0;
       link_drop  <= 1'b0;
     end else begin
-      if (frame_byte && !at_limit) begin
-        byte_count <= byte_count + LEN_W'(1);
-      end
       if (frame_byte && at_limit) begin
         too_long <= 1'b1;
       end
@@ -324,6 +320,26 @@ module port_ingress
       if (state == FRAME_FREE) begin
         link_drop <= 1'b1;
       end
+    end
+  end
+
+  // Byte count
+  logic count_clock;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (finish || (frame_byte && !at_limit)),
+    .test_enable (scan_en),
+    .gclk        (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_count <= '0;
+    end else if (finish) begin
+      byte_count <= '0;
+    end else begin
+      byte_count <= byte_count + LEN_W'(1);
     end
   end
 
@@ -380,19 +396,47 @@ module port_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (parse_byte) begin
-      previous_byte <= rx_data;
-    end
-    if (parse_byte && byte_count == LEN_W'(15) && hdr_tagged) begin
-      hdr_vid <= {previous_byte[3:0], rx_data};
-    end
-    if (parse_byte && byte_count == LEN_W'(17) && !hdr_tagged && hdr_rtag) begin
-      hdr_seq <= field;
-    end
-    if (parse_byte && byte_count == LEN_W'(21) && hdr_tagged && hdr_rtag) begin
-      hdr_seq <= field;
-    end
+  logic parse_clock;
+  logic vid_clock;
+  logic seq_clock;
+  logic vid_load;
+  logic seq_load;
+
+  assign vid_load = parse_byte && byte_count == LEN_W'(15) && hdr_tagged;
+  assign seq_load = (parse_byte && byte_count == LEN_W'(17) && !hdr_tagged && hdr_rtag) ||
+                    (parse_byte && byte_count == LEN_W'(21) && hdr_tagged && hdr_rtag);
+
+  clock_gate u_parse_gate (
+    .clk         (clk),
+    .enable      (parse_byte),
+    .test_enable (scan_en),
+    .gclk        (parse_clock)
+  );
+
+  clock_gate u_vid_gate (
+    .clk         (clk),
+    .enable      (vid_load),
+    .test_enable (scan_en),
+    .gclk        (vid_clock)
+  );
+
+  clock_gate u_seq_gate (
+    .clk         (clk),
+    .enable      (seq_load),
+    .test_enable (scan_en),
+    .gclk        (seq_clock)
+  );
+
+  always_ff @(posedge parse_clock) begin
+    previous_byte <= rx_data;
+  end
+
+  always_ff @(posedge vid_clock) begin
+    hdr_vid <= {previous_byte[3:0], rx_data};
+  end
+
+  always_ff @(posedge seq_clock) begin
+    hdr_seq <= field;
   end
 
   // ==========================================================================
@@ -408,21 +452,28 @@ module port_ingress
     return total;
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic result_clock;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (hdr_req && hdr_done && hdr_accept),
+    .test_enable (scan_en),
+    .gclk        (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
     if (!rst_n) begin
       recover <= 1'b0;
-    end else if (hdr_req && hdr_done && hdr_accept) begin
+    end else begin
       recover <= hdr_recover;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hdr_req && hdr_done && hdr_accept) begin
-      link_mask  <= hdr_mask;
-      link_tc    <= hdr_tc;
-      eof_handle <= hdr_handle;
-      alloc_refs <= count_ports(hdr_mask);
-    end
+  always_ff @(posedge result_clock) begin
+    link_mask  <= hdr_mask;
+    link_tc    <= hdr_tc;
+    eof_handle <= hdr_handle;
+    alloc_refs <= count_ports(hdr_mask);
   end
 
   assign eof_seq     = hdr_seq;
@@ -434,9 +485,24 @@ module port_ingress
 
   logic [STAGING_WORDS-1:0][7:0][7:0] staging;
 
-  always_ff @(posedge clk) begin
-    if (store_byte) begin
-      staging[fill_entry][lane] <= rx_data;
+  // One gated clock for each byte of the staging
+  for (genvar e = 0; e < STAGING_WORDS; e++) begin : g_entry
+    for (genvar l = 0; l < 8; l++) begin : g_lane
+      logic       byte_clock;
+      logic [7:0] data;
+
+      clock_gate u_byte_gate (
+        .clk         (clk),
+        .enable      (store_byte && fill_entry == 2'(e) && lane == 3'(l)),
+        .test_enable (scan_en),
+        .gclk        (byte_clock)
+      );
+
+      always_ff @(posedge byte_clock) begin
+        data <= rx_data;
+      end
+
+      assign staging[e][l] = data;
     end
   end
 
@@ -483,14 +549,30 @@ module port_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_req && alloc_grant) begin
-      previous_cell <= last_cell;
-      last_cell     <= alloc_cell;
-    end
-    if (alloc_req && alloc_grant && cells_granted == 5'd0) begin
-      link_first <= alloc_cell;
-    end
+  logic grant_clock;
+  logic first_clock;
+
+  clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (alloc_req && alloc_grant),
+    .test_enable (scan_en),
+    .gclk        (grant_clock)
+  );
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (alloc_req && alloc_grant && cells_granted == 5'd0),
+    .test_enable (scan_en),
+    .gclk        (first_clock)
+  );
+
+  always_ff @(posedge grant_clock) begin
+    previous_cell <= last_cell;
+    last_cell     <= alloc_cell;
+  end
+
+  always_ff @(posedge first_clock) begin
+    link_first <= alloc_cell;
   end
 
   assign alloc_link = cells_granted != 5'd0;
@@ -508,7 +590,6 @@ module port_ingress
     if (!rst_n) begin
       wr_req     <= 1'b0;
       xb_pending <= 1'b0;
-      send_word  <= '0;
     end else begin
       if (send) begin
         wr_req <= 1'b1;
@@ -522,20 +603,41 @@ module port_ingress
         xb_pending <= 1'b0;
       end
 
-      if (finish) begin
-        send_word <= '0;
-      end else if (send) begin
-        send_word <= send_word + 8'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      wr_bank <= send_cell[1:0];
-      wr_row  <= {send_cell[CELL_W-1:2], send_word[2:0]};
-      wr_data <= staging[read_entry];
+  // Word count and write request fields
+  logic word_clock;
+  logic write_clock;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (finish || send),
+    .test_enable (scan_en),
+    .gclk        (word_clock)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      send_word <= '0;
+    end else if (finish) begin
+      send_word <= '0;
+    end else begin
+      send_word <= send_word + 8'd1;
     end
+  end
+
+  always_ff @(posedge write_clock) begin
+    wr_bank <= send_cell[1:0];
+    wr_row  <= {send_cell[CELL_W-1:2], send_word[2:0]};
+    wr_data <= staging[read_entry];
   end
 
   // The frame end also raises the priority, so that its link is not held

@@ -7,6 +7,7 @@ module seq_recovery
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // Header check
   input  logic                               hc_req,
@@ -176,7 +177,6 @@ module seq_recovery
     if (!rst_n) begin
       aging_count   <= '0;
       aging_pending <= 1'b0;
-      aging_handle  <= '0;
     end else begin
       if (aging_period == 24'd0 || aging_tick) begin
         aging_count <= '0;
@@ -191,10 +191,24 @@ module seq_recovery
       end else if (issue_valid && issue_kind == KIND_AGING) begin
         aging_pending <= 1'b0;
       end
+    end
+  end
 
-      if (issue_valid && issue_kind == KIND_AGING) begin
-        aging_handle <= aging_handle + HANDLE_W'(1);
-      end
+  // Next handle of the sweep
+  logic aging_clock;
+
+  clock_gate u_aging_gate (
+    .clk         (clk),
+    .enable      (issue_valid && issue_kind == KIND_AGING),
+    .test_enable (scan_en),
+    .gclk        (aging_clock)
+  );
+
+  always_ff @(posedge aging_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      aging_handle <= '0;
+    end else begin
+      aging_handle <= aging_handle + HANDLE_W'(1);
     end
   end
 
@@ -405,29 +419,52 @@ module seq_recovery
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_en   <= 1'b0;
-      mem_we   <= 1'b0;
+      mem_en <= 1'b0;
+      mem_we <= 1'b0;
+    end else if (issue_valid) begin
+      mem_en <= issue_reads;
+      mem_we <= 1'b0;
+    end else if (write_needed) begin
+      mem_en <= 1'b1;
+      mem_we <= 1'b1;
+    end else begin
+      mem_en <= 1'b0;
+      mem_we <= 1'b0;
+    end
+  end
+
+  logic address_clock;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (issue_valid || write_needed),
+    .test_enable (scan_en),
+    .gclk        (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n) begin
       mem_addr <= '0;
     end else if (issue_valid) begin
-      mem_en   <= issue_reads;
-      mem_we   <= 1'b0;
       mem_addr <= issue_handle;
-    end else if (write_needed) begin
-      mem_en   <= 1'b1;
-      mem_we   <= 1'b1;
-      mem_addr <= stage3_handle;
     end else begin
-      mem_en   <= 1'b0;
-      mem_we   <= 1'b0;
+      mem_addr <= stage3_handle;
     end
   end
 
   // The data register loads for every request, so its enable does not wait
   // for the window test. It only counts while mem_we is set.
-  always_ff @(posedge clk) begin
-    if (stage3_valid) begin
-      mem_wdata <= update_word;
-    end
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .gclk        (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    mem_wdata <= update_word;
   end
 
   // ==========================================================================
@@ -464,10 +501,17 @@ module seq_recovery
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage3_valid && stage3_kind == KIND_SPI_READ) begin
-      hi_rdata <= history;
-    end
+  logic spi_clock;
+
+  clock_gate u_spi_gate (
+    .clk         (clk),
+    .enable      (stage3_valid && stage3_kind == KIND_SPI_READ),
+    .test_enable (scan_en),
+    .gclk        (spi_clock)
+  );
+
+  always_ff @(posedge spi_clock) begin
+    hi_rdata <= history;
   end
 
   // ==========================================================================
