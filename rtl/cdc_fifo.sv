@@ -5,6 +5,8 @@
 module cdc_fifo #(
   parameter int WIDTH = 8
 ) (
+  input  logic             scan_en,
+
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_clear,
@@ -58,10 +60,23 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_binary[PTR_W-2:0]] <= wr_data;
+  // Each word behind its own clock gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic             word_clock;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_word_gate (
+      .clk         (wr_clk),
+      .enable      (wr_push && (wr_binary[PTR_W-2:0] == 3'(i))),
+      .test_enable (scan_en),
+      .gclk        (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word <= wr_data;
     end
+
+    assign storage[i] = word;
   end
 
   sync_cell #(.WIDTH(PTR_W)) u_rd_gray_sync (

@@ -7,6 +7,7 @@ module csr_block #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // SPI request
   input  logic                  req_toggle,
@@ -115,6 +116,7 @@ module csr_block #(
   localparam logic [7:0]  CMD_WRITE = 8'h02;
   localparam logic [7:0]  CMD_READ  = 8'h03;
   localparam logic [10:0] SDU_RESET = 11'd1532;
+  localparam int          PORTS     = 8;
   localparam int          COUNTERS  = 7;
 
   // Global register indices
@@ -142,6 +144,7 @@ module csr_block #(
   localparam logic [3:0] REG_GATE_CTRL    = 4'h2;
   localparam logic [3:0] REG_GATE_CHANGE  = 4'h3;
   localparam logic [3:0] REG_COUNTER_BASE = 4'h4;
+  localparam logic [3:0] REG_COUNTER_LAST = 4'hA;
 
   // Counter order inside a port
   localparam int CNT_RX_GOOD   = 0;
@@ -156,9 +159,17 @@ module csr_block #(
     IDLE,
     DECODE,
     LOCAL,
+    COUNT,
     TABLE,
     FINISH
   } state_t;
+
+  // Gated registers also take the clock while the reset is low, so that a
+  // reset without a falling edge, as at the start of a simulation, still
+  // reaches them.
+  logic resetting;
+
+  assign resetting = !rst_n;
 
   // ==========================================================================
   // Request handshake
@@ -186,10 +197,12 @@ module csr_block #(
   logic        history_space;
   logic        gate_space;
   logic        port_space;
+  logic        counter_space;
   logic        sdu_space;
   logic        global_space;
   logic [2:0]  port_index;
   logic [3:0]  port_register;
+  logic [2:0]  counter_index;
   logic [2:0]  sdu_port;
   logic [2:0]  sdu_class;
   logic [4:0]  global_register;
@@ -207,6 +220,9 @@ module csr_block #(
   assign sdu_port        = addr_held[5:3];
   assign sdu_class       = addr_held[2:0];
   assign global_register = addr_held[4:0];
+  assign counter_space   = port_space && (port_register >= REG_COUNTER_BASE)
+                         && (port_register <= REG_COUNTER_LAST);
+  assign counter_index   = 3'(port_register - REG_COUNTER_BASE);
 
   // Writes are ignored until the core is ready
   logic write_allowed;
@@ -217,20 +233,19 @@ module csr_block #(
   assign local_write   = (state == LOCAL) & write_allowed;
   assign local_read    = (state == LOCAL) & is_read;
 
-  logic [31:0] read_value;
-  logic        take_request;
+  logic take_request;
+  logic count_ready;
 
   assign take_request = (state == IDLE) && (req_synced != req_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
-      req_seen    <= 1'b0;
-      ack_toggle  <= 1'b0;
-      rdata       <= 32'h0000_0000;
-      st_req      <= 1'b0;
-      hi_req      <= 1'b0;
-      gs_req      <= 1'b0;
+      state      <= IDLE;
+      req_seen   <= 1'b0;
+      ack_toggle <= 1'b0;
+      st_req     <= 1'b0;
+      hi_req     <= 1'b0;
+      gs_req     <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -250,32 +265,31 @@ module csr_block #(
           end else if (gate_space && write_allowed) begin
             gs_req <= 1'b1;
             state  <= TABLE;
+          end else if (counter_space && is_read) begin
+            state <= COUNT;
           end else begin
             state <= LOCAL;
           end
         end
 
         LOCAL: begin
-          if (is_read) begin
-            rdata <= read_value;
-          end
           state <= FINISH;
+        end
+
+        COUNT: begin
+          if (count_ready) begin
+            state <= FINISH;
+          end
         end
 
         TABLE: begin
           if (st_req && st_ack) begin
             st_req <= 1'b0;
             state  <= FINISH;
-            if (is_read) begin
-              rdata <= st_rdata;
-            end
           end
           if (hi_req && hi_ack) begin
             hi_req <= 1'b0;
             state  <= FINISH;
-            if (is_read) begin
-              rdata <= addr_held[0] ? hi_rdata[63:32] : hi_rdata[31:0];
-            end
           end
           if (gs_req && gs_ack) begin
             gs_req <= 1'b0;
@@ -297,27 +311,43 @@ module csr_block #(
 
   // The SPI fields are stable long before the synchronized toggle shows the
   // request, so they are copied without further synchronization.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (resetting || take_request),
+    .test_enable (scan_en),
+    .gclk        (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       cmd_held  <= 8'h00;
       addr_held <= 16'h0000;
-    end else if (take_request) begin
+    end else begin
       cmd_held  <= req_cmd;
       addr_held <= req_addr;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_request) begin
-      wdata_held <= req_wdata;
-    end
+  always_ff @(posedge request_clock) begin
+    wdata_held <= req_wdata;
   end
 
   // Low history half waits for the high half
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic history_clock;
+
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (resetting || (local_write && history_space && !addr_held[0])),
+    .test_enable (scan_en),
+    .gclk        (history_clock)
+  );
+
+  always_ff @(posedge history_clock or negedge rst_n) begin
     if (!rst_n) begin
       history_low <= 32'h0000_0000;
-    end else if (local_write && history_space && !addr_held[0]) begin
+    end else begin
       history_low <= wdata_held;
     end
   end
@@ -343,40 +373,92 @@ module csr_block #(
   end
 
   // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  logic [31:0] read_value;
+  logic [15:0] count_value;
+  logic [31:0] rdata_next;
+  logic        rdata_load;
+  logic        rdata_clock;
+
+  always_comb begin
+    rdata_load = 1'b0;
+    rdata_next = read_value;
+    case (state)
+      LOCAL: begin
+        rdata_load = is_read;
+      end
+      COUNT: begin
+        rdata_load = count_ready;
+        rdata_next = {16'h0000, count_value};
+      end
+      TABLE: begin
+        if (st_req && st_ack && is_read) begin
+          rdata_load = 1'b1;
+          rdata_next = st_rdata;
+        end
+        if (hi_req && hi_ack && is_read) begin
+          rdata_load = 1'b1;
+          rdata_next = addr_held[0] ? hi_rdata[63:32] : hi_rdata[31:0];
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (resetting || rdata_load),
+    .test_enable (scan_en),
+    .gclk        (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= 32'h0000_0000;
+    end else begin
+      rdata <= rdata_next;
+    end
+  end
+
+  // ==========================================================================
   // Event inputs
   // ==========================================================================
 
-  logic [7:0][COUNTERS-1:0] event_first;
-  logic [7:0][COUNTERS-1:0] event_second;
-  logic [7:0]               swap_seen;
-  logic                     pps_seen;
-  logic                     mdio_done_seen;
+  logic [PORTS-1:0][COUNTERS-1:0] event_first;
+  logic [PORTS-1:0][COUNTERS-1:0] event_second;
+  logic [PORTS-1:0]               swap_seen;
+  logic                           pps_seen;
+  logic                           mdio_done_seen;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      event_first[p][CNT_RX_GOOD]  = ingress_rx_good[p];
+      event_first[p][CNT_RX_BAD]   = ingress_rx_bad[p];
+      event_first[p][CNT_DROP_DUP] = ingress_drop_dup[p];
+      event_first[p][CNT_DROP_ROG] = ingress_drop_rogue[p];
+      event_first[p][CNT_DROP_BUF] = ingress_drop_nobuf[p];
+      event_first[p][CNT_TX]       = egress_tx[p];
+      event_first[p][CNT_OVERSIZE] = queue_oversize[p];
+
+      event_second[p][CNT_RX_GOOD]  = 1'b0;
+      event_second[p][CNT_RX_BAD]   = 1'b0;
+      event_second[p][CNT_DROP_DUP] = classifier_drop_dup[p];
+      event_second[p][CNT_DROP_ROG] = classifier_drop_rogue[p];
+      event_second[p][CNT_DROP_BUF] = classifier_drop_nobuf[p];
+      event_second[p][CNT_TX]       = 1'b0;
+      event_second[p][CNT_OVERSIZE] = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_first    <= '0;
-      event_second   <= '0;
       swap_seen      <= 8'h00;
       pps_seen       <= 1'b0;
       mdio_done_seen <= 1'b0;
     end else begin
-      for (int p = 0; p < 8; p++) begin
-        event_first[p][CNT_RX_GOOD]  <= ingress_rx_good[p];
-        event_first[p][CNT_RX_BAD]   <= ingress_rx_bad[p];
-        event_first[p][CNT_DROP_DUP] <= ingress_drop_dup[p];
-        event_first[p][CNT_DROP_ROG] <= ingress_drop_rogue[p];
-        event_first[p][CNT_DROP_BUF] <= ingress_drop_nobuf[p];
-        event_first[p][CNT_TX]       <= egress_tx[p];
-        event_first[p][CNT_OVERSIZE] <= queue_oversize[p];
-
-        event_second[p][CNT_RX_GOOD]  <= 1'b0;
-        event_second[p][CNT_RX_BAD]   <= 1'b0;
-        event_second[p][CNT_DROP_DUP] <= classifier_drop_dup[p];
-        event_second[p][CNT_DROP_ROG] <= classifier_drop_rogue[p];
-        event_second[p][CNT_DROP_BUF] <= classifier_drop_nobuf[p];
-        event_second[p][CNT_TX]       <= 1'b0;
-        event_second[p][CNT_OVERSIZE] <= 1'b0;
-      end
       swap_seen      <= swap_done;
       pps_seen       <= pps_event;
       mdio_done_seen <= mdio_done;
@@ -387,32 +469,90 @@ module csr_block #(
   // Event counters
   // ==========================================================================
 
-  logic [7:0][COUNTERS-1:0][15:0] counter;
-  logic [7:0][COUNTERS-1:0]       counter_clear;
+  // The seven counters of a port form a ring that turns while events wait,
+  // and the counter at its head takes its waiting events through the one
+  // adder of the port. A read turns the ring until its counter is at the
+  // head and takes it with its waiting events.
+  logic [PORTS-1:0][2:0]  head;
+  logic [PORTS-1:0][15:0] head_sum;
+  logic [PORTS-1:0]       ring_read;
+  logic [PORTS-1:0]       head_clear;
+
+  assign count_ready = (head[port_index] == counter_index);
+  assign count_value = head_sum[port_index];
 
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      for (int k = 0; k < COUNTERS; k++) begin
-        counter_clear[p][k] = local_read && port_space && (port_index == 3'(p))
-                            && (port_register == REG_COUNTER_BASE + 4'(k));
-      end
+    for (int p = 0; p < PORTS; p++) begin
+      ring_read[p]  = (state == COUNT) && (port_index == 3'(p));
+      head_clear[p] = ring_read[p] && (head[p] == counter_index);
     end
   end
 
-  // Two sources may count in one cycle, and a read clears before they add
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counter <= '0;
-    end else begin
-      for (int p = 0; p < 8; p++) begin
-        for (int k = 0; k < COUNTERS; k++) begin
-          logic [15:0] base;
-          logic [16:0] sum;
-          base = counter_clear[p][k] ? 16'h0000 : counter[p][k];
-          sum  = {1'b0, base} + 17'(event_first[p][k]) + 17'(event_second[p][k]);
-          counter[p][k] <= sum[16] ? 16'hFFFF : sum[15:0];
+  for (genvar p = 0; p < PORTS; p++) begin : g_counter_port
+    logic [COUNTERS-1:0][15:0] ring;
+    logic [2:0]                position;
+    logic [COUNTERS-1:0][1:0]  waiting;
+    logic [1:0]                head_waiting;
+    logic [16:0]               total;
+    logic                      turn;
+    logic                      ring_clock;
+
+    // Head counter with its waiting events, saturated
+    always_comb begin
+      head_waiting = 2'd0;
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (position == 3'(k)) begin
+          head_waiting = waiting[k];
         end
       end
+    end
+
+    assign head[p]     = position;
+    assign total       = {1'b0, ring[0]} + 17'(head_waiting);
+    assign head_sum[p] = total[16] ? 16'hFFFF : total[15:0];
+    assign turn        = (|waiting) || ring_read[p];
+
+    clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (resetting || turn),
+      .test_enable (scan_en),
+      .gclk        (ring_clock)
+    );
+
+    always_ff @(posedge ring_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        ring     <= '0;
+        position <= 3'd0;
+      end else begin
+        for (int k = 0; k < COUNTERS - 1; k++) begin
+          ring[k] <= ring[k+1];
+        end
+        ring[COUNTERS-1] <= head_clear[p] ? 16'h0000 : head_sum[p];
+        position         <= (position == 3'(COUNTERS - 1)) ? 3'd0 : position + 3'd1;
+      end
+    end
+
+    // Two sources may count in one cycle, a turn at the head empties the count
+    for (genvar k = 0; k < COUNTERS; k++) begin : g_waiting
+      logic       serviced;
+      logic [2:0] arrivals;
+
+      assign serviced = turn && (position == 3'(k));
+      assign arrivals = (serviced ? 3'd0 : {1'b0, waiting[k]})
+                      + 3'(event_first[p][k]) + 3'(event_second[p][k]);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          waiting[k] <= 2'd0;
+        end else begin
+          waiting[k] <= arrivals[1:0];
+        end
+      end
+
+      // Each source counts at most once per frame, far less often than a
+      // turn of seven cycles, so three waiting events are never exceeded.
+      a_waiting_room : assert property (@(posedge clk) disable iff (!rst_n)
+        !arrivals[2]);
     end
   end
 
@@ -420,101 +560,182 @@ module csr_block #(
   // Port and gate registers
   // ==========================================================================
 
-  logic [7:0]       software_reset;
-  logic [7:0][21:0] default_entry;
-  logic [7:0]       swap_pending;
-  logic [7:0]       port_write;
+  logic [PORTS-1:0]       software_reset;
+  logic [PORTS-1:0]       swap_pending;
+  logic [PORTS-1:0]       port_write;
+  logic [PORTS-1:0]       ctrl_write;
+  logic [PORTS-1:0]       default_write;
+  logic [PORTS-1:0]       gate_write;
+  logic [PORTS-1:0]       change_write;
 
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      port_write[p] = local_write && port_space && (port_index == 3'(p));
+    for (int p = 0; p < PORTS; p++) begin
+      port_write[p]    = local_write && port_space && (port_index == 3'(p));
+      ctrl_write[p]    = port_write[p] && (port_register == REG_PORT_CTRL);
+      default_write[p] = port_write[p] && (port_register == REG_PORT_DEFAULT);
+      gate_write[p]    = port_write[p] && (port_register == REG_GATE_CTRL);
+      change_write[p]  = port_write[p] && (port_register == REG_GATE_CHANGE);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_enable    <= 8'h00;
-      software_reset <= 8'h00;
-      port_reset     <= 8'h00;
-      default_entry  <= '0;
-      gate_enable    <= 8'h00;
-      swap_pending   <= 8'h00;
-      swap_arm       <= 8'h00;
-      op_length      <= '0;
-      pending_length <= '0;
-      change_time    <= '0;
-    end else begin
-      for (int p = 0; p < 8; p++) begin
-        port_reset[p] <= software_reset[p] | drain_busy[p];
-        swap_arm[p]   <= 1'b0;
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic        ctrl_clock;
+    logic        default_clock;
+    logic        gate_clock;
+    logic        length_clock;
+    logic        change_clock;
+    logic        enable_bit;
+    logic        reset_bit;
+    logic [21:0] entry;
+    logic        gates_on;
+    logic [5:0]  pending_bits;
+    logic [5:0]  op_bits;
+    logic [31:0] change_bits;
 
-        // A swap makes the pending list, and its length, operational
-        if (swap_seen[p]) begin
-          swap_pending[p] <= 1'b0;
-          op_length[p]    <= pending_length[p];
-        end
+    // PORT_CTRL
+    clock_gate u_ctrl_gate (
+      .clk         (clk),
+      .enable      (resetting || ctrl_write[p]),
+      .test_enable (scan_en),
+      .gclk        (ctrl_clock)
+    );
 
-        if (port_write[p]) begin
-          case (port_register)
-            REG_PORT_CTRL: begin
-              port_enable[p]    <= wdata_held[0];
-              software_reset[p] <= wdata_held[1];
-            end
-            REG_PORT_DEFAULT: begin
-              default_entry[p] <= wdata_held[21:0];
-            end
-            REG_GATE_CTRL: begin
-              gate_enable[p]    <= wdata_held[0];
-              op_length[p]      <= wdata_held[13:8];
-              pending_length[p] <= wdata_held[21:16];
-              if (wdata_held[1]) begin
-                swap_pending[p] <= 1'b1;
-                swap_arm[p]     <= 1'b1;
-              end
-            end
-            REG_GATE_CHANGE: begin
-              change_time[p] <= wdata_held;
-            end
-            default: begin
-            end
-          endcase
-        end
+    always_ff @(posedge ctrl_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        enable_bit <= 1'b0;
+        reset_bit  <= 1'b0;
+      end else begin
+        enable_bit <= wdata_held[0];
+        reset_bit  <= wdata_held[1];
       end
     end
+
+    // PORT_DEFAULT
+    clock_gate u_default_gate (
+      .clk         (clk),
+      .enable      (resetting || default_write[p]),
+      .test_enable (scan_en),
+      .gclk        (default_clock)
+    );
+
+    always_ff @(posedge default_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 22'h00_0000;
+      end else begin
+        entry <= wdata_held[21:0];
+      end
+    end
+
+    // GATE_CTRL enable and pending length
+    clock_gate u_gate_gate (
+      .clk         (clk),
+      .enable      (resetting || gate_write[p]),
+      .test_enable (scan_en),
+      .gclk        (gate_clock)
+    );
+
+    always_ff @(posedge gate_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        gates_on     <= 1'b0;
+        pending_bits <= 6'd0;
+      end else begin
+        gates_on     <= wdata_held[0];
+        pending_bits <= wdata_held[21:16];
+      end
+    end
+
+    // A swap makes the pending length operational, a write in the same cycle wins
+    clock_gate u_length_gate (
+      .clk         (clk),
+      .enable      (resetting || gate_write[p] || swap_seen[p]),
+      .test_enable (scan_en),
+      .gclk        (length_clock)
+    );
+
+    always_ff @(posedge length_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        op_bits <= 6'd0;
+      end else begin
+        op_bits <= gate_write[p] ? wdata_held[13:8] : pending_bits;
+      end
+    end
+
+    // GATE_CHANGE
+    clock_gate u_change_gate (
+      .clk         (clk),
+      .enable      (resetting || change_write[p]),
+      .test_enable (scan_en),
+      .gclk        (change_clock)
+    );
+
+    always_ff @(posedge change_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        change_bits <= 32'h0000_0000;
+      end else begin
+        change_bits <= wdata_held;
+      end
+    end
+
+    assign port_enable[p]    = enable_bit;
+    assign software_reset[p] = reset_bit;
+    assign port_default[p]   = {10'h000, entry};
+    assign gate_enable[p]    = gates_on;
+    assign pending_length[p] = pending_bits;
+    assign op_length[p]      = op_bits;
+    assign change_time[p]    = change_bits;
   end
 
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      port_default[p] = {10'h000, default_entry[p]};
+  // Port reset, swap request and its pending flag
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_reset   <= 8'h00;
+      swap_arm     <= 8'h00;
+      swap_pending <= 8'h00;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        port_reset[p] <= software_reset[p] | drain_busy[p];
+        swap_arm[p]   <= gate_write[p] && wdata_held[1];
+        if (gate_write[p] && wdata_held[1]) begin
+          swap_pending[p] <= 1'b1;
+        end else if (swap_seen[p]) begin
+          swap_pending[p] <= 1'b0;
+        end
+      end
     end
   end
 
   assign egress_allowed = port_enable & ~port_reset;
 
   // Maximum SDU per class, classes above NUM_TC do not exist
-  logic [7:0][NUM_TC-1:0][10:0] sdu_limit;
+  logic [PORTS-1:0][NUM_TC-1:0][10:0] sdu_limit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 8; p++) begin
-        for (int t = 0; t < NUM_TC; t++) begin
-          sdu_limit[p][t] <= SDU_RESET;
+  for (genvar p = 0; p < PORTS; p++) begin : g_sdu_port
+    for (genvar t = 0; t < NUM_TC; t++) begin : g_sdu
+      logic        sdu_clock;
+      logic [10:0] limit;
+
+      clock_gate u_sdu_gate (
+        .clk         (clk),
+        .enable      (resetting || (local_write && sdu_space && (sdu_port == 3'(p)) && (sdu_class == 3'(t)))),
+        .test_enable (scan_en),
+        .gclk        (sdu_clock)
+      );
+
+      always_ff @(posedge sdu_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          limit <= SDU_RESET;
+        end else begin
+          limit <= wdata_held[10:0];
         end
       end
-    end else begin
-      for (int p = 0; p < 8; p++) begin
-        for (int t = 0; t < NUM_TC; t++) begin
-          if (local_write && sdu_space && sdu_port == 3'(p) && sdu_class == 3'(t)) begin
-            sdu_limit[p][t] <= wdata_held[10:0];
-          end
-        end
-      end
+
+      assign sdu_limit[p][t] = limit;
     end
   end
 
   always_comb begin
     max_sdu = '0;
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < PORTS; p++) begin
       for (int t = 0; t < NUM_TC; t++) begin
         max_sdu[p][t] = sdu_limit[p][t];
       end
@@ -533,58 +754,118 @@ module csr_block #(
 
   assign global_write = local_write && global_space;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // IRQ_MASK
+  logic mask_clock;
+
+  clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (resetting || (global_write && (global_register == REG_IRQ_MASK))),
+    .test_enable (scan_en),
+    .gclk        (mask_clock)
+  );
+
+  always_ff @(posedge mask_clock or negedge rst_n) begin
     if (!rst_n) begin
-      irq_mask          <= 5'h00;
-      aging_period      <= 24'h00_0000;
-      adjust            <= 16'h0000;
+      irq_mask <= 5'h00;
+    end else begin
+      irq_mask <= wdata_held[4:0];
+    end
+  end
+
+  // AGING_PERIOD
+  logic aging_clock;
+
+  clock_gate u_aging_gate (
+    .clk         (clk),
+    .enable      (resetting || (global_write && (global_register == REG_AGING))),
+    .test_enable (scan_en),
+    .gclk        (aging_clock)
+  );
+
+  always_ff @(posedge aging_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      aging_period <= 24'h00_0000;
+    end else begin
+      aging_period <= wdata_held[23:0];
+    end
+  end
+
+  // TOD_ADJUST
+  logic adjust_clock;
+
+  clock_gate u_adjust_gate (
+    .clk         (clk),
+    .enable      (resetting || (global_write && (global_register == REG_TOD_ADJUST))),
+    .test_enable (scan_en),
+    .gclk        (adjust_clock)
+  );
+
+  always_ff @(posedge adjust_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      adjust <= 16'h0000;
+    end else begin
+      adjust <= wdata_held[15:0];
+    end
+  end
+
+  // PPS_CTRL
+  logic pps_clock;
+
+  clock_gate u_pps_gate (
+    .clk         (clk),
+    .enable      (resetting || (global_write && (global_register == REG_PPS_CTRL))),
+    .test_enable (scan_en),
+    .gclk        (pps_clock)
+  );
+
+  always_ff @(posedge pps_clock or negedge rst_n) begin
+    if (!rst_n) begin
       discipline_enable <= 1'b0;
       pps_out_enable    <= 1'b0;
       pps_out_width     <= 24'h00_0000;
-      mdio_command      <= 28'h000_0000;
-      ns_we             <= 1'b0;
-      sec_we            <= 1'b0;
-      adjust_we         <= 1'b0;
-      mdio_start        <= 1'b0;
+    end else begin
+      discipline_enable <= wdata_held[0];
+      pps_out_enable    <= wdata_held[1];
+      pps_out_width     <= wdata_held[31:8];
+    end
+  end
+
+  // MDIO_CMD, taken only while the master is idle
+  logic mdio_clock;
+
+  clock_gate u_mdio_gate (
+    .clk         (clk),
+    .enable      (resetting || (global_write && (global_register == REG_MDIO_CMD) && !mdio_busy)),
+    .test_enable (scan_en),
+    .gclk        (mdio_clock)
+  );
+
+  always_ff @(posedge mdio_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mdio_command <= 28'h000_0000;
+    end else begin
+      mdio_command <= wdata_held[27:0];
+    end
+  end
+
+  // Strobes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ns_we      <= 1'b0;
+      sec_we     <= 1'b0;
+      adjust_we  <= 1'b0;
+      mdio_start <= 1'b0;
     end else begin
       ns_we      <= global_write && (global_register == REG_TOD_NS);
       sec_we     <= global_write && (global_register == REG_TOD_SEC);
       adjust_we  <= global_write && (global_register == REG_TOD_ADJUST);
       mdio_start <= global_write && (global_register == REG_MDIO_CMD) && wdata_held[31] && !mdio_busy;
-
-      if (global_write) begin
-        case (global_register)
-          REG_IRQ_MASK: begin
-            irq_mask <= wdata_held[4:0];
-          end
-          REG_AGING: begin
-            aging_period <= wdata_held[23:0];
-          end
-          REG_TOD_ADJUST: begin
-            adjust <= wdata_held[15:0];
-          end
-          REG_PPS_CTRL: begin
-            discipline_enable <= wdata_held[0];
-            pps_out_enable    <= wdata_held[1];
-            pps_out_width     <= wdata_held[31:8];
-          end
-          REG_MDIO_CMD: begin
-            if (!mdio_busy) begin
-              mdio_command <= wdata_held[27:0];
-            end
-          end
-          default: begin
-          end
-        endcase
-      end
     end
   end
 
-  // Time of day writes take effect with the strobe
-  always_ff @(posedge clk) begin
-    ns_wdata  <= wdata_held[29:0];
-    sec_wdata <= wdata_held;
-  end
+  // The held write data stays until the next request, long after the strobe
+  assign ns_wdata  = wdata_held[29:0];
+  assign sec_wdata = wdata_held;
 
   assign mdio_wdata    = mdio_command[15:0];
   assign mdio_register = mdio_command[20:16];
@@ -593,16 +874,9 @@ module csr_block #(
 
   // Interrupt status, an event in the cycle of a clear wins
   always_comb begin
-    irq_events[0] = 1'b0;
-    irq_events[1] = 1'b0;
-    for (int p = 0; p < 8; p++) begin
-      irq_events[0] = irq_events[0] | event_first[p][CNT_RX_BAD];
-      irq_events[1] = irq_events[1]
-                    | event_first[p][CNT_DROP_DUP] | event_first[p][CNT_DROP_ROG]
-                    | event_first[p][CNT_DROP_BUF] | event_first[p][CNT_OVERSIZE]
-                    | event_second[p][CNT_DROP_DUP] | event_second[p][CNT_DROP_ROG]
-                    | event_second[p][CNT_DROP_BUF];
-    end
+    irq_events[0] = |ingress_rx_bad;
+    irq_events[1] = |{ingress_drop_dup, ingress_drop_rogue, ingress_drop_nobuf, queue_oversize,
+                      classifier_drop_dup, classifier_drop_rogue, classifier_drop_nobuf};
     irq_events[2] = pps_seen;
     irq_events[3] = mdio_done_seen;
     irq_events[4] = |swap_seen;
@@ -683,28 +957,41 @@ module csr_block #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_count   <= 32'h0000_0000;
-      pending_count <= 32'h0000_0000;
-    end else begin
-      if (checks_clear) begin
-        check_count <= 32'(check_seen);
-      end else if (check_seen && check_count != 32'hFFFF_FFFF) begin
-        check_count <= check_count + 32'h1;
-      end
+  // Check and pending cycle counts, saturating
+  logic checks_clock;
+  logic cycles_clock;
 
-      if (cycles_clear) begin
-        pending_count <= 32'(pending_seen);
-      end else if (pending_seen && pending_count != 32'hFFFF_FFFF) begin
-        pending_count <= pending_count + 32'h1;
-      end
+  clock_gate u_checks_gate (
+    .clk         (clk),
+    .enable      (resetting || (checks_clear || (check_seen && check_count != 32'hFFFF_FFFF))),
+    .test_enable (scan_en),
+    .gclk        (checks_clock)
+  );
+
+  always_ff @(posedge checks_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      check_count <= 32'h0000_0000;
+    end else begin
+      check_count <= checks_clear ? 32'(check_seen) : check_count + 32'h1;
     end
   end
 
-  // Read latency maximum in two compare stages
-  logic [7:0]      latency_valid;
-  logic [7:0][7:0] latency;
+  clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (resetting || (cycles_clear || (pending_seen && pending_count != 32'hFFFF_FFFF))),
+    .test_enable (scan_en),
+    .gclk        (cycles_clock)
+  );
+
+  always_ff @(posedge cycles_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_count <= 32'h0000_0000;
+    end else begin
+      pending_count <= cycles_clear ? 32'(pending_seen) : pending_count + 32'h1;
+    end
+  end
+
+  // Read latency maximum, pairs of ports first
   logic [3:0]      pair_valid;
   logic [3:0][7:0] pair_max;
   logic            group_valid;
@@ -713,20 +1000,17 @@ module csr_block #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      latency_valid <= 8'h00;
-      latency       <= '0;
-      pair_valid    <= 4'h0;
-      pair_max      <= '0;
-      latency_max   <= 8'h00;
+      pair_valid  <= 4'h0;
+      pair_max    <= '0;
+      latency_max <= 8'h00;
     end else begin
-      latency_valid <= lat_valid;
-      for (int p = 0; p < 8; p++) begin
-        latency[p] <= lat_valid[p] ? lat_cycles[p] : 8'h00;
-      end
-
       for (int i = 0; i < 4; i++) begin
-        pair_valid[i] <= latency_valid[2*i] | latency_valid[2*i+1];
-        pair_max[i]   <= (latency[2*i] > latency[2*i+1]) ? latency[2*i] : latency[2*i+1];
+        logic [7:0] even;
+        logic [7:0] odd;
+        even          = lat_valid[2*i]   ? lat_cycles[2*i]   : 8'h00;
+        odd           = lat_valid[2*i+1] ? lat_cycles[2*i+1] : 8'h00;
+        pair_valid[i] <= lat_valid[2*i] | lat_valid[2*i+1];
+        pair_max[i]   <= (even > odd) ? even : odd;
       end
 
       if (read_clear) begin
@@ -751,55 +1035,56 @@ module csr_block #(
   // Read multiplexer
   // ==========================================================================
 
-  logic [31:0] global_value;
-  logic [31:0] port_value;
-  logic [31:0] sdu_value;
+  // Each source is indexed by its address field, the port before the
+  // register, which gives about one multiplexer per bit.
+  logic [31:0][31:0] global_words;
+  logic [31:0]       global_value;
+  logic [1:0]        ctrl_value;
+  logic [31:0]       default_value;
+  logic [31:0]       gate_value;
+  logic [31:0]       change_value;
+  logic [31:0]       port_value;
+  logic [10:0]       sdu_value;
 
   always_comb begin
-    global_value = 32'h0000_0000;
-    case (global_register)
-      REG_CHIP_ID:     global_value = CHIP_ID;
-      REG_CHIP_STATUS: global_value = {16'h0000, drain_busy, 7'h00, init_done};
-      REG_IRQ_STATUS:  global_value = {27'h0, irq_status};
-      REG_IRQ_MASK:    global_value = {27'h0, irq_mask};
-      REG_AGING:       global_value = {8'h00, aging_period};
-      REG_TOD_NS:      global_value = {2'b00, tod_ns};
-      REG_TOD_SEC:     global_value = tod_sec;
-      REG_TOD_ADJUST:  global_value = {16'h0000, adjust};
-      REG_PPS_CTRL:    global_value = {pps_out_width, 6'h00, pps_out_enable, discipline_enable};
-      REG_PPS_OFFSET:  global_value = {2'b00, pps_offset};
-      REG_MDIO_CMD:    global_value = {mdio_busy, 3'b000, mdio_command[27:0]};
-      REG_MDIO_DATA:   global_value = {16'h0000, mdio_rdata};
-      REG_PERF_ELIM:   global_value = {gap_last, gap_min};
-      REG_PERF_CHECKS: global_value = check_count;
-      REG_PERF_CYCLES: global_value = pending_count;
-      REG_PERF_READ:   global_value = {24'h00_0000, latency_max};
-      REG_FREE_CELLS:  global_value = {6'h00, desc_free, 6'h00, free_cells};
-      default:         global_value = 32'h0000_0000;
-    endcase
+    global_words                  = '0;
+    global_words[REG_CHIP_ID]     = CHIP_ID;
+    global_words[REG_CHIP_STATUS] = {16'h0000, drain_busy, 7'h00, init_done};
+    global_words[REG_IRQ_STATUS]  = {27'h0, irq_status};
+    global_words[REG_IRQ_MASK]    = {27'h0, irq_mask};
+    global_words[REG_AGING]       = {8'h00, aging_period};
+    global_words[REG_TOD_NS]      = {2'b00, tod_ns};
+    global_words[REG_TOD_SEC]     = tod_sec;
+    global_words[REG_TOD_ADJUST]  = {16'h0000, adjust};
+    global_words[REG_PPS_CTRL]    = {pps_out_width, 6'h00, pps_out_enable, discipline_enable};
+    global_words[REG_PPS_OFFSET]  = {2'b00, pps_offset};
+    global_words[REG_MDIO_CMD]    = {mdio_busy, 3'b000, mdio_command};
+    global_words[REG_MDIO_DATA]   = {16'h0000, mdio_rdata};
+    global_words[REG_PERF_ELIM]   = {gap_last, gap_min};
+    global_words[REG_PERF_CHECKS] = check_count;
+    global_words[REG_PERF_CYCLES] = pending_count;
+    global_words[REG_PERF_READ]   = {24'h00_0000, latency_max};
+    global_words[REG_FREE_CELLS]  = {6'h00, desc_free, 6'h00, free_cells};
   end
 
+  assign global_value  = global_words[global_register];
+  assign ctrl_value    = {software_reset[port_index], port_enable[port_index]};
+  assign default_value = port_default[port_index];
+  assign gate_value    = {10'h000, pending_length[port_index], 2'b00, op_length[port_index], 6'h00,
+                          swap_pending[port_index], gate_enable[port_index]};
+  assign change_value  = change_time[port_index];
+  assign sdu_value     = max_sdu[sdu_port][sdu_class];
+
+  // Counters are read through their ring
   always_comb begin
-    port_value = 32'h0000_0000;
     case (port_register)
-      REG_PORT_CTRL:    port_value = {30'h0, software_reset[port_index], port_enable[port_index]};
-      REG_PORT_DEFAULT: port_value = port_default[port_index];
-      REG_GATE_CTRL:    port_value = {10'h000, pending_length[port_index], 2'b00,
-                                      op_length[port_index], 6'h00,
-                                      swap_pending[port_index], gate_enable[port_index]};
-      REG_GATE_CHANGE:  port_value = change_time[port_index];
-      4'h4:             port_value = {16'h0000, counter[port_index][CNT_RX_GOOD]};
-      4'h5:             port_value = {16'h0000, counter[port_index][CNT_RX_BAD]};
-      4'h6:             port_value = {16'h0000, counter[port_index][CNT_DROP_DUP]};
-      4'h7:             port_value = {16'h0000, counter[port_index][CNT_DROP_ROG]};
-      4'h8:             port_value = {16'h0000, counter[port_index][CNT_DROP_BUF]};
-      4'h9:             port_value = {16'h0000, counter[port_index][CNT_TX]};
-      4'hA:             port_value = {16'h0000, counter[port_index][CNT_OVERSIZE]};
+      REG_PORT_CTRL:    port_value = {30'h0, ctrl_value};
+      REG_PORT_DEFAULT: port_value = default_value;
+      REG_GATE_CTRL:    port_value = gate_value;
+      REG_GATE_CHANGE:  port_value = change_value;
       default:          port_value = 32'h0000_0000;
     endcase
   end
-
-  assign sdu_value = {21'h00_0000, max_sdu[sdu_port][sdu_class]};
 
   always_comb begin
     read_value = 32'h0000_0000;
@@ -808,7 +1093,7 @@ module csr_block #(
     end else if (port_space) begin
       read_value = port_value;
     end else if (sdu_space) begin
-      read_value = sdu_value;
+      read_value = {21'h00_0000, sdu_value};
     end
   end
 

@@ -61,32 +61,15 @@ module mdio_master (
     end
   end
 
-  // Command fields
-  logic        armed;
-  logic        active;
-  logic [5:0]  bit_index;
-  logic [1:0]  held_op;
-  logic [4:0]  held_phy;
-  logic [4:0]  held_register;
-  logic [15:0] held_wdata;
-  logic        is_read;
+  // Command fields stay on the inputs while busy, the register block takes
+  // no new command until the frame is done
+  logic       armed;
+  logic       active;
+  logic [5:0] bit_index;
+  logic       is_read;
 
-  assign is_read = (held_op == OP_READ);
+  assign is_read = (op == OP_READ);
   assign busy    = armed | active;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_op       <= 2'b00;
-      held_phy      <= 5'd0;
-      held_register <= 5'd0;
-      held_wdata    <= 16'h0000;
-    end else if (start && !busy) begin
-      held_op       <= op;
-      held_phy      <= phy;
-      held_register <= register;
-      held_wdata    <= wdata;
-    end
-  end
 
   // Frame of 64 bits: preamble, start, op, addresses, turnaround, data
   logic [63:0] frame;
@@ -94,7 +77,7 @@ module mdio_master (
   logic        next_bit;
   logic        next_drive;
 
-  assign frame      = {32'hFFFF_FFFF, 2'b01, held_op, held_phy, held_register, 2'b10, held_wdata};
+  assign frame      = {32'hFFFF_FFFF, 2'b01, op, phy, register, 2'b10, wdata};
   assign next_index = active ? bit_index + 6'd1 : 6'd0;
   assign next_bit   = frame[6'd63 - next_index];
 

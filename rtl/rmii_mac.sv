@@ -94,6 +94,7 @@ module rmii_mac #(
   rmii_rx u_rx (
     .clk         (mac_clk),
     .rst_n       (mac_rst_n),
+    .scan_en     (scan_en),
     .rmii_rxd    (rmii_rxd),
     .rmii_crs_dv (rmii_crs_dv),
     .rmii_rx_er  (rmii_rx_er),
@@ -138,6 +139,7 @@ module rmii_mac #(
   logic [9:0] rx_fifo_word;
 
   cdc_fifo #(.WIDTH(10)) u_rx_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (mac_clk),
     .wr_rst_n (mac_rst_n),
     .wr_clear (1'b0),
@@ -167,6 +169,7 @@ module rmii_mac #(
   logic       mac_tx_ready;
 
   cdc_fifo #(.WIDTH(9)) u_tx_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (clk),
     .wr_rst_n (rst_n),
     .wr_clear (port_reset),
@@ -186,6 +189,7 @@ module rmii_mac #(
   rmii_tx u_tx (
     .clk        (mac_clk),
     .rst_n      (mac_rst_n),
+    .scan_en    (scan_en),
     .in_valid   (mac_tx_valid),
     .in_data    (mac_tx_word[7:0]),
     .in_last    (mac_tx_word[8]),

@@ -5,6 +5,7 @@
 module rmii_rx (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic [1:0] rmii_rxd,
   input  logic       rmii_crs_dv,
@@ -149,12 +150,13 @@ module rmii_rx (
 
   // CRC over every data dibit, checked at byte boundaries
   crc32 u_crc (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (start_frame),
-    .enable (take_dibit),
-    .dibit  (rxd_held),
-    .crc    (crc)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .clear   (start_frame),
+    .enable  (take_dibit),
+    .dibit   (rxd_held),
+    .crc     (crc)
   );
 
   // FCS delay line, four bytes plus the byte waiting to leave
@@ -164,17 +166,30 @@ module rmii_rx (
 
   assign finish = (state == RECEIVE) && frame_end;
 
+  logic line_clock;
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (byte_complete || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      line <= '0;
+    end else begin
+      line <= {line[3:0], byte_value};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line       <= '0;
       line_count <= 3'd0;
     end else if (start_frame) begin
       line_count <= 3'd0;
-    end else if (byte_complete) begin
-      line <= {line[3:0], byte_value};
-      if (line_count != 3'd5) begin
-        line_count <= line_count + 3'd1;
-      end
+    end else if (byte_complete && line_count != 3'd5) begin
+      line_count <= line_count + 3'd1;
     end
   end
 

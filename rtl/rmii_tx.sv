@@ -5,6 +5,7 @@
 module rmii_tx (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       in_valid,
   input  logic [7:0] in_data,
@@ -138,12 +139,13 @@ module rmii_tx (
 
   // CRC over the data dibits as they leave
   crc32 u_crc (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .clear  (state == PREAMBLE),
-    .enable ((state == DATA) || (state == FCS)),
-    .dibit  (crc_dibit),
-    .crc    (crc)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .clear   (state == PREAMBLE),
+    .enable  ((state == DATA) || (state == FCS)),
+    .dibit   (crc_dibit),
+    .crc     (crc)
   );
 
 endmodule

@@ -359,6 +359,7 @@ module sangay_core #(
       port_ingress #(.PORT(p)) u_ingress (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .port_reset    (port_reset[p]),
         .port_enable   (port_enable[p]),
         .rx_valid      (rx_valid[p]),
@@ -417,6 +418,7 @@ module sangay_core #(
       port_egress #(.PORT(p)) u_egress (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .port_reset    (port_reset[p]),
         .copy_valid    (copy_valid[p]),
         .copy_first    (copy_first[p]),
@@ -449,6 +451,7 @@ module sangay_core #(
       gate_engine #(.PORT(p), .NUM_TC(NUM_TC)) u_gate_engine (
         .clk            (clk_core),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .tod_time       (tod_time),
         .gate_enable    (gate_enable[p]),
         .swap_arm       (swap_arm[p]),
@@ -479,6 +482,7 @@ module sangay_core #(
   classifier #(.NUM_TC(NUM_TC)) u_classifier (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .hdr_req        (hdr_req),
     .hdr_tagged     (hdr_tagged),
     .hdr_rtag       (hdr_rtag),
@@ -515,6 +519,7 @@ module sangay_core #(
   seq_recovery u_seq_recovery (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .hc_req       (hc_req),
     .hc_handle    (hc_handle),
     .hc_seq       (hc_seq),
@@ -544,6 +549,7 @@ module sangay_core #(
   buffer_manager u_buffer_manager (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .alloc_req   (alloc_req),
     .alloc_link  (alloc_link),
     .alloc_refs  (alloc_refs),
@@ -567,6 +573,7 @@ module sangay_core #(
   crossbar u_crossbar (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .wr_req   (wr_req),
     .wr_prio  (wr_prio),
     .wr_bank  (wr_bank),
@@ -589,6 +596,7 @@ module sangay_core #(
   queue_manager #(.NUM_TC(NUM_TC)) u_queue_manager (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .reserve_valid (reserve_valid),
     .reserve_count (reserve_count),
     .desc_free     (desc_free),
@@ -621,6 +629,7 @@ module sangay_core #(
   eligibility #(.NUM_TC(NUM_TC)) u_eligibility (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .second_valid  (second_valid),
     .head_length   (head_length),
@@ -643,6 +652,7 @@ module sangay_core #(
   gate_memory u_gate_memory (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .gl_req    (gl_req),
     .gl_addr   (gl_addr),
     .gl_grant  (gl_grant),
@@ -659,6 +669,7 @@ module sangay_core #(
   tod_clock u_tod_clock (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .pps_in            (pps_in),
     .ns_we             (ns_we),
     .ns_wdata          (ns_wdata),
@@ -696,6 +707,7 @@ module sangay_core #(
     .spi_cs_n   (spi_cs_n),
     .spi_mosi   (spi_mosi),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .spi_miso   (spi_miso),
     .req_toggle (req_toggle),
@@ -710,6 +722,7 @@ module sangay_core #(
   csr_block #(.NUM_TC(NUM_TC)) u_csr (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .req_toggle            (req_toggle),
     .req_cmd               (req_cmd),
     .req_addr              (req_addr),
