@@ -341,8 +341,10 @@ A read needs a second transaction, of any command, to fetch its data.
 ----------
 
 Ready (the first status bit) is 1 when the chip is out of reset and its buffer
-initialisation is done. Busy (the second) is 1 from a request until the chip has
-completed it. Busy may still read 1 in the first transaction after completion. When a
+initialisation is done. It is driven before the first SCK edge, so it shows the state
+seen during the previous transaction, and the first transaction after any chip reset
+reads ready = 0. Busy (the second) is 1 from a request until the chip has completed it,
+sampled at the first SCK edge of the transaction that reports it. When a
 transaction reports busy = 0, its read data bits hold the result of the most recent
 completed read request (0 after reset).
 
@@ -724,8 +726,9 @@ monitors.
 ``rst_n`` low for at least 100 ns resets the whole chip. While it is low, and until the
 buffer initialisation is done, no frame is received or sent, ``rmiiN_tx_en``,
 ``rmiiN_txd``, ``irq``, ``pps_out`` and ``mdc`` are low, ``mdio`` is released, and the
-SPI reports ready = 0 and ignores writes. Ready is 1 within 6 us after ``rst_n``
-rises. Every register then holds its reset value, every port is disabled, every queue is
+SPI reports ready = 0 and ignores writes. The chip is ready within 6 us after
+``rst_n`` rises, and a transaction that starts after that reports ready = 1 from the
+second transaction after the reset on. Every register then holds its reset value, every port is disabled, every queue is
 empty and all 512 cells and descriptors are free. A chip reset during an SPI transaction
 ends it without a request. After any reset a MAC ignores its receive pins until
 ``rmiiN_crs_dv`` has been low, so a frame in progress when the reset ends is not
