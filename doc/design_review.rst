@@ -201,8 +201,8 @@ of the Sangay-TSN specification, section 15.
      - gates
    * - 25
      - Several ports reset together with the buffer full of seven-way multicast need
-       3,584 decrements, about 108 us, so an 11 us port reset ends with its drain
-       unfinished.
+       3,584 decrements, far more than an 11 us port reset allows (the built chip takes
+       up to about 430 us), so the reset ends with its drain unfinished.
      - Serious
      - The hardware holds each port in reset until its own drain is done. Software waits
        for ``drain_busy`` to clear, and its minimum pulse is 1 us.

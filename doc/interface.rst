@@ -743,7 +743,7 @@ frames classified from then on leave the port out of their mask without counting
 Every copy queued or released for the port is then drained: its cells are released for
 this port without being sent, and a cell also held by other ports stays theirs. Copies
 linked to the port while the drain runs are drained too. CHIP_STATUS bit 8+p is 1 while
-the drain runs, which takes up to about 108 us with a full buffer of multicast.
+the drain runs, which takes up to about 430 us with a full buffer of multicast.
 
 Software holds bit 1 for at least 1 us, clears it, and waits until CHIP_STATUS bit 8+p
 reads 0. The port stays in reset until both the bit is clear and the drain is done. A

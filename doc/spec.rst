@@ -590,11 +590,13 @@ it. ``queue_manager`` shows ``drain_busy`` for the port until its queues are emp
 
 The hardware holds the port's internal reset while either the software bit or
 ``drain_busy`` is set, so the port never leaves reset with its drain unfinished. A port
-holds at most one reference to each of the 512 cells, so its own drain takes at most about
-1,536 cycles (15.4 us). When several ports reset together with the buffer full of
-seven-way multicast, the drain is 512 x 7 = 3,584 decrements through the one
-reference-count pipeline, which at about three cycles each take 10,752 cycles, or about
-108 us. Software does not time the drain. It waits for ``drain_busy`` to clear.
+holds at most one reference to each of the 512 cells. Each cell of a drained copy costs a
+READ_NEXT and a DECREMENT through the buffer manager's shared round robin, and the
+testbench's port_reset run measured 10 to 12 cycles a cell on long copies. One port's own
+drain therefore takes at most about 6,100 cycles (61 us). When several ports reset
+together with the buffer full of seven-way multicast, the drain is 512 x 7 = 3,584 cell
+walks, partly in parallel across the ports, and takes at most about 430 us. Software
+does not time the drain. It waits for ``drain_busy`` to clear.
 
 7 Egress scheduling
 ===================
@@ -870,7 +872,7 @@ Each reset's minimum length is derived from what it must clear, as listed below.
      - Covers the MAC's reset synchronizer (two ``ref_clk`` edges, 40 ns), the FIFO
        pointers on both sides, the end of the ingress frame in progress (one splice and
        the return of its reservation, under 50 cycles) and the rise of ``drain_busy``.
-       The drain itself (up to about 108 us) is held by the hardware.
+       The drain itself (up to about 430 us) is held by the hardware.
      - 1 us, then wait for ``drain_busy`` = 0
 
 Two SPI transactions are at least 2 us apart, so setting and clearing the per-port reset

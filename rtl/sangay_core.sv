@@ -90,6 +90,13 @@ module sangay_core #(
     .rst_n_out (core_rst_n)
   );
 
+  // The core's clock gates stay open while the core is held in reset. A gated
+  // register then takes its reset value at a clock edge in simulation too,
+  // where a clear that is already low at time zero gives no event.
+  logic core_gate_override;
+
+  assign core_gate_override = scan_en || !core_rst_n;
+
   // ==========================================================================
   // RMII pins by port
   // ==========================================================================
@@ -359,7 +366,7 @@ module sangay_core #(
       port_ingress #(.PORT(p)) u_ingress (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
+        .scan_en       (core_gate_override),
         .port_reset    (port_reset[p]),
         .port_enable   (port_enable[p]),
         .rx_valid      (rx_valid[p]),
@@ -418,7 +425,7 @@ module sangay_core #(
       port_egress #(.PORT(p)) u_egress (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
+        .scan_en       (core_gate_override),
         .port_reset    (port_reset[p]),
         .copy_valid    (copy_valid[p]),
         .copy_first    (copy_first[p]),
@@ -451,7 +458,7 @@ module sangay_core #(
       gate_engine #(.PORT(p), .NUM_TC(NUM_TC)) u_gate_engine (
         .clk            (clk_core),
         .rst_n          (core_rst_n),
-        .scan_en        (scan_en),
+        .scan_en        (core_gate_override),
         .tod_time       (tod_time),
         .gate_enable    (gate_enable[p]),
         .swap_arm       (swap_arm[p]),
@@ -482,7 +489,7 @@ module sangay_core #(
   classifier #(.NUM_TC(NUM_TC)) u_classifier (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
+    .scan_en        (core_gate_override),
     .hdr_req        (hdr_req),
     .hdr_tagged     (hdr_tagged),
     .hdr_rtag       (hdr_rtag),
@@ -519,7 +526,7 @@ module sangay_core #(
   seq_recovery u_seq_recovery (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
+    .scan_en      (core_gate_override),
     .hc_req       (hc_req),
     .hc_handle    (hc_handle),
     .hc_seq       (hc_seq),
@@ -549,7 +556,7 @@ module sangay_core #(
   buffer_manager u_buffer_manager (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
+    .scan_en     (core_gate_override),
     .alloc_req   (alloc_req),
     .alloc_link  (alloc_link),
     .alloc_refs  (alloc_refs),
@@ -573,7 +580,7 @@ module sangay_core #(
   crossbar u_crossbar (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
-    .scan_en  (scan_en),
+    .scan_en  (core_gate_override),
     .wr_req   (wr_req),
     .wr_prio  (wr_prio),
     .wr_bank  (wr_bank),
@@ -596,7 +603,7 @@ module sangay_core #(
   queue_manager #(.NUM_TC(NUM_TC)) u_queue_manager (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
+    .scan_en       (core_gate_override),
     .reserve_valid (reserve_valid),
     .reserve_count (reserve_count),
     .desc_free     (desc_free),
@@ -629,7 +636,7 @@ module sangay_core #(
   eligibility #(.NUM_TC(NUM_TC)) u_eligibility (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
+    .scan_en       (core_gate_override),
     .head_valid    (head_valid),
     .second_valid  (second_valid),
     .head_length   (head_length),
@@ -652,7 +659,7 @@ module sangay_core #(
   gate_memory u_gate_memory (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
+    .scan_en   (core_gate_override),
     .gl_req    (gl_req),
     .gl_addr   (gl_addr),
     .gl_grant  (gl_grant),
@@ -669,7 +676,7 @@ module sangay_core #(
   tod_clock u_tod_clock (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
+    .scan_en           (core_gate_override),
     .pps_in            (pps_in),
     .ns_we             (ns_we),
     .ns_wdata          (ns_wdata),
@@ -722,7 +729,7 @@ module sangay_core #(
   csr_block #(.NUM_TC(NUM_TC)) u_csr (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
+    .scan_en               (core_gate_override),
     .req_toggle            (req_toggle),
     .req_cmd               (req_cmd),
     .req_addr              (req_addr),
