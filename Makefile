@@ -4,7 +4,7 @@
 
 SHELL          := /bin/bash
 TOP            ?= sangay_chip
-NUM_TC         ?= 8
+NUM_TC         ?= 4
 THREADS        ?= 6
 FLOW_HOME      ?= /opt/orfs/flow
 
@@ -15,8 +15,8 @@ SOURCES ?= rtl/sangay_pkg.sv $(filter-out rtl/sangay_pkg.sv,$(sort $(wildcard rt
 
 SYNTH_NETLIST := $(SYNTH)/$(TOP).v
 CONSTRAINTS   := $(wildcard constraints/*.sdc)
-FLOW_COMMON   := flow/setup.tcl flow/settings.tcl constraints/flow.sdc constraints/func_timing.sdc \
-                 tools/tools.mk
+FLOW_COMMON   := flow/setup.tcl flow/settings.tcl flow/macros.tcl constraints/flow.sdc \
+                 constraints/func_timing.sdc tools/tools.mk
 CONFIG        := signoff/$(TOP).toml
 
 .DEFAULT_GOAL := place
@@ -96,10 +96,10 @@ check-floorplan-selftest: place
 	    if python3 scripts/check_floorplan.py --def $(LAYOUT)/place.def --case $$case \
 	           --report $(LAYOUT)/selftest_$$name.txt > /dev/null; then \
 	        echo "FAIL $$name: the check passed"; status=1; \
-	    elif new=$$(grep '^FAIL' $(LAYOUT)/selftest_$$name.txt | \
-	                grep -vxF -f <(grep '^FAIL' $(LAYOUT)/selftest_base.txt) | head -1) && \
+	    elif new=$$(grep '^FAIL ' $(LAYOUT)/selftest_$$name.txt | \
+	                grep -vxF -f <(grep '^FAIL ' $(LAYOUT)/selftest_base.txt)) && \
 	         [ -n "$$new" ]; then \
-	        echo "ok   $$name: $$new"; \
+	        echo "ok   $$name: $$(echo "$$new" | wc -l) new, $$(echo "$$new" | head -1)"; \
 	    else \
 	        echo "FAIL $$name: no fault beyond those of the design itself"; status=1; \
 	    fi; \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/macros.tcl
 source flow/scan.tcl
 read_stage
 
@@ -42,23 +43,19 @@ if {[regexp {[1-9][0-9]* unconstrained} $untimed]} {
     lappend faults "unconstrained endpoints:\n$untimed"
 }
 
-# Macros inside the core, on the grid, apart and where the plan puts them
+# Macros inside the core, on the grid, apart, fixed and facing as planned
 set core [$block getCoreArea]
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set boxes {}
-foreach {name orient x y} $macro_places {
-    set inst {}
-    foreach candidate [$block getInsts] {
-        if {[[$candidate getMaster] isBlock] &&
-            [regexp "(^|\[./\])${name}\[./\]" [$candidate getName]]} { lappend inst $candidate }
-    }
-    if {[llength $inst] != 1} { lappend faults "macro $name found [llength $inst] times"; continue }
+foreach {name facing} $macro_facing {
+    if {[catch {find_macro $name} inst]} { lappend faults $inst; continue }
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend faults "macro $name leaves the core"
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend faults "macro $name is off the grid" }
+    set orient [facing_orientation [$inst getMaster] $facing]
     if {[$inst getOrient] ne $orient} { lappend faults "macro $name is [$inst getOrient], not $orient" }
     if {![$inst isFixed]} { lappend faults "macro $name is not fixed" }
     foreach other $boxes {

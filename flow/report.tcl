@@ -24,9 +24,102 @@ report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew ca
     -digits 3 > $reports/timing_${mode}_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 \
     > $reports/timing_${mode}_hold.rpt
-puts [format "report: %s setup WNS %.3f ns TNS %.1f ns at slow, hold WNS %.3f ns at fast" \
-          $mode [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
-          [sta::worst_slack -min -corner fast]]
+
+# ----------------------------------------------------------------------------
+# Setup by path group
+# ----------------------------------------------------------------------------
+
+# The set_max_delay bounds on pins and crossings form the path delay group,
+# and recovery checks on the resets the asynchronous group.
+set group_titles {
+    clk_core        clk_core
+    ref_clk         ref_clk
+    spi_sck         spi_sck
+    {path delay}    {asynchronous bounds}
+    asynchronous    {reset recovery}
+}
+
+# Worst setup slack at which the RTL is taken for layout
+set target_slack -0.5
+
+proc ns {seconds} { expr {$seconds * 1e9} }
+
+# Cell name without the suffix that synthesis gives a register
+proc cell_name {pin} {
+    if {[$pin is_top_level_port]} { return [get_full_name $pin] }
+    regsub {\$_[A-Z0-9_]+$} [get_full_name [$pin instance]] {} name
+    return $name
+}
+
+# Gates from the startpoint to the endpoint, buffers and pad cells aside
+proc logic_depth {end} {
+    set start [$end startpoint]
+    set start_cell [expr {[$start is_top_level_port] ? "" : [$start instance]}]
+    set stop_cell  [[$end pin] instance]
+    set cells {}
+    foreach pin [[$end path] pins] {
+        if {$pin eq $start} break
+        if {[$pin is_top_level_port]} break
+        set inst [$pin instance]
+        if {$inst eq $start_cell} break
+        if {$inst ne $stop_cell && [lsearch -exact $cells $inst] < 0} { lappend cells $inst }
+    }
+    set depth 0
+    foreach inst $cells {
+        if {![regexp {_buf_|IOPad} [get_name [$inst liberty_cell]]]} { incr depth }
+    }
+    return $depth
+}
+
+puts [format "report: %s setup at the slow corner, ideal clocks, buffered wide nets" $mode]
+puts [format "report: %-20s %9s %11s %9s" group "WNS ns" "TNS ns" failing]
+set worst_setup 1e9
+foreach {group title} $group_titles {
+    if {$group ni [sta::path_group_names]} {
+        puts [format "report: %-20s %9s %11s %9s" $title - - -]
+        continue
+    }
+    set worst [find_timing_paths -path_delay max -corner slow -path_group [list $group] \
+                   -group_path_count 1 -endpoint_path_count 1]
+    set failing [find_timing_paths -path_delay max -corner slow -path_group [list $group] \
+                     -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+    if {![llength $worst]} {
+        puts [format "report: %-20s %9s %11s %9s" $title - - -]
+        continue
+    }
+    set tns 0.0
+    foreach end $failing { set tns [expr {$tns + [ns [$end slack]]}] }
+    set wns [ns [[lindex $worst 0] slack]]
+    set worst_setup [expr {min($worst_setup, $wns)}]
+    puts [format "report: %-20s %9.3f %11.1f %9d" $title $wns $tns [llength $failing]]
+}
+puts [format "report: hold WNS %.3f ns at the fast corner" [sta::worst_slack -min -corner fast]]
+
+puts [format "report: worst setup slack %.3f ns, target %.3f ns" $worst_setup $target_slack]
+
+# Worst endpoints over every group. The pins of one register or register
+# bus count as one endpoint, shown at the worst with the number of pins.
+set limit 20
+puts "report: worst $limit endpoints: slack ns, logic depth, startpoint -> endpoint"
+set ends [find_timing_paths -path_delay max -corner slow -sort_by_slack \
+              -group_path_count 5000 -endpoint_path_count 1]
+set registers {}
+foreach end $ends {
+    set pin [get_full_name [$end pin]]
+    regsub {(\[[0-9]+\])?(\$_[A-Z0-9_]+)?/[A-Z_0-9]+$} $pin {} register
+    if {[dict exists $registers $register]} {
+        dict set registers $register pins [lsort -unique [concat [dict get $registers $register pins] [list $pin]]]
+    } elseif {[dict size $registers] < $limit} {
+        dict set registers $register [dict create end $end pins [list $pin]]
+    }
+}
+dict for {register entry} $registers {
+    set end  [dict get $entry end]
+    set pins [llength [dict get $entry pins]]
+    puts [format "report: %8.3f %4d  %s -> %s%s  (%s)" [ns [$end slack]] [logic_depth $end] \
+              [cell_name [$end startpoint]] [get_full_name [$end pin]] \
+              [expr {$pins > 1 ? ", $pins pins" : ""}] [dict get $group_titles [$end path_group_name]]]
+}
 
 # ----------------------------------------------------------------------------
 # Congestion

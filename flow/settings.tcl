@@ -24,21 +24,52 @@ set channel_min           100.0
 # Macros
 # ----------------------------------------------------------------------------
 
-# Instance, orientation and lower-left corner relative to the core's
-# lower-left corner, in um. Banks 0 and 1 face the spine from above, banks 2
-# and 3 from below.
+# Side that each macro's pin edge faces. Banks 0 and 1 face the spine from
+# above and banks 2 and 3 from below. The others face the logic that uses
+# them: the gate engines below the gate lists, the queue logic above the
+# copy descriptors and cell links, the classifier above the history and
+# stream table. The floorplan derives every position from the outline.
 set macro_halo            20.0
-set macro_places {
-    u_bank0         R0  200.0   1043.5
-    u_bank1         R0  1115.5  1043.5
-    u_bank2         MX  200.0   300.0
-    u_bank3         MX  1115.5  300.0
-    u_gate_list     R0  200.0   1714.6
-    u_copy_desc     MX  1115.5  1400.0
-    u_cell_link     MX  1572.0  1400.0
-    u_history       MX  200.0   0.0
-    u_stream_table  MX  1115.5  0.0
+set macro_facing {
+    u_bank0         south
+    u_bank1         south
+    u_bank2         north
+    u_bank3         north
+    u_gate_list     south
+    u_copy_desc     north
+    u_cell_link     north
+    u_history       north
+    u_stream_table  north
 }
+
+# Width of the north and south channels between the bank columns
+set channel_width         131.0
+
+# Least heights of the spine and of the logic bands between macro rows
+set spine_min             200.0
+set band_min              100.0
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# Units of each region by the instance name below the core. A MAC belongs to
+# the region beside its pads. The spine and bands are sized so that each
+# region's cells fill its free area alike, and none may pass the limit.
+set region_units {
+    north  {u_gate_engine u_gate_memory u_queue_manager u_buffer_manager
+            u_eligibility u_csr u_spi_target u_tod_clock}
+    spine  {u_ingress u_egress u_crossbar u_mdio u_core_reset}
+    south  {u_classifier u_seq_recovery}
+}
+set mac_unit              u_mac
+set region_limit          0.60
+
+# Each MAC is held to a region beside its pads, sized for this share of
+# cells. Its registers must then lie within the reach of the nearest of its
+# pads: 35 um to the core, about 190 um of region and the pad span's ends.
+set mac_utilization       0.50
+set mac_reach             300.0
 
 # Process monitor and ESD clamp area at the core's north-east corner
 set keepout_size          300.0

@@ -11,15 +11,26 @@ import tkinter
 
 # Utilization may miss the target by this many points. The outline is sized
 # from the swapped netlist itself, so only row and site rounding and the
-# eight scan multiplexers move it: a wider miss means the macro table forces
-# a core that the cells do not need, and the floorplan must change.
+# eight scan multiplexers move it: a wider miss means that the least flanks,
+# channels and bands force a core that the cells do not need, and the
+# floorplan must change.
 UTILIZATION_TOLERANCE = 1.0
-REGION_LIMIT = 60.0
 ROW_HEIGHT = 3.78
 TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
                 "MX": "FS", "MY": "FN", "MXR90": "FE", "MYR90": "FW"}
+
+# Side that a drawn edge faces in each orientation that keeps the width
+TURNED = {"N": {}, "FS": {"south": "north", "north": "south"},
+          "S": {"south": "north", "north": "south", "west": "east", "east": "west"},
+          "FN": {"west": "east", "east": "west"}}
+
+# Macros may be placed this far off an exact relation, and boxes that are
+# closer than the rounding of their sums only touch, in um
+SLACK = 0.01
+EPSILON = 1e-6
+BANKS = ("u_bank0", "u_bank1", "u_bank2", "u_bank3")
 NOT_COUNTED = re.compile(r"sg13g2_(fill|decap|antenna)")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
 
@@ -46,7 +57,11 @@ def read_settings(path, case):
         "keepout_size": float(get("keepout_size")),
         "flank_min": float(get("flank_min")),
         "channel_min": float(get("channel_min")),
-        "macro_places": words(get("macro_places")),
+        "macro_facing": words(get("macro_facing")),
+        "spine_min": float(get("spine_min")),
+        "region_limit": 100.0 * float(get("region_limit")),
+        "mac_reach": float(get("mac_reach")),
+        "rmii_pins": words(get("rmii_pins")),
         "signal_layers": words(get("signal_layers")),
         "keepout_layers": words(get("keepout_layers")),
         "scan_chains": int(get("scan_chains")),
@@ -56,7 +71,7 @@ def read_settings(path, case):
         "pads": {side: words(get("pads_" + side)) for side in ("north", "east", "south", "west")},
     }
     edits = {}
-    for name in ("case_move", "case_orient", "case_cut_chain", "case_swap_pads", "case_wire"):
+    for name in ("case_move", "case_orient", "case_shift", "case_cut_chain", "case_swap_pads", "case_wire"):
         if tcl.eval("info exists %s" % name) == "1":
             edits[name] = words(get(name))
     return settings, edits
@@ -73,11 +88,22 @@ def read_lefs(paths):
                     continue
                 if fields[0] == "MACRO":
                     name = fields[1]
-                    masters[name] = {"class": None, "size": (0.0, 0.0)}
+                    masters[name] = {"class": None, "size": (0.0, 0.0), "pins": {}}
+                    pin = None
                 elif name and fields[0] == "CLASS" and masters[name]["class"] is None:
                     masters[name]["class"] = fields[1]
                 elif name and fields[0] == "SIZE":
                     masters[name]["size"] = (float(fields[1]), float(fields[3]))
+                elif name and fields[0] == "PIN":
+                    pin = fields[1]
+                    masters[name]["pins"][pin] = {"use": "SIGNAL", "rects": []}
+                elif name and pin and fields[0] == "USE":
+                    masters[name]["pins"][pin]["use"] = fields[1]
+                elif name and pin and fields[0] == "RECT":
+                    numbers = [float(value) for value in fields[1:] if re.match(r"^-?[\d.]+$", value)]
+                    masters[name]["pins"][pin]["rects"].append(numbers[-4:])
+                elif fields[0] == "END" and len(fields) > 1 and fields[1] == pin:
+                    pin = None
                 elif fields[0] == "END" and len(fields) > 1 and fields[1] == name:
                     name = None
     return masters
@@ -121,8 +147,10 @@ def parse_statement(design, section, text):
         match = re.match(r"- (\S+) (\S+) .*\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
         if match:
             name, master, status, x, y, orient = match.groups()
+            halo = re.search(r"\+ HALO (?:SOFT )?(\d+) (\d+) (\d+) (\d+)", text)
             design["components"][unescape(name)] = {
-                "master": master, "status": status, "x": int(x), "y": int(y), "orient": orient}
+                "master": master, "status": status, "x": int(x), "y": int(y), "orient": orient,
+                "halo": [int(value) for value in halo.groups()] if halo else None}
         else:
             match = re.match(r"- (\S+) (\S+)", text)
             design["components"][unescape(match.group(1))] = {
@@ -191,7 +219,9 @@ def union_area(boxes, clip):
 
 
 def overlaps(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+    """Shared area, edges that only touch aside"""
+    return (first[0] < second[2] - EPSILON and second[0] < first[2] - EPSILON
+            and first[1] < second[3] - EPSILON and second[1] < first[3] - EPSILON)
 
 
 # ----------------------------------------------------------------------------
@@ -203,16 +233,26 @@ def apply_edits(design, edits, masters, core, keepout, dbu):
     components = design["components"]
     centre = ((keepout[0] + keepout[2]) / 2, (keepout[1] + keepout[3]) / 2)
     if "case_move" in edits:
+        # A cell into the keep-out, or to a place in the core
         pattern = edits["case_move"][0]
         name = next(name for name, item in components.items()
                     if re.search(pattern, name) and masters[item["master"]]["class"] == "CORE")
-        components[name]["x"] = round(centre[0] * dbu)
-        components[name]["y"] = round(centre[1] * dbu)
+        place = centre
+        if len(edits["case_move"]) == 3:
+            place = (core[0] + float(edits["case_move"][1]), core[1] + float(edits["case_move"][2]))
+        components[name]["x"] = round(place[0] * dbu)
+        components[name]["y"] = round(place[1] * dbu)
     if "case_orient" in edits:
         macro, orient = edits["case_orient"]
         name = next(name for name, item in components.items()
                     if masters[item["master"]]["class"] == "BLOCK" and re.search(r"(^|[./])%s[./]" % macro, name))
         components[name]["orient"] = ORIENTATIONS[orient]
+    if "case_shift" in edits:
+        macro, dx, dy = edits["case_shift"]
+        name = next(name for name, item in components.items()
+                    if masters[item["master"]]["class"] == "BLOCK" and re.search(r"(^|[./])%s[./]" % macro, name))
+        components[name]["x"] += round(float(dx) * dbu)
+        components[name]["y"] += round(float(dy) * dbu)
     if "case_swap_pads" in edits:
         first, second = edits["case_swap_pads"]
         for key in ("x", "y", "orient"):
@@ -272,6 +312,126 @@ def core_area(design):
             max(row[2] for row in rows) / dbu, max(row[1] for row in rows) / dbu + ROW_HEIGHT)
 
 
+def pin_side(master, orient):
+    """Side that most of a macro's signal pins face once placed"""
+    width, height = master["size"]
+    counts = {}
+    for pin in master["pins"].values():
+        if pin["use"] in ("POWER", "GROUND") or not pin["rects"]:
+            continue
+        x1 = min(rect[0] for rect in pin["rects"])
+        y1 = min(rect[1] for rect in pin["rects"])
+        x2 = max(rect[2] for rect in pin["rects"])
+        y2 = max(rect[3] for rect in pin["rects"])
+        gaps = {"south": y1, "north": height - y2, "west": x1, "east": width - x2}
+        edge = min(gaps, key=gaps.get)
+        counts[edge] = counts.get(edge, 0) + 1
+    if not counts:
+        return "none"
+    edge = max(counts, key=counts.get)
+    if orient not in TURNED:
+        return "%s turned %s" % (edge, orient)
+    return TURNED[orient].get(edge, edge)
+
+
+def check_relations(boxes, core, keepout, settings, report):
+    """The floorplan's relations between macros, edges and channels"""
+    bank0, bank1, bank2, bank3 = (boxes[name] for name in BANKS)
+    halo = settings["macro_halo"]
+
+    # Bank columns and rows
+    report.item(abs(bank0[0] - bank2[0]) < SLACK and abs(bank1[0] - bank3[0]) < SLACK
+                and abs(bank0[1] - bank1[1]) < SLACK and abs(bank2[1] - bank3[1]) < SLACK,
+                "banks in columns at x %.2f and %.2f, rows at y %.2f and %.2f"
+                % (bank0[0] - core[0], bank1[0] - core[0], bank2[1] - core[1], bank0[1] - core[1]))
+
+    # Spine
+    spine_low = max(bank2[3], bank3[3])
+    spine_high = min(bank0[1], bank1[1])
+    report.item(spine_high - spine_low >= settings["spine_min"],
+                "spine %.2f um high between the bank rows, least %.0f um"
+                % (spine_high - spine_low, settings["spine_min"]))
+
+    # Flanks and channels
+    west = min(bank0[0], bank2[0])
+    east = max(bank1[2], bank3[2])
+    flank_west, flank_east = west - core[0], core[2] - east
+    report.item(abs(flank_west - flank_east) < SLACK and min(flank_west, flank_east) >= settings["flank_min"],
+                "flanks %.2f and %.2f um wide, equal, least %.0f um"
+                % (flank_west, flank_east, settings["flank_min"]))
+    north, south = bank1[0] - bank0[2], bank3[0] - bank2[2]
+    report.item(min(north, south) >= settings["channel_min"],
+                "channels %.2f um north and %.2f um south, least %.0f um"
+                % (north, south, settings["channel_min"]))
+
+    # Flanks and channels open from end to end
+    passages = {
+        "west flank": (core[0], core[1], west, core[3]),
+        "east flank": (east, core[1], core[2], core[3]),
+        "north channel": (bank0[2], spine_high, bank1[0], core[3]),
+        "south channel": (bank2[2], core[1], bank3[0], spine_low),
+    }
+    blocking = ["%s in the %s" % (name, passage) for passage, area in passages.items()
+                for name, box in boxes.items() if overlaps(box, area)]
+    report.item(not blocking, "flanks and channels open to the core edges"
+                + ("" if not blocking else ": " + ", ".join(blocking)))
+
+    # North edge
+    gate_list = boxes["u_gate_list"]
+    report.item(abs(gate_list[3] - core[3]) < SLACK and gate_list[0] >= bank0[0] - SLACK
+                and gate_list[2] <= bank0[2] + SLACK and gate_list[1] >= bank0[3],
+                "gate lists on the north edge above bank 0, %.2f um over it" % (gate_list[1] - bank0[3]))
+
+    # Behind bank 1
+    behind = [boxes["u_copy_desc"], boxes["u_cell_link"]]
+    report.item(all(bank1[3] <= box[1] <= bank1[3] + 2 * halo + SLACK
+                    and box[0] >= bank1[0] - SLACK and box[2] <= bank1[2] + SLACK for box in behind),
+                "copy descriptors and cell links back to back with bank 1, %s um over it"
+                % " and ".join("%.2f" % (box[1] - bank1[3]) for box in behind))
+
+    # South edge, either side of the south channel
+    history, stream_table = boxes["u_history"], boxes["u_stream_table"]
+    middle = (bank2[2] + bank3[0]) / 2
+    report.item(all(abs(box[1] - core[1]) < SLACK and box[3] <= spine_low for box in (history, stream_table))
+                and (history[0] + history[2]) / 2 < middle < (stream_table[0] + stream_table[2]) / 2,
+                "history and stream table on the south edge, west and east of the south channel")
+
+    # Keep-out
+    inside = [name for name, box in boxes.items() if overlaps(box, keepout)]
+    report.item(not inside, "keep-out holds no macro" + ("" if not inside else ": " + ", ".join(inside)))
+
+
+def check_macs(design, settings, masters, report):
+    """Each MAC's registers near the pads of its port"""
+    dbu = design["dbu"]
+    components = design["components"]
+    flop_masters = set(settings["scan_flops"])
+    reach = settings["mac_reach"]
+    for port in range(8):
+        try:
+            pads = [footprint(components[pad_of_port(design, "rmii%d_%s" % (port, pin))], masters, dbu)
+                    for pin in settings["rmii_pins"]]
+        except (KeyError, StopIteration):
+            report.item(False, "MAC %d: its pads are missing" % port)
+            continue
+        tag = ".u_port[%d].u_mac." % port
+        distances = []
+        for inst, item in components.items():
+            if tag not in inst or item["master"] not in flop_masters:
+                continue
+            box = footprint(item, masters, dbu)
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            distances.append(min(max(pad[0] - x, 0.0, x - pad[2]) + max(pad[1] - y, 0.0, y - pad[3])
+                                 for pad in pads))
+        if not distances:
+            report.item(False, "MAC %d: no registers found" % port)
+            continue
+        distances.sort()
+        report.item(distances[-1] <= reach,
+                    "MAC %d: %d registers, median %.0f um and farthest %.0f um from its pads, limit %.0f um"
+                    % (port, len(distances), distances[len(distances) // 2], distances[-1], reach))
+
+
 def check(design, settings, masters, report):
     dbu = design["dbu"]
     components = design["components"]
@@ -280,10 +440,10 @@ def check(design, settings, masters, report):
     report.note("core %.2f x %.2f um at (%.2f, %.2f)" % (width, height, core[0], core[1]))
 
     # Macros
-    places = settings["macro_places"]
+    facing = dict(zip(settings["macro_facing"][0::2], settings["macro_facing"][1::2]))
+    halo = settings["macro_halo"]
     macro_boxes = {}
-    for index in range(0, len(places), 4):
-        name, orient, x, y = places[index:index + 4]
+    for name, side in facing.items():
         found = [inst for inst, item in components.items()
                  if masters[item["master"]]["class"] == "BLOCK" and re.search(r"(^|[./])%s[./]" % name, inst)]
         if len(found) != 1:
@@ -292,17 +452,22 @@ def check(design, settings, masters, report):
         item = components[found[0]]
         box = footprint(item, masters, dbu)
         macro_boxes[name] = box
-        dx, dy = box[0] - core[0] - float(x), box[1] - core[1] - float(y)
-        report.item(item["orient"] == ORIENTATIONS[orient] and abs(dx) < 0.01 and abs(dy) < 0.01
-                    and item["status"] in ("FIXED", "FIRM"),
-                    "macro %-15s %s at (%.2f, %.2f), plan %s at (%s, %s)"
-                    % (name, item["orient"], box[0] - core[0], box[1] - core[1],
-                       ORIENTATIONS[orient], x, y))
+        faces = pin_side(masters[item["master"]], item["orient"])
+        halos = [value / dbu for value in item["halo"]] if item["halo"] else []
+        report.item(faces == side and item["status"] in ("FIXED", "FIRM")
+                    and len(halos) == 4 and all(abs(value - halo) < SLACK for value in halos),
+                    "macro %-15s %-2s at (%.2f, %.2f), pins face %s (plan %s), halo %s, %s"
+                    % (name, item["orient"], box[0] - core[0], box[1] - core[1], faces, side,
+                       "/".join("%g" % value for value in halos) or "none", item["status"]))
 
-    # Blocked area
-    halo = settings["macro_halo"]
+    # Keep-out
     size = settings["keepout_size"]
     keepout = (core[2] - size, core[3] - size, core[2], core[3])
+
+    if len(macro_boxes) == len(facing):
+        check_relations(macro_boxes, core, keepout, settings, report)
+
+    # Blocked area
     blocked = [(a - halo, b - halo, c + halo, d + halo) for a, b, c, d in macro_boxes.values()]
     blocked.append(keepout)
     free = width * height - union_area(blocked, core)
@@ -328,37 +493,32 @@ def check(design, settings, masters, report):
                 "utilization %.1f%% (%.0f um2 of %.0f um2 free), target %.0f%% +- %.1f"
                 % (utilization, area, free, target, UTILIZATION_TOLERANCE))
 
-    # Regions between the banks
-    banks = [macro_boxes[name] for name in ("u_bank0", "u_bank1", "u_bank2", "u_bank3") if name in macro_boxes]
-    if len(banks) == 4:
-        west = min(box[0] for box in banks)
-        east = max(box[2] for box in banks)
+    # Regions: three bands across the core, split at the bank rows, and the
+    # two flanks beside the bank columns
+    if all(name in macro_boxes for name in BANKS):
+        banks = [macro_boxes[name] for name in BANKS]
         spine_low = max(macro_boxes[name][3] for name in ("u_bank2", "u_bank3"))
         spine_high = min(macro_boxes[name][1] for name in ("u_bank0", "u_bank1"))
-        widths = {
-            "west flank": (west - core[0], settings["flank_min"]),
-            "east flank": (core[2] - east, settings["flank_min"]),
-            "north channel": (macro_boxes["u_bank1"][0] - macro_boxes["u_bank0"][2], settings["channel_min"]),
-            "south channel": (macro_boxes["u_bank3"][0] - macro_boxes["u_bank2"][2], settings["channel_min"]),
-        }
-        for passage, (size, least) in widths.items():
-            report.item(size >= least, "%-13s %.1f um wide, least %.0f um" % (passage, size, least))
         regions = {
-            "west flank": (core[0], core[1], west, core[3]),
-            "east flank": (east, core[1], core[2], core[3]),
-            "south": (west, core[1], east, spine_low),
-            "spine": (west, spine_low, east, spine_high),
-            "north": (west, spine_high, east, core[3]),
+            "north": (core[0], spine_high, core[2], core[3]),
+            "spine": (core[0], spine_low, core[2], spine_high),
+            "south": (core[0], core[1], core[2], spine_low),
+            "west flank": (core[0], core[1], min(box[0] for box in banks), core[3]),
+            "east flank": (max(box[2] for box in banks), core[1], core[2], core[3]),
         }
+        limit = settings["region_limit"]
         for region, box in regions.items():
             region_free = (box[2] - box[0]) * (box[3] - box[1]) - union_area(blocked, box)
             region_area = sum((c[2] - c[0]) * (c[3] - c[1]) for inst, item, c in cells
                               if box[0] <= (c[0] + c[2]) / 2 < box[2] and box[1] <= (c[1] + c[3]) / 2 < box[3])
             share = 100.0 * region_area / region_free if region_free > 0 else 100.0
-            report.item(share <= REGION_LIMIT, "region %-10s %5.1f%% (%.0f of %.0f um2), limit %.0f%%"
-                        % (region, share, region_area, region_free, REGION_LIMIT))
+            report.item(share <= limit, "region %-10s %5.1f%% (%.0f of %.0f um2), limit %.0f%%"
+                        % (region, share, region_area, region_free, limit))
 
-    # Keep-out
+    # MACs beside their pads
+    check_macs(design, settings, masters, report)
+
+    # Keep-out contents
     inside = [inst for inst, item, box in cells if overlaps(box, keepout)]
     report.item(not inside, "keep-out holds %d cells" % len(inside))
     block = [round(value * dbu) for value in keepout]

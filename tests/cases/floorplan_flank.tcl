@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_flank.tcl   Flanks held to a width that the west flank lacks
+# floorplan_flank.tcl   Flanks held to a width that neither flank has
 # ============================================================================
 
-set flank_min 300.0
+set flank_min 1000.0
