@@ -63,3 +63,31 @@ check-tools:
 	@for tool in $(TOOLS); do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+                RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(addsuffix .v,$(SYNTH_MACROS))) \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# poppy exits 1 on $error or a failed assertion
+xcheck:
+	@mkdir -p build/xcheck
+	@printf '%s\n' -DFUNCTIONAL --timescale 1ns/1ps $(KIT_MODELS) $(SOURCES) tb/reset_xcheck_tb.sv > build/xcheck/files.f
+	@poppy sim -f build/xcheck/files.f --top reset_xcheck_tb --seed 1 > build/xcheck/run.log 2>&1; \
+	status=$$?; grep -E 'unknown|BENCH|ERROR' build/xcheck/run.log | head -20; exit $$status
+
+# The same check on a chip that never sees its reset must fail
+xcheck-selftest:
+	@mkdir -p build/xcheck
+	@printf '%s\n' -DFUNCTIONAL --timescale 1ns/1ps $(KIT_MODELS) $(SOURCES) tb/reset_xcheck_tb.sv > build/xcheck/files.f
+	@if poppy sim -f build/xcheck/files.f --top reset_xcheck_tb --seed 1 +no_reset \
+	        > build/xcheck/selftest.log 2>&1; then \
+	    echo "FAIL xcheck-selftest: the check passed on a chip without reset"; exit 1; \
+	else \
+	    echo "ok   xcheck-selftest: $$(grep -m1 -E 'unknown' build/xcheck/selftest.log)"; \
+	fi
