@@ -23,7 +23,7 @@ CONFIG        := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn place place-report image early eqcheck check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan pdn place place-report image early eqcheck check-floorplan check-floorplan-selftest xcheck xcheck-selftest \
         bench ci signoff
 
 # ----------------------------------------------------------------------------
@@ -109,7 +109,8 @@ check-floorplan-selftest: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench synth floorplan pdn place eqcheck early check-floorplan check-floorplan-selftest
+CI_STEPS := bench xcheck xcheck-selftest synth floorplan pdn place eqcheck early check-floorplan \
+            check-floorplan-selftest
 
 ci:
 	@passed=0; failed=0; \

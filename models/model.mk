@@ -21,8 +21,15 @@ MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --col
 
 model: $(MODEL_NAMES:%=model-%)
 
+# The checker comes from the distribution's package of the same name
+.PHONY: model-checker
+model-checker:
+	@command -v $(MODEL_RUMUR) > /dev/null || \
+	  { apt-get update -q > /dev/null && apt-get install -y -q rumur > /dev/null; } || \
+	  { echo "model: cannot install rumur"; exit 1; }
+
 # Verifier source and binary
-$(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
+$(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | model-checker
 	@mkdir -p $(MODEL_BUILD)
 	$(MODEL_RUMUR) $(MODEL_RUMUR_FLAGS) --output $@ $<
 
