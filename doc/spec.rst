@@ -948,27 +948,33 @@ placed design.
 11.3 Macro positions
 --------------------
 
-The starting positions below are relative to the core's lower-left corner on the first
-estimate of the core (2,100 um square).
+The macro positions follow from the outline, so that the arrangement of section 11.1
+holds at any core size. W and H are the core's width and height, and every position is
+relative to the core's lower-left corner. The bank columns are centred with equal
+flanks, f = (W - 2 x 784.48 - 131) / 2, and the north and south channels are 131 um wide.
+The rows are stacked from the south edge as follows.
 
-=====================  ===========  =================  ======================
-Macro                  Orientation  Lower-left (um)    Pins face
-=====================  ===========  =================  ======================
-``u_bank0``            R0           (200, 1043.5)      spine
-``u_bank1``            R0           (1115.5, 1043.5)   spine
-``u_bank2``            MX           (200, 300)         spine
-``u_bank3``            MX           (1115.5, 300)      spine
-``u_gate_list``        R0           (200, 1714.6)      gate engines below
-``u_copy_desc``        MX           (1115.5, 1400)     queue logic above
-``u_cell_link``        MX           (1572, 1400)       queue logic above
-``u_history``          MX           (200, 0)           classifier above
-``u_stream_table``     MX           (1115.5, 0)        classifier above
-=====================  ===========  =================  ======================
+=====================  ===========  ==========================================  ======================
+Macro                  Orientation  Lower-left (um)                             Pins face
+=====================  ===========  ==========================================  ======================
+``u_history``          MX           (f, 0)                                      classifier above
+``u_stream_table``     MX           (W - f - 784.48, 0)                         classifier above
+``u_bank2``            MX           (f, 191.34 + south band)                    spine
+``u_bank3``            MX           (W - f - 784.48, same)                      spine
+``u_bank0``            R0           (f, bank 2 top + spine)                     spine
+``u_bank1``            R0           (W - f - 784.48, same)                      spine
+``u_copy_desc``        MX           (W - f - 784.48, bank 1 top + 20)           queue logic above
+``u_cell_link``        MX           (copy descriptors right edge + 40, same)    queue logic above
+``u_gate_list``        R0           (f, H - 385.37)                             gate engines below
+=====================  ===========  ==========================================  ======================
 
-The spine is then 1,043.5 - 636.5 = 407 um high, the flanks 200 um wide, the north and
-south channels 1,115.5 - 984.5 = 131 um wide and the band below the gate lists
-1,714.6 - 1,380 = 335 um high. The keep-out spans (1,800, 1,800) to (2,100, 2,100) and no
-macro reaches it. The MACs sit as follows, each beside its pads.
+The south band is held at 100 um. The spine and the north band take the rest of the
+height in the ratio that gives the north, spine and south bands equal utilization, by a
+count of each unit's cells that the floorplan script makes on the synthesized netlist.
+The keep-out spans the north-east 300 x 300 um of the core, and no macro reaches it. In
+run 002 (core 2,359.68 x 2,362.50 um) this gave flanks of 329.86 um, a spine of
+514.38 um and a band of 498.5 um below the gate lists. The MACs sit as follows, each in
+a placement region beside its pads.
 
 =====  ===========================================================
 MAC    Place
@@ -1008,8 +1014,11 @@ Standard cells at 53%                                 1,250,028
 The first estimate of 2,100 um therefore holds 1.25 mm2 of standard cells, an average of
 39 um2 a cell at 32,000 cells. The die is the core plus 35 um to the pad ring, 180 um of
 pad and 140 um of bond pad and seal-ring offset on each side, 2,100 + 2 x 355 = 2,810 um.
-The first synthesis gives the real cell area S, which replaces the 1.25 mm2 figure. The
-outline is then recomputed from it, the halo term with it, and fixed at RTL freeze.
+
+The synthesized design holds more area than this estimate (section 14), and the flow
+computes the outline from the placed cell area of each run with the formula above. Run
+002 gave a core of 2,359.68 x 2,362.50 um and a die of 3,073 um at 52.9% utilization.
+The outline is fixed at RTL freeze, which has not been declared yet.
 
 12 Power grid and IR budget
 ===========================
@@ -1053,27 +1062,37 @@ script simulates a shift through every chain.
 14 Cell budget
 ==============
 
-The cell counts below are estimates at ``NUM_TC`` = 8, scan flops included. About 1,300
-cells scale with each traffic class (queue pointers and head registers, close times,
-gate bits), so 8 classes come to about 38,000. The first synthesis replaces these
-figures, and ``NUM_TC`` is then set to the value from 4 to 8 that comes nearest 32,000
-cells. If no value does, the planned size is corrected and written down, and no logic is
-added or removed to reach it.
+The plan estimated about 38,000 cells at ``NUM_TC`` = 8, with about 1,300 cells for each
+traffic class, and set ``NUM_TC`` to the value from 4 to 8 that comes nearest 32,000
+cells. The first synthesis (run 001) gave far more, as listed below. Logic cells leave
+out buffers and ties.
 
-===============================================  ======
+======  =================================  ======  ===========
+NUM_TC  Logic cells, first synthesis       Flops   Cell area
+======  =================================  ======  ===========
+4       113,657                            21,772  1.96 mm2
+8       131,095                            23,120  2.18 mm2
+======  =================================  ======  ===========
+
+No value comes near 32,000, and each traffic class costs about 4,400 cells, mostly in the
+queue manager's head registers and the gate engines. ``NUM_TC`` is therefore set to 4,
+the value nearest the plan, and the planned size is corrected to the measured one. The
+wide register banks were then put behind clock gates, because the kit has no flip-flop
+with an enable and each loaded bit had cost a multiplexer. No function was removed. Run
+002 gave 78,535 logic cells and 20,009 flops at ``NUM_TC`` = 4, which lies within the
+sign-off ceiling of 1.5 times the locked 64,000. The largest units at that point are
+listed below (synthesis of each unit alone).
+
+===============================================  ===============
 Unit                                             Cells
-===============================================  ======
-Eight MACs with FIFOs and counters               9,000
-Eight ``port_ingress`` and ``port_egress``       7,000
-Crossbar and bank interfaces                     3,000
-``classifier``, ``seq_recovery``, in-flight      1,800
-``buffer_manager``, ``queue_manager``            7,000
-``eligibility``                                  1,200
-Gate engines with lookahead, time of day         6,300
-SPI, CSR, MDIO, resets and wrappers              2,200
-Hold delay cells at the SRAM inputs              400
-Total                                            37,900
-===============================================  ======
+===============================================  ===============
+Eight ``port_ingress`` and ``port_egress``       about 16,000
+Crossbar, arbiters and bank interfaces           about 7,200
+``csr_block``                                    about 7,300
+Eight MACs with FIFOs                            about 8,400
+``queue_manager``, ``eligibility``               see run 002
+Gate engines and time of day                     see run 002
+===============================================  ===============
 
 15 Protocol models
 ==================
@@ -1084,4 +1103,6 @@ model-checked in Murphi before their RTL is written. The message model covers tw
 two streams and four cells, with overlapping twins and a bad first copy. The pipeline
 model follows the history, reference-count and queue-head pipelines cycle by cycle, with
 their bypasses and the SPI and aging slots. Both check ownership, data, order and
-deadlock, and each counterexample becomes a testbench case.
+deadlock, and each counterexample becomes a testbench case. The models, their runs, what
+they leave out and the decisions that they forced are described in the Sangay-TSN
+protocol models document.

@@ -9,6 +9,7 @@ module eligibility
 ) (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         scan_en,
 
   input  logic [NUM_PORTS-1:0][TC_MAX-1:0]             head_valid,
   input  logic [NUM_PORTS-1:0][TC_MAX-1:0]             second_valid,
@@ -33,7 +34,9 @@ module eligibility
   output logic                                         pending
 );
 
-  localparam logic [TIME_W-1:0] START_ALLOWANCE = TIME_W'(64);
+  // A copy reported done can still have 29 byte times (232 cycles) on the
+  // wire: transmit FIFO, FCS delay line, FCS and gap
+  localparam logic [TIME_W-1:0] START_ALLOWANCE = TIME_W'(256);
   localparam logic [LEN_W:0]    WIRE_OVERHEAD   = (LEN_W+1)'(24);
 
   // Candidate under check
@@ -61,8 +64,21 @@ module eligibility
   logic                                  release_now;
   logic [TIME_W-1:0]                     committed_sum;
 
+  // Class skip after a failed check, and the class held back by a check
+  // that neither released nor failed
+  logic                                  failed;
+  logic                                  held_valid;
+  logic [2:0]                            held_port;
+  logic [TC_W-1:0]                       held_tc;
+  logic                                  held_back;
+  logic [NUM_PORTS-1:0]                  skip_valid;
+  logic [NUM_PORTS-1:0][TC_W-1:0]        skip_tc;
+
   // Selection
   logic [NUM_PORTS-1:0][TC_MAX-1:0]      ready;
+  logic [NUM_PORTS-1:0][TC_W-1:0]        top_tc;
+  logic [NUM_PORTS-1:0][TC_W-1:0]        lower_tc;
+  logic [NUM_PORTS-1:0]                  lower_any;
   logic [NUM_PORTS-1:0]                  port_ok;
   logic [NUM_PORTS-1:0][TC_W-1:0]        best_tc;
   logic [2:0]                            first_port;
@@ -97,7 +113,14 @@ module eligibility
   assign limit  = (budget >>> 3) - signed'((TIME_W+2)'(24));
   assign fits   = !limit[TIME_W+1] && (signed'({{(TIME_W+2-LEN_W){1'b0}}, candidate_length}) <= limit);
 
+  // The candidate chosen while a higher class of its port was under check
+  // assumed that check would release. When it neither released nor failed
+  // (its class reported closed, as while its lookahead is not done), the
+  // lower class waits, so priority holds at a gate opening.
+  assign held_back = held_valid && (held_port == candidate_port) && (candidate_tc < held_tc);
+
   assign release_now = candidate_valid
+                    && !held_back
                     && candidate_present
                     && ge_open[candidate_port]
                     && port_enable[candidate_port]
@@ -105,14 +128,23 @@ module eligibility
                     && (released_now[candidate_port] < 2'd2)
                     && fits;
 
+  // A check fails when the gate is open and only the fit held the copy back
+  assign failed = candidate_valid
+               && !held_back
+               && candidate_present
+               && port_enable[candidate_port]
+               && !port_reset[candidate_port]
+               && (released_now[candidate_port] < 2'd2)
+               && ge_open[candidate_port]
+               && !fits;
+
   assign committed_sum = committed_now[candidate_port] + candidate_tx;
 
-  // Committed time, released copies and their transmission times
+  // Committed time and released copies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      committed      <= '0;
-      released       <= '0;
-      younger_reload <= '0;
+      committed <= '0;
+      released  <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (port_reset[p]) begin
@@ -121,9 +153,6 @@ module eligibility
         end else if (release_now && (candidate_port == 3'(p))) begin
           committed[p] <= committed_sum;
           released[p]  <= released_now[p] + 2'd1;
-          if (released_now[p] == 2'd1) begin
-            younger_reload[p] <= candidate_tx + START_ALLOWANCE;
-          end
         end else begin
           released[p] <= released_now[p];
           if (done[p]) begin
@@ -136,27 +165,89 @@ module eligibility
     end
   end
 
+  // Transmission time of a port's second released copy, and the class to
+  // skip after a failed check
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+    logic              younger_load;
+    logic              skip_load;
+    logic              younger_clock;
+    logic              skip_clock;
+    logic [TIME_W-1:0] younger_time;
+    logic              skip_set;
+    logic [TC_W-1:0]   skip_class;
+
+    assign younger_load = release_now && (candidate_port == 3'(p)) && (released_now[p] == 2'd1);
+    assign skip_load    = port_reset[p] || (candidate_valid && (candidate_port == 3'(p)) && (release_now || failed));
+
+    clock_gate u_younger_gate (
+      .clk         (clk),
+      .enable      (younger_load),
+      .test_enable (scan_en),
+      .gclk        (younger_clock)
+    );
+
+    clock_gate u_skip_gate (
+      .clk         (clk),
+      .enable      (skip_load),
+      .test_enable (scan_en),
+      .gclk        (skip_clock)
+    );
+
+    always_ff @(posedge younger_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        younger_time <= '0;
+      end else begin
+        younger_time <= candidate_tx + START_ALLOWANCE;
+      end
+    end
+
+    always_ff @(posedge skip_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        skip_set   <= 1'b0;
+        skip_class <= '0;
+      end else begin
+        skip_set   <= !port_reset[p] && !release_now;
+        skip_class <= candidate_tc;
+      end
+    end
+
+    assign younger_reload[p] = younger_time;
+    assign skip_valid[p]     = skip_set;
+    assign skip_tc[p]        = skip_class;
+  end
+
   // Release to the queue manager
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
       release_port  <= '0;
       release_tc    <= '0;
+      held_valid    <= 1'b0;
+      held_port     <= '0;
+      held_tc       <= '0;
     end else begin
       release_valid <= release_now;
       release_port  <= candidate_port;
       release_tc    <= candidate_tc;
+      held_valid    <= candidate_valid && candidate_present && !release_now && !failed && !held_back;
+      held_port     <= candidate_port;
+      held_tc       <= candidate_tc;
     end
   end
 
   // Next candidate. The check running now is assumed to release, so its
   // queue offers its second copy and its port one slot fewer. A queue with a
   // release still unseen by the queue manager and one under check offers
-  // nothing, because its third copy is not in registers.
+  // nothing, because its third copy is not in registers. After a failed
+  // check the port offers its highest class below the failed one, or its
+  // highest class when none below is ready. A candidate chosen in the cycle
+  // of the failed check does not see it yet.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      ready[p]   = '0;
-      best_tc[p] = '0;
+      ready[p]     = '0;
+      top_tc[p]    = '0;
+      lower_tc[p]  = '0;
+      lower_any[p] = 1'b0;
       for (int t = 0; t < TC_MAX; t++) begin
         stale    = release_valid && (release_port == 3'(p)) && (release_tc == TC_W'(t));
         checking = candidate_valid && (candidate_port == 3'(p)) && (candidate_tc == TC_W'(t));
@@ -170,9 +261,14 @@ module eligibility
           end
         end
         if (ready[p][t]) begin
-          best_tc[p] = TC_W'(t);
+          top_tc[p] = TC_W'(t);
+        end
+        if (ready[p][t] && (TC_W'(t) < skip_tc[p])) begin
+          lower_tc[p]  = TC_W'(t);
+          lower_any[p] = 1'b1;
         end
       end
+      best_tc[p] = (skip_valid[p] && lower_any[p]) ? lower_tc[p] : top_tc[p];
       port_ok[p] = port_enable[p]
                 && !port_reset[p]
                 && ((3'(released[p]) + 3'(candidate_valid && (candidate_port == 3'(p)))) < 3'd2)

@@ -10,6 +10,7 @@ module gate_engine
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic [31:0]       tod_time,
 
@@ -34,46 +35,109 @@ module gate_engine
   output logic [TIME_W-1:0] ge_time_left
 );
 
-  // Times inside the engine are nanoseconds modulo 2^26. Every time it keeps
-  // lies within 2^25 ns of tod_time (an entry is below 2^24 ns and the
-  // lookahead stops 2^18 ns ahead), so modulo differences are exact.
-  localparam int                     NS_W          = 26;
-  localparam logic signed [NS_W-1:0] HORIZON       = NS_W'(262_144);
-  localparam logic signed [NS_W-1:0] LATE          = NS_W'(10);
-  localparam logic signed [31:0]     STALE_CHANGE  = -32'sd262_144;
-  localparam logic [2:0]             PORT_ID       = 3'(PORT);
-  localparam int                     TC_IDX_W      = $clog2(NUM_TC);
+  // Times inside the engine are TOD_NS values, below one second. Every time
+  // it keeps lies within 2^25 ns of TOD_NS (an entry is below 2^24 ns and
+  // the lookahead stops 2^18 ns ahead), so a difference taken the short way
+  // round the second is exact.
+  localparam logic [30:0] SECOND      = 31'd1_000_000_000;
+  localparam logic [12:0] FAR_WRAP    = 13'd4_379;
+  localparam logic [4:0]  STALE_WRAP  = 5'd28;
+  localparam logic [2:0]  PORT_ID     = 3'(PORT);
+  localparam int          TC_IDX_W    = (NUM_TC > 1) ? $clog2(NUM_TC) : 1;
 
-  // A class held open only up to a saved bound reports TIME_MAX while the
-  // bound lies at least 63 x 4,096 ns ahead, which covers two maximum frames
-  // and the start allowance.
-  localparam logic signed [13:0]     BOUND_PAGES   = 14'sd63;
+  // A walk at or beyond the horizon counts as 26,214 cycles ahead, which
+  // is never more than it is, so a bound saved from it is never late
+  localparam logic [14:0] HORIZON_CYCLES = 15'd26_214;
 
-  typedef logic [NS_W-1:0]   ns_t;
+  // A walk position taken from the distance in cycles can be up to two
+  // cycles off, so a saved bound is reached three cycles early. Taking the
+  // walk on from there is safe, because the classes it holds are open up to
+  // the bound.
+  localparam logic [15:0] MERGE_EARLY = 16'd3;
+
+  typedef logic [29:0]       ns_t;
   typedef logic [NUM_TC-1:0] tc_mask_t;
 
+  // ==========================================================================
+  // Time arithmetic
+  // ==========================================================================
+
+  // Plain difference, whose bit 29 is the sign of the difference taken the
+  // short way round the second
+  function automatic logic [30:0] ns_raw(ns_t a, ns_t b);
+    return {1'b0, a} - {1'b0, b};
+  endfunction
+
+  // Low 18 bits of the difference taken the short way
+  function automatic logic [17:0] ns_low(logic [30:0] raw);
+    case (raw[30:29])
+      2'b01:   return raw[17:0] - SECOND[17:0];
+      2'b10:   return raw[17:0] + SECOND[17:0];
+      default: return raw[17:0];
+    endcase
+  endfunction
+
+  // Difference at or above 2^18 ns. Across the end of the second it is
+  // compared in steps of 2^18 ns, rounded so that it is never found far early.
+  function automatic logic ns_far(logic [30:0] raw);
+    case (raw[30:29])
+      2'b00:   return raw[28:18] != '0;
+      2'b10:   return raw[30:18] >= FAR_WRAP;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Difference below -2^25 ns. Across the end of the second it is compared
+  // in steps of 2^25 ns and found only below about -60 ms, which leaves a
+  // longer catch-up instead of a new start.
+  function automatic logic ns_stale(logic [30:0] raw);
+    case (raw[30:29])
+      2'b11:   return raw[28:25] != '1;
+      2'b01:   return raw[29:25] < STALE_WRAP;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Entry end, folded into the second
+  function automatic ns_t ns_add(ns_t base, logic [23:0] interval);
+    logic [30:0] sum;
+    sum = {1'b0, base} + {7'd0, interval};
+    if (sum >= SECOND) begin
+      sum = sum - SECOND;
+    end
+    return sum[29:0];
+  endfunction
+
   ns_t                    now;
+  logic                   stepped;
   ns_t                    change_ns;
 
+  // Time compared with TOD_NS: the entry end or the change time
+  logic                   use_change;
+  ns_t                    due_time;
+  logic [30:0]            due_raw;
+  logic                   due_reached;
+
   // Change time
-  logic signed [31:0]     change_delta;
+  logic                   change_seen;
   logic                   change_passed;
-  logic                   change_near;
-  logic                   change_late;
-  logic                   change_stale;
-  ns_t                    change_base;
+  logic                   change_passed_last;
 
   // Operational entry
+  logic                   listed;
+  logic                   resume;
   logic                   started;
   logic                   armed;
   logic [5:0]             current_index;
   logic [5:0]             current_length;
   tc_mask_t               current_gates;
   ns_t                    current_end;
-  logic signed [NS_W-1:0] current_remain;
   logic                   current_due;
-  logic                   current_late;
+  logic                   current_due_last;
   logic                   current_stale;
+  logic                   idle_bit;
+  logic [3:0]             idle_age;
+  logic                   idle_long;
   logic                   swap_next;
   logic [5:0]             next_index;
 
@@ -115,16 +179,17 @@ module gate_engine
   logic                   walk_pending;
   logic [5:0]             walk_index;
   ns_t                    walk_start;
-  ns_t                    bound;
-  logic signed [NS_W-1:0] walk_remain;
+  logic [30:0]            walk_raw;
+  logic                   walk_behind;
   logic                   walk_far;
+  logic [17:0]            walk_ahead;
   logic [5:0]             walk_length;
   tc_mask_t               walk_gates;
   logic                   walk_cut;
   logic                   walk_pending_step;
   logic                   merge;
-  logic signed [13:0]     bound_pages;
-  logic                   bound_ok;
+  logic [15:0]            bound_cycle;
+  logic [15:0]            bound_gap;
 
   // Class sets: found holds an exact close time, run is open up to the walk
   // position, beyond is open up to the saved bound
@@ -135,6 +200,7 @@ module gate_engine
   tc_mask_t               run_n;
   tc_mask_t               beyond_n;
   tc_mask_t               newly_found;
+  tc_mask_t               newly_bound;
   tc_mask_t               newly_open;
   logic                   restart_req;
   logic                   restart_clear;
@@ -150,7 +216,7 @@ module gate_engine
   ns_t                    end_base;
   ns_t                    entry_end;
   ns_t                    compare_end;
-  logic signed [NS_W-1:0] change_to_compare;
+  logic [30:0]            compare_raw;
   logic                   change_first;
 
   // Close times in cycles
@@ -160,7 +226,7 @@ module gate_engine
   logic [19:0]            times_3;
   logic [23:0]            times_51;
   logic [31:0]            times_13107;
-  logic [15:0]            close_cycle [NUM_TC];
+  logic [NUM_TC-1:0][15:0] close_cycle;
   logic [15:0]            close_base;
 
   // Report
@@ -169,36 +235,95 @@ module gate_engine
   logic [15:0]            close_left;
   logic                   boundary;
 
-  assign now       = tod_time[NS_W-1:0];
-  assign change_ns = change_time[NS_W-1:0];
+  // Register loads
+  logic                   current_load;
+  logic                   walk_load;
+  logic                   current_clock;
+  logic                   next_clock;
+  logic                   walk_clock;
+  logic                   bound_clock;
+  logic                   address_clock;
 
-  // Change time against time of day
-  assign change_delta  = signed'(change_time - tod_time);
-  assign change_passed = (change_delta <= 0);
-  assign change_near   = (change_delta[31:NS_W-1] == '0);
-  assign change_late   = (change_delta <= -32'sd10);
-  assign change_stale  = (change_delta < STALE_CHANGE);
-  assign change_base   = change_stale ? now : change_ns;
+  assign now       = tod_time[29:0];
+  assign stepped   = tod_time[31];
+  assign change_ns = change_time[29:0];
 
-  // Operational entry timing
-  assign current_remain = signed'(current_end - now);
-  assign current_due    = (current_remain <= 0);
-  assign current_late   = (current_remain <= -LATE);
-  assign current_stale  = (current_remain < -HORIZON);
-  assign swap_next      = armed && change_first;
-  assign next_index     = (current_index == current_length) ? 6'd0 : current_index + 6'd1;
+  // ==========================================================================
+  // Entry end and change time against TOD_NS
+  // ==========================================================================
+
+  // One compare against TOD_NS serves both times. It takes the change time
+  // while the prefetched entry starts the pending list, while no list runs,
+  // and in the cycle of an arm. An entry end that falls in an arm cycle is
+  // taken one cycle later.
+  assign use_change  = !gate_enable || (!started && armed) || (next_valid && next_swap) || swap_arm;
+  assign due_time    = use_change ? change_ns : current_end;
+  assign due_raw     = ns_raw(due_time, now);
+  assign due_reached = due_raw[29] || (due_raw == '0);
+
+  // The swap takes place when TOD_NS reaches the change time after the arm,
+  // so a change time that is not ahead at the arm waits until the count has
+  // gone far enough round the second to see it ahead again.
+  assign change_passed = armed && change_seen && use_change && due_reached;
+  assign change_first  = armed && change_seen && !compare_raw[29];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      change_seen        <= 1'b0;
+      change_passed_last <= 1'b0;
+      current_due_last   <= 1'b0;
+    end else begin
+      if (arm_accept) begin
+        change_seen <= !due_reached;
+      end else if ((use_change && !due_reached) || (started && compare_raw[29])) begin
+        change_seen <= 1'b1;
+      end
+      change_passed_last <= change_passed;
+      current_due_last   <= current_due && !advance;
+    end
+  end
+
+  // ==========================================================================
+  // Operational entry
+  // ==========================================================================
+
+  assign current_due   = !use_change && due_reached;
+  assign current_stale = (!use_change && ns_stale(due_raw)) || idle_long;
+
+  // An entry end kept through a long stop of the list may lie more than
+  // half a second away, where its distance is no longer known, so a list
+  // stopped for twelve turns of TOD_NS bit 25 (at least 0.37 s) since its
+  // swap or its last run restarts its timing from now.
+  assign idle_long = (idle_age >= 4'd12);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_bit <= 1'b0;
+      idle_age <= '0;
+    end else begin
+      idle_bit <= now[25];
+      if (started || swap_now) begin
+        idle_age <= '0;
+      end else if ((now[25] != idle_bit) && !idle_long) begin
+        idle_age <= idle_age + 4'd1;
+      end
+    end
+  end
+  assign swap_next     = armed && change_first;
+  assign next_index    = (current_index == current_length) ? 6'd0 : current_index + 6'd1;
 
   // Advance to the prefetched entry. An entry shorter than the time to fetch
   // its successor (about 20 cycles with all eight engines reading) is shown
   // late and ends late by up to that time. End times still add up from the
   // programmed intervals, so the list keeps its phase, and a late advance
   // clears the lookahead, so every class reports closed until it is walked
-  // again. An entry more than the horizon late restarts timing from now.
-  assign advance_start  = gate_enable && !started && next_valid;
-  assign advance_swap   = gate_enable && started && next_valid && next_swap && (change_passed || current_due);
+  // again. Gates enabled in the middle of an entry take it up where it is.
+  assign resume         = gate_enable && listed && !started && !use_change && !current_due && !current_stale;
+  assign advance_start  = gate_enable && !started && next_valid && (use_change || current_due || current_stale);
+  assign advance_swap   = gate_enable && started && next_valid && next_swap && change_passed;
   assign advance_normal = gate_enable && started && next_valid && !next_swap && current_due;
   assign advance        = advance_start || advance_swap || advance_normal;
-  assign advance_late   = (advance_normal && current_late) || (advance_swap && change_late);
+  assign advance_late   = (advance_normal && current_due_last) || (advance_swap && change_passed_last);
   assign idle_swap      = !gate_enable && armed && change_passed;
   assign swap_now       = advance_swap || idle_swap;
   assign arm_accept     = swap_arm && !swap_now;
@@ -206,36 +331,38 @@ module gate_engine
   // Shared entry-end adder and change compare
   assign walk_return = gl_rvalid && read_busy && read_walk;
 
+  // A list keeps its phase from its swap, also when the gates are enabled
+  // after it, and catches up entry by entry. An entry end more than 2^25 ns
+  // behind restarts timing from now.
   always_comb begin
     end_base = now;
     if (walk_return) begin
       end_base = walk_start;
     end else if (started && read_swap) begin
-      end_base = change_base;
-    end else if (started && !current_stale) begin
+      end_base = change_ns;
+    end else if (!current_stale) begin
       end_base = current_end;
     end
   end
 
-  assign entry_end         = end_base + NS_W'(gl_rdata[23:0]);
-  assign compare_end       = walk_return ? entry_end : current_end;
-  assign change_to_compare = signed'(change_ns - compare_end);
-  assign change_first      = change_passed || (change_near && (change_to_compare <= 0));
+  assign entry_end    = ns_add(end_base, gl_rdata[23:0]);
+  assign compare_end  = walk_return ? entry_end : current_end;
+  assign compare_raw  = ns_raw(compare_end, change_ns);
 
-  // Read requests, prefetch first
-  assign need_prefetch  = gate_enable && !next_valid;
+  // ==========================================================================
+  // List reads, prefetch first
+  // ==========================================================================
+
+  assign need_prefetch  = gate_enable && listed && !next_valid;
   assign walk_want      = started && walk_valid && ((run | beyond) != '0) && !walk_far && !restart_req;
   assign issue_prefetch = !read_busy && need_prefetch;
   assign issue_walk     = !read_busy && !need_prefetch && walk_want;
 
   always_comb begin
-    prefetch_addr = {PORT_ID, list_sel, 6'd0};
-    if (started) begin
-      if (swap_next) begin
-        prefetch_addr = {PORT_ID, ~list_sel, 6'd0};
-      end else begin
-        prefetch_addr = {PORT_ID, list_sel, next_index};
-      end
+    if (started && swap_next) begin
+      prefetch_addr = {PORT_ID, ~list_sel, 6'd0};
+    end else begin
+      prefetch_addr = {PORT_ID, list_sel, next_index};
     end
   end
 
@@ -252,7 +379,6 @@ module gate_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gl_req     <= 1'b0;
-      gl_addr    <= '0;
       read_busy  <= 1'b0;
       read_walk  <= 1'b0;
       read_swap  <= 1'b0;
@@ -260,7 +386,6 @@ module gate_engine
     end else begin
       if (issue_prefetch || issue_walk) begin
         gl_req     <= 1'b1;
-        gl_addr    <= issue_walk ? walk_addr : prefetch_addr;
         read_busy  <= 1'b1;
         read_walk  <= issue_walk;
         read_swap  <= started && swap_next;
@@ -279,53 +404,54 @@ module gate_engine
     end
   end
 
-  // Operational entry and swap
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (issue_prefetch || issue_walk),
+    .test_enable (scan_en),
+    .gclk        (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      gl_addr <= '0;
+    end else begin
+      gl_addr <= issue_walk ? walk_addr : prefetch_addr;
+    end
+  end
+
+  // ==========================================================================
+  // Entry registers and swap
+  // ==========================================================================
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      started        <= 1'b0;
-      armed          <= 1'b0;
-      list_sel       <= 1'b0;
-      swap_done      <= 1'b0;
-      current_index  <= '0;
-      current_length <= '0;
-      current_gates  <= '0;
-      current_end    <= '0;
-      next_valid     <= 1'b0;
-      next_swap      <= 1'b0;
-      next_gates     <= '0;
-      next_end       <= '0;
+      listed     <= 1'b0;
+      started    <= 1'b0;
+      armed      <= 1'b0;
+      list_sel   <= 1'b0;
+      swap_done  <= 1'b0;
+      next_valid <= 1'b0;
     end else begin
       swap_done <= swap_now;
-
       if (prefetch_take) begin
         next_valid <= 1'b1;
-        next_swap  <= read_swap;
-        next_gates <= gl_rdata[24 +: NUM_TC];
-        next_end   <= entry_end;
       end
-
       if (advance) begin
-        started       <= 1'b1;
-        current_gates <= next_gates;
-        current_end   <= next_end;
-        current_index <= advance_normal ? next_index : 6'd0;
-        next_valid    <= 1'b0;
-        if (advance_start) begin
-          current_length <= op_length;
-        end
+        started    <= 1'b1;
+        next_valid <= 1'b0;
       end
-
+      if (resume) begin
+        started <= 1'b1;
+      end
       if (swap_now) begin
-        list_sel       <= ~list_sel;
-        armed          <= 1'b0;
-        current_length <= pending_length;
+        listed   <= 1'b1;
+        list_sel <= ~list_sel;
+        armed    <= 1'b0;
       end
-
       if (arm_accept) begin
         armed      <= 1'b1;
         next_valid <= 1'b0;
       end
-
       if (!gate_enable) begin
         started    <= 1'b0;
         next_valid <= 1'b0;
@@ -333,41 +459,110 @@ module gate_engine
     end
   end
 
-  // Lookahead position
-  assign walk_remain       = signed'(walk_start - now);
-  assign walk_far          = (walk_remain >= HORIZON);
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (prefetch_take),
+    .test_enable (scan_en),
+    .gclk        (next_clock)
+  );
+
+  always_ff @(posedge next_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      next_swap  <= 1'b0;
+      next_gates <= '0;
+      next_end   <= '0;
+    end else begin
+      next_swap  <= read_swap;
+      next_gates <= gl_rdata[24 +: NUM_TC];
+      next_end   <= entry_end;
+    end
+  end
+
+  assign current_load = advance || swap_now;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (current_load),
+    .test_enable (scan_en),
+    .gclk        (current_clock)
+  );
+
+  always_ff @(posedge current_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      current_index  <= '0;
+      current_length <= '0;
+      current_gates  <= '0;
+      current_end    <= '0;
+    end else begin
+      // A swap with the gates disabled leaves the new list at its change
+      // time, just before its entry 0
+      if (advance) begin
+        current_gates <= next_gates;
+        current_end   <= next_end;
+        current_index <= advance_swap ? 6'd0 : next_index;
+      end else if (idle_swap) begin
+        current_end   <= change_ns;
+        current_index <= pending_length;
+      end
+      if (swap_now) begin
+        current_length <= pending_length;
+      end else if (advance_start) begin
+        current_length <= op_length;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lookahead walk
+  // ==========================================================================
+
+  assign walk_raw          = ns_raw(walk_start, now);
+  assign walk_behind       = walk_raw[29];
+  assign walk_far          = ns_far(walk_raw);
+  assign walk_ahead        = ns_low(walk_raw);
   assign walk_length       = walk_pending ? pending_length : current_length;
   assign walk_gates        = gl_rdata[24 +: NUM_TC];
   assign walk_cut          = !walk_pending && armed && change_first;
   assign walk_pending_step = walk_pending || (step && walk_cut);
-  assign merge             = (beyond != '0) && (walk_start == bound);
-  assign bound_pages       = signed'(bound[NS_W-1:12] - now[NS_W-1:12]);
-  assign bound_ok          = (bound_pages >= BOUND_PAGES);
+  assign bound_gap         = close_base + MERGE_EARLY - bound_cycle;
+  assign merge             = (beyond != '0) && !bound_gap[15];
 
   // A restart moves the walk back to the entry after the current one. It
   // waits for a cycle without an advance so that it sees the new entry.
   assign restart_fire = restart_req && started && gate_enable && !advance && !walk_return;
   assign restart_keep = !restart_clear && (beyond == '0) && walk_far && walk_valid;
+  assign walk_load    = restart_fire || step || advance_swap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_valid   <= 1'b0;
+      walk_valid <= 1'b0;
+    end else if (!gate_enable) begin
+      walk_valid <= 1'b0;
+    end else if (restart_fire) begin
+      walk_valid <= 1'b1;
+    end
+  end
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .gclk        (walk_clock)
+  );
+
+  always_ff @(posedge walk_clock or negedge rst_n) begin
+    if (!rst_n) begin
       walk_pending <= 1'b0;
       walk_index   <= '0;
       walk_start   <= '0;
-      bound        <= '0;
     end else begin
       if (restart_fire) begin
-        walk_valid   <= 1'b1;
         walk_pending <= swap_next;
         walk_index   <= swap_next ? 6'd0 : next_index;
-        walk_start   <= swap_next ? change_base : current_end;
-        if (restart_keep) begin
-          bound <= walk_start;
-        end
+        walk_start   <= swap_next ? change_ns : current_end;
       end else if (step) begin
         if (walk_cut) begin
-          walk_start   <= change_base;
+          walk_start   <= change_ns;
           walk_pending <= 1'b1;
           walk_index   <= '0;
         end else begin
@@ -378,18 +573,34 @@ module gate_engine
       if (advance_swap) begin
         walk_pending <= 1'b0;
       end
-      if (!gate_enable) begin
-        walk_valid <= 1'b0;
-      end
     end
   end
 
+  clock_gate u_bound_gate (
+    .clk         (clk),
+    .enable      (restart_fire && restart_keep),
+    .test_enable (scan_en),
+    .gclk        (bound_clock)
+  );
+
+  always_ff @(posedge bound_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_cycle <= '0;
+    end else begin
+      bound_cycle <= close_base;
+    end
+  end
+
+  // ==========================================================================
   // Class sets
+  // ==========================================================================
+
   always_comb begin
     found_n     = found;
     run_n       = run;
     beyond_n    = beyond;
     newly_found = '0;
+    newly_bound = '0;
     if (step) begin
       if (merge) begin
         run_n    = run | beyond;
@@ -410,8 +621,9 @@ module gate_engine
         beyond_n = '0;
         run_n    = current_gates;
       end else if (restart_keep) begin
-        beyond_n = run;
-        run_n    = current_gates & ~found & ~run;
+        newly_bound = run;
+        beyond_n    = run;
+        run_n       = current_gates & ~found & ~run;
       end else begin
         run_n = run | (current_gates & ~found & ~beyond);
       end
@@ -423,11 +635,20 @@ module gate_engine
     end
   end
 
+  // A step of TOD_NS moves every gate boundary against the close times,
+  // which count cycles, so the lookahead starts again
   assign newly_open  = next_gates & ~(found_n | run_n | beyond_n);
   assign restart_set = (advance && (advance_start || advance_late || (newly_open != '0)))
+                    || resume
                     || (arm_accept && started)
-                    || (advance_swap && !walk_pending_step);
-  assign clear_set   = advance_start || advance_late || (arm_accept && started) || (advance_swap && !walk_pending_step);
+                    || (advance_swap && !walk_pending_step)
+                    || (stepped && started);
+  assign clear_set   = advance_start
+                    || resume
+                    || advance_late
+                    || (arm_accept && started)
+                    || (advance_swap && !walk_pending_step)
+                    || (stepped && started);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -453,17 +674,21 @@ module gate_engine
     end
   end
 
+  // ==========================================================================
+  // Close times
+  // ==========================================================================
+
   // Walk distance in cycles, floor(x / 10) as x * 0x3333 / 2^17, which never
-  // rounds up and is at most one cycle low below the horizon
-  assign times_3     = {2'b00, walk_remain[17:0]} + {1'b0, walk_remain[17:0], 1'b0};
+  // rounds up and is at most one cycle low below the horizon of 2^18 ns
+  assign times_3     = {2'b00, walk_ahead} + {1'b0, walk_ahead, 1'b0};
   assign times_51    = {4'h0, times_3} + {times_3, 4'h0};
   assign times_13107 = {8'h00, times_51} + {times_51, 8'h00};
 
   always_comb begin
-    if (walk_remain < 0) begin
+    if (walk_behind) begin
       walk_left_next = '0;
     end else if (walk_far) begin
-      walk_left_next = 15'h7FFF;
+      walk_left_next = HORIZON_CYCLES;
     end else begin
       walk_left_next = times_13107[31:17];
     end
@@ -477,25 +702,45 @@ module gate_engine
     if (!rst_n) begin
       now_cycle <= '0;
       walk_left <= '0;
-      for (int t = 0; t < NUM_TC; t++) begin
-        close_cycle[t] <= '0;
-      end
     end else begin
       now_cycle <= now_cycle + 16'd1;
       walk_left <= walk_left_next;
-      for (int t = 0; t < NUM_TC; t++) begin
-        if (newly_found[t]) begin
-          close_cycle[t] <= close_base;
-        end
-      end
     end
   end
 
-  // Answer to the announced class, one cycle later
+  // A class moved beyond the walk takes the saved bound as its close time
+  for (genvar t = 0; t < NUM_TC; t++) begin : g_class
+    logic        close_clock;
+    logic [15:0] close_time;
+
+    clock_gate u_close_gate (
+      .clk         (clk),
+      .enable      (newly_found[t] || newly_bound[t]),
+      .test_enable (scan_en),
+      .gclk        (close_clock)
+    );
+
+    always_ff @(posedge close_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        close_time <= '0;
+      end else begin
+        close_time <= close_base;
+      end
+    end
+
+    assign close_cycle[t] = close_time;
+  end
+
+  // ==========================================================================
+  // Report
+  // ==========================================================================
+
+  // Answer to the announced class, one cycle later, so one cycle less than
+  // the distance to the close (adding the inverse subtracts one more)
   assign report_tc_ok = (32'(ann_tc) < NUM_TC);
   assign report_tc    = report_tc_ok ? TC_IDX_W'(ann_tc) : '0;
-  assign close_left   = close_cycle[report_tc] - now_cycle - 16'd1;
-  assign boundary     = current_due || (armed && change_passed);
+  assign close_left   = close_cycle[report_tc] + ~now_cycle;
+  assign boundary     = use_change ? change_passed : current_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -508,12 +753,12 @@ module gate_engine
       ge_open      <= 1'b0;
       ge_time_left <= '0;
       if (ann_valid && started && report_tc_ok && current_gates[report_tc] && !boundary) begin
-        if (found[report_tc]) begin
+        if (found[report_tc] || beyond[report_tc]) begin
           if (!close_left[15]) begin
             ge_open      <= 1'b1;
             ge_time_left <= close_left;
           end
-        end else if ((run[report_tc] && walk_far) || (beyond[report_tc] && bound_ok)) begin
+        end else if (run[report_tc] && walk_far) begin
           ge_open      <= 1'b1;
           ge_time_left <= TIME_MAX;
         end

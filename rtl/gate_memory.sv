@@ -7,6 +7,7 @@ module gate_memory
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   input  logic [NUM_PORTS-1:0]      gl_req,
   input  logic [NUM_PORTS-1:0][9:0] gl_addr,
@@ -34,6 +35,7 @@ module gate_memory
   logic [31:0]                write_word_unused;
   logic                       write_go;
   logic [9:0]                 write_addr;
+  logic                       capture_clock;
 
   // Round-robin grant, one read per cycle
   always_comb begin
@@ -93,15 +95,26 @@ module gate_memory
   // Read data registered at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      grant_delay  <= '0;
-      rvalid       <= '0;
-      read_capture <= '0;
+      grant_delay <= '0;
+      rvalid      <= '0;
     end else begin
       grant_delay <= gl_grant;
       rvalid      <= grant_delay;
-      if (grant_delay != '0) begin
-        read_capture <= read_word;
-      end
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (grant_delay != '0),
+    .test_enable (scan_en),
+    .gclk        (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_capture <= '0;
+    end else begin
+      read_capture <= read_word;
     end
   end
 

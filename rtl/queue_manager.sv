@@ -9,6 +9,7 @@ module queue_manager
 ) (
   input  logic                                         clk,
   input  logic                                         rst_n,
+  input  logic                                         scan_en,
 
   input  logic                                         reserve_valid,
   input  logic [3:0]                                   reserve_count,
@@ -85,6 +86,10 @@ module queue_manager
   localparam logic [9:0]  DESC_COUNT   = 10'd512;
   localparam logic [2:0]  TC_LAST      = 3'(NUM_TC - 1);
 
+  // Port egress shows a taken copy in its idle output up to two cycles
+  // after the handoff, so idle is trusted only three cycles after it
+  localparam logic [1:0]  SETTLE_CYCLES = 2'd3;
+
   // State of a second copy after the head is popped
   function automatic second_state_t after_pop(second_state_t state, logic more_copies);
     case (state)
@@ -116,7 +121,20 @@ module queue_manager
   logic [NUM_PORTS-1:0][1:0]        oversize_timer;
   logic [NUM_PORTS-1:0][TC_MAX-1:0] oversize;
   logic [NUM_PORTS-1:0][TC_MAX-1:0] second_oversize;
-  logic [NUM_PORTS-1:0]             oversize_go;
+  logic [NUM_PORTS-1:0][TC_MAX-1:0] drain_ask;
+  logic [NUM_PORTS-1:0][TC_MAX-1:0] oversize_ask;
+  logic [NUM_PORTS-1:0][1:0]        settle;
+
+  // Drain and oversize pop, chosen a cycle ahead
+  logic                             pick_any;
+  logic [2:0]                       pick_port;
+  logic [2:0]                       pick_tc;
+  logic                             pick_oversize;
+  logic                             maint_valid;
+  logic [2:0]                       maint_port;
+  logic [2:0]                       maint_tc;
+  logic                             maint_oversize;
+  logic                             maint_go;
 
   // Pop of a head copy
   logic                             pop_valid;
@@ -153,6 +171,8 @@ module queue_manager
   logic [DESC_W-1:0]                free_desc [3];
   logic [1:0]                       free_writes;
   logic [3:0]                       free_slot;
+  logic [1:0]                       free_first_source;
+  logic [1:0]                       free_second_source;
 
   // Link engine
   logic                             link_busy;
@@ -198,6 +218,7 @@ module queue_manager
   logic [31:0]                      mem_wmask;
   logic [31:0]                      mem_rdata;
   logic [31:0]                      read_word;
+  logic                             read_clock;
 
   // Read returns, aligned with the registered read word
   logic                             tag1_valid;
@@ -239,11 +260,14 @@ module queue_manager
         oversize[p][t]        = (t < NUM_TC) && head_held[p][t] && (head_size[p][t] > max_sdu[p][t]);
         second_oversize[p][t] = (t < NUM_TC) && (second_size[p][t] > max_sdu[p][t]);
       end
-      oversize_go[p] = (oversize_state[p] == OVERSIZE_READY)
-                    && (oversize[p] != '0)
-                    && pe_idle[p]
-                    && !copy_valid[p]
-                    && !port_reset[p];
+      for (int t = 0; t < TC_MAX; t++) begin
+        drain_ask[p][t]    = drain_mode[p] && head_held[p][t] && handoff_free[p];
+        oversize_ask[p][t] = (oversize_state[p] == OVERSIZE_READY)
+                          && oversize[p][t]
+                          && pe_idle[p]
+                          && !copy_valid[p]
+                          && !port_reset[p];
+      end
     end
   end
 
@@ -253,41 +277,66 @@ module queue_manager
 
   assign fifo_room = (free_count <= FREE_ROOM);
 
+  // The drain or oversize pop is chosen a cycle ahead, so the oversize
+  // compares and most of the flags from port egress end at the choice
+  // register instead of running on into the handoff and queue registers.
+  // The queue popped in a cycle is not chosen again in it, so a chosen
+  // queue still holds the head it was chosen for; only the handoff and the
+  // port state are checked again.
   always_comb begin
-    pop_valid    = 1'b0;
-    pop_port     = '0;
-    pop_tc       = '0;
-    pop_drain    = 1'b0;
-    oversize_pop = 1'b0;
-    if (release_valid) begin
-      pop_valid = 1'b1;
-      pop_port  = release_port;
-      pop_tc    = release_tc;
-      pop_drain = port_reset[release_port];
-    end else if (fifo_room) begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        for (int t = 0; t < NUM_TC; t++) begin
-          if (!pop_valid && drain_mode[p] && handoff_free[p] && head_held[p][t]) begin
-            pop_valid = 1'b1;
-            pop_port  = 3'(p);
-            pop_tc    = 3'(t);
-            pop_drain = 1'b1;
-          end
+    pick_any      = 1'b0;
+    pick_port     = '0;
+    pick_tc       = '0;
+    pick_oversize = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int t = 0; t < NUM_TC; t++) begin
+        if (!pick_any && drain_ask[p][t] && !(maint_go && (maint_port == 3'(p)) && (maint_tc == 3'(t)))) begin
+          pick_any  = 1'b1;
+          pick_port = 3'(p);
+          pick_tc   = 3'(t);
         end
       end
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        for (int t = 0; t < NUM_TC; t++) begin
-          if (!pop_valid && oversize_go[p] && oversize[p][t]) begin
-            pop_valid    = 1'b1;
-            pop_port     = 3'(p);
-            pop_tc       = 3'(t);
-            pop_drain    = 1'b1;
-            oversize_pop = 1'b1;
-          end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int t = 0; t < NUM_TC; t++) begin
+        if (!pick_any && oversize_ask[p][t] && !(maint_go && (maint_port == 3'(p)) && (maint_tc == 3'(t)))) begin
+          pick_any      = 1'b1;
+          pick_port     = 3'(p);
+          pick_tc       = 3'(t);
+          pick_oversize = 1'b1;
         end
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      maint_valid    <= 1'b0;
+      maint_port     <= '0;
+      maint_tc       <= '0;
+      maint_oversize <= 1'b0;
+    end else begin
+      maint_valid    <= pick_any;
+      maint_port     <= pick_port;
+      maint_tc       <= pick_tc;
+      maint_oversize <= pick_oversize;
+    end
+  end
+
+  assign maint_go = maint_valid
+                 && !release_valid
+                 && fifo_room
+                 && (maint_oversize ? ((oversize_state[maint_port] == OVERSIZE_READY)
+                                       && pe_idle[maint_port]
+                                       && !copy_valid[maint_port]
+                                       && !port_reset[maint_port])
+                                    : (drain_mode[maint_port] && handoff_free[maint_port]));
+
+  assign pop_valid    = release_valid || maint_go;
+  assign pop_port     = release_valid ? release_port : maint_port;
+  assign pop_tc       = release_valid ? release_tc : maint_tc;
+  assign pop_drain    = !release_valid || port_reset[release_port];
+  assign oversize_pop = maint_go && maint_oversize;
 
   // Oversize heads and seconds are hidden from eligibility, so a release
   // meets an oversize head only when the maximum changes in the cycle
@@ -510,7 +559,6 @@ module queue_manager
       tag2_fetch <= 1'b0;
       tag2_port  <= '0;
       tag2_tc    <= '0;
-      read_word  <= '0;
     end else begin
       tag1_valid <= issue_fire || op_next;
       tag1_fetch <= issue_fire;
@@ -520,9 +568,21 @@ module queue_manager
       tag2_fetch <= tag1_fetch;
       tag2_port  <= tag1_port;
       tag2_tc    <= tag1_tc;
-      if (tag1_valid) begin
-        read_word <= mem_rdata;
-      end
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (tag1_valid),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+    end else begin
+      read_word <= mem_rdata;
     end
   end
 
@@ -564,6 +624,15 @@ module queue_manager
         logic          second_from_bus;
         logic          desc_from_bus;
         logic          tail_load;
+        logic          head_clock;
+        logic          second_clock;
+        logic          tail_clock;
+        logic [CELL_W-1:0] head_cell;
+        logic [LEN_W-1:0]  head_len;
+        logic [DESC_W-1:0] second_link;
+        logic [CELL_W-1:0] second_cell;
+        logic [LEN_W-1:0]  second_len;
+        logic [DESC_W-1:0] tail_link;
 
         assign pop_hit          = pop_valid && (pop_port == 3'(p)) && (pop_tc == 3'(t));
         assign link_hit         = link_to_queue && (target_port == 3'(p)) && (target_tc == 3'(t));
@@ -609,40 +678,68 @@ module queue_manager
           end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        // A descriptor-only load also takes the returned first cell and
+        // length, which are not used while the second is not valid
+        clock_gate u_head_gate (
+          .clk         (clk),
+          .enable      (head_from_second || head_from_bus),
+          .test_enable (scan_en),
+          .gclk        (head_clock)
+        );
+
+        clock_gate u_second_gate (
+          .clk         (clk),
+          .enable      (second_from_bus || desc_from_bus),
+          .test_enable (scan_en),
+          .gclk        (second_clock)
+        );
+
+        clock_gate u_tail_gate (
+          .clk         (clk),
+          .enable      (tail_load),
+          .test_enable (scan_en),
+          .gclk        (tail_clock)
+        );
+
+        always_ff @(posedge head_clock or negedge rst_n) begin
           if (!rst_n) begin
-            head_first[p][t] <= '0;
-            head_size[p][t]  <= '0;
+            head_cell <= '0;
+            head_len  <= '0;
           end else if (head_from_second) begin
-            head_first[p][t] <= second_first[p][t];
-            head_size[p][t]  <= second_size[p][t];
-          end else if (head_from_bus) begin
-            head_first[p][t] <= bus_first;
-            head_size[p][t]  <= bus_len;
+            head_cell <= second_first[p][t];
+            head_len  <= second_size[p][t];
+          end else begin
+            head_cell <= bus_first;
+            head_len  <= bus_len;
           end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge second_clock or negedge rst_n) begin
           if (!rst_n) begin
-            second_desc[p][t]  <= '0;
-            second_first[p][t] <= '0;
-            second_size[p][t]  <= '0;
-          end else if (second_from_bus) begin
-            second_desc[p][t]  <= bus_desc;
-            second_first[p][t] <= bus_first;
-            second_size[p][t]  <= bus_len;
-          end else if (desc_from_bus) begin
-            second_desc[p][t] <= bus_desc;
+            second_link <= '0;
+            second_cell <= '0;
+            second_len  <= '0;
+          end else begin
+            second_link <= bus_desc;
+            second_cell <= bus_first;
+            second_len  <= bus_len;
           end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge tail_clock or negedge rst_n) begin
           if (!rst_n) begin
-            tail[p][t] <= '0;
-          end else if (tail_load) begin
-            tail[p][t] <= new_desc;
+            tail_link <= '0;
+          end else begin
+            tail_link <= new_desc;
           end
         end
+
+        assign head_first[p][t]   = head_cell;
+        assign head_size[p][t]    = head_len;
+        assign second_desc[p][t]  = second_link;
+        assign second_first[p][t] = second_cell;
+        assign second_size[p][t]  = second_len;
+        assign tail[p][t]         = tail_link;
       end else begin : g_none
         assign head_held[p][t]    = 1'b0;
         assign second_state[p][t] = SECOND_NONE;
@@ -694,39 +791,51 @@ module queue_manager
     if (!rst_n) begin
       free_read  <= '0;
       free_count <= '0;
-      for (int k = 0; k < FREE_DEPTH; k++) begin
-        free_fifo[k] <= '0;
-      end
     end else begin
       free_count <= free_count_n;
       if (pop_from_fifo || op_push) begin
         free_read <= free_read + 4'd1;
       end
-      case (free_write)
-        3'b001: free_fifo[free_slot] <= free_desc[0];
-        3'b010: free_fifo[free_slot] <= free_desc[1];
-        3'b100: free_fifo[free_slot] <= free_desc[2];
-        3'b011: begin
-          free_fifo[free_slot]        <= free_desc[0];
-          free_fifo[free_slot + 4'd1] <= free_desc[1];
-        end
-        3'b101: begin
-          free_fifo[free_slot]        <= free_desc[0];
-          free_fifo[free_slot + 4'd1] <= free_desc[2];
-        end
-        3'b110: begin
-          free_fifo[free_slot]        <= free_desc[1];
-          free_fifo[free_slot + 4'd1] <= free_desc[2];
-        end
-        3'b111: begin
-          free_fifo[free_slot]        <= free_desc[0];
-          free_fifo[free_slot + 4'd1] <= free_desc[1];
-          free_fifo[free_slot + 4'd2] <= free_desc[2];
-        end
-        default: begin
-        end
-      endcase
     end
+  end
+
+  // The frees of a cycle go to consecutive entries in the order 0, 1, 2
+  always_comb begin
+    free_first_source  = free_write[0] ? 2'd0 : free_write[1] ? 2'd1 : 2'd2;
+    free_second_source = (free_write[1:0] == 2'b11) ? 2'd1 : 2'd2;
+  end
+
+  for (genvar k = 0; k < FREE_DEPTH; k++) begin : g_free
+    logic              entry_first;
+    logic              entry_second;
+    logic              entry_third;
+    logic              entry_clock;
+    logic [DESC_W-1:0] entry;
+
+    assign entry_first  = (free_writes != 2'd0) && (free_slot == 4'(k));
+    assign entry_second = (free_writes >= 2'd2) && ((free_slot + 4'd1) == 4'(k));
+    assign entry_third  = (free_writes == 2'd3) && ((free_slot + 4'd2) == 4'(k));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_first || entry_second || entry_third),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else if (entry_first) begin
+        entry <= free_desc[free_first_source];
+      end else if (entry_second) begin
+        entry <= free_desc[free_second_source];
+      end else begin
+        entry <= free_desc[2];
+      end
+    end
+
+    assign free_fifo[k] = entry;
   end
 
   // A list read that meets a push or pop in flight is dropped and repeated
@@ -778,24 +887,52 @@ module queue_manager
   // Handoff to port egress
   // ==========================================================================
 
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_handoff
+    logic              pop_here;
+    logic              link_here;
+    logic              handoff_clock;
+    logic              drain_flag;
+    logic [CELL_W-1:0] first_cell;
+    logic [LEN_W-1:0]  length;
+
+    assign pop_here  = pop_valid && (pop_port == 3'(p));
+    assign link_here = link_to_drain && (target_port == 3'(p));
+
+    clock_gate u_handoff_gate (
+      .clk         (clk),
+      .enable      (pop_here || link_here),
+      .test_enable (scan_en),
+      .gclk        (handoff_clock)
+    );
+
+    always_ff @(posedge handoff_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        drain_flag <= 1'b0;
+        first_cell <= '0;
+        length     <= '0;
+      end else if (pop_here) begin
+        drain_flag <= pop_drain || pop_oversize;
+        first_cell <= pop_first;
+        length     <= pop_size;
+      end else begin
+        drain_flag <= 1'b1;
+        first_cell <= target_first;
+        length     <= target_size;
+      end
+    end
+
+    assign copy_drain[p]  = drain_flag;
+    assign copy_first[p]  = first_cell;
+    assign copy_length[p] = length;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      copy_valid  <= '0;
-      copy_drain  <= '0;
-      copy_first  <= '0;
-      copy_length <= '0;
+      copy_valid <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (pop_valid && (pop_port == 3'(p))) begin
-          copy_valid[p]  <= 1'b1;
-          copy_drain[p]  <= pop_drain || pop_oversize;
-          copy_first[p]  <= pop_first;
-          copy_length[p] <= pop_size;
-        end else if (link_to_drain && (target_port == 3'(p))) begin
-          copy_valid[p]  <= 1'b1;
-          copy_drain[p]  <= 1'b1;
-          copy_first[p]  <= target_first;
-          copy_length[p] <= target_size;
+        if ((pop_valid && (pop_port == 3'(p))) || (link_to_drain && (target_port == 3'(p)))) begin
+          copy_valid[p] <= 1'b1;
         end else if (copy_ready[p]) begin
           copy_valid[p] <= 1'b0;
         end
@@ -823,8 +960,14 @@ module queue_manager
     if (!rst_n) begin
       reset_age  <= '0;
       drain_busy <= '0;
+      settle     <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
+        if (copy_valid[p]) begin
+          settle[p] <= SETTLE_CYCLES;
+        end else if (settle[p] != 2'd0) begin
+          settle[p] <= settle[p] - 2'd1;
+        end
         if (!port_reset[p]) begin
           reset_age[p] <= '0;
         end else if (!reset_age[p][1]) begin
@@ -833,6 +976,7 @@ module queue_manager
         drain_busy[p] <= port_reset[p]
                       && (queue_busy[p]
                        || copy_valid[p]
+                       || (settle[p] != 2'd0)
                        || !pe_idle[p]
                        || (link_busy && link_left[p])
                        || !drain_mode[p]
@@ -854,7 +998,7 @@ module queue_manager
       end
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        ev_oversize[p] <= pop_oversize && (pop_port == 3'(p));
+        ev_oversize[p] <= (oversize_pop || (release_valid && pop_oversize)) && (pop_port == 3'(p));
         if (port_reset[p]) begin
           oversize_state[p] <= OVERSIZE_IDLE;
         end else begin
@@ -875,14 +1019,14 @@ module queue_manager
             OVERSIZE_READY: begin
               if (oversize_pop && (pop_port == 3'(p))) begin
                 oversize_state[p] <= OVERSIZE_SENT;
-                oversize_timer[p] <= 2'd2;
+                oversize_timer[p] <= SETTLE_CYCLES;
               end else if (oversize[p] == '0) begin
                 oversize_state[p] <= OVERSIZE_IDLE;
               end
             end
             default: begin
               if (copy_valid[p]) begin
-                oversize_timer[p] <= 2'd2;
+                oversize_timer[p] <= SETTLE_CYCLES;
               end else if (oversize_timer[p] != 2'd0) begin
                 oversize_timer[p] <= oversize_timer[p] - 2'd1;
               end else if (pe_idle[p]) begin
@@ -899,13 +1043,16 @@ module queue_manager
   // Checks
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!release_valid || head_held[release_port][release_tc]);
-      assert (!release_valid || handoff_free[release_port]);
-      assert (free_count_n <= 5'(FREE_DEPTH));
-      assert (!reserve_valid || (10'(reserve_count) <= desc_free));
-    end
-  end
+  a_release_head : assert property (@(posedge clk) disable iff (!rst_n)
+    release_valid |-> head_held[release_port][release_tc]);
+
+  a_release_handoff : assert property (@(posedge clk) disable iff (!rst_n)
+    release_valid |-> handoff_free[release_port]);
+
+  a_free_room : assert property (@(posedge clk) disable iff (!rst_n)
+    free_count_n <= 5'(FREE_DEPTH));
+
+  a_reserve : assert property (@(posedge clk) disable iff (!rst_n)
+    reserve_valid |-> (10'(reserve_count) <= desc_free));
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sangay_chip #(
-  parameter int NUM_TC = 8
+  parameter int NUM_TC = 4
 ) (
   input  wire       clk_core,
   input  wire       ref_clk,

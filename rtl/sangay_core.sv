@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sangay_core #(
-  parameter int NUM_TC = 8
+  parameter int NUM_TC = 4
 ) (
   input  logic       clk_core,
   input  logic       ref_clk,

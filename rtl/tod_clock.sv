@@ -5,6 +5,7 @@
 module tod_clock (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        pps_in,
 
@@ -28,12 +29,13 @@ module tod_clock (
 
   localparam logic signed [31:0] NS_STEP       = 32'sd10;
   localparam logic signed [31:0] NS_PER_SECOND = 32'sd1_000_000_000;
-  localparam logic signed [31:0] HALF_SECOND   = 32'sd500_000_000;
+  localparam logic        [29:0] HALF_SECOND   = 30'd500_000_000;
 
   // The synchronised edge is seen 10 to 20 ns after the pin edge. The step
   // sets the count of that cycle to 20 ns, so the second starts at most
-  // 10 ns before the pin edge.
-  localparam logic signed [31:0] PPS_LATENCY   = 32'sd20;
+  // 10 ns before the pin edge. The cycle's own 10 ns is added as well.
+  localparam logic signed [31:0] LATE_BASE     = 32'sd30;
+  localparam logic signed [31:0] EARLY_BASE    = 32'sd1_000_000_030;
 
   logic               pps_sync;
   logic               pps_last;
@@ -44,7 +46,7 @@ module tod_clock (
 
   logic               measure_valid;
   logic               measure_adjust;
-  logic signed [31:0] offset_signed;
+  logic signed [31:0] step_base;
   logic signed [31:0] step;
   logic signed [31:0] step_total;
 
@@ -60,7 +62,16 @@ module tod_clock (
   logic [29:0]        ns_next;
   logic [31:0]        sec_next;
   logic               second_start;
+  logic               stepped;
   logic [23:0]        out_remaining;
+
+  logic               sec_load;
+  logic               out_load;
+  logic               sec_clock;
+  logic               offset_clock;
+  logic               adjust_clock;
+  logic               correction_clock;
+  logic               out_clock;
 
   // PPS input
   sync_cell #(
@@ -74,67 +85,89 @@ module tod_clock (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pps_last <= 1'b0;
+      pps_last       <= 1'b0;
+      pps_event      <= 1'b0;
+      measure_valid  <= 1'b0;
+      measure_adjust <= 1'b0;
+      adjust_pending <= 1'b0;
+      correct_valid  <= 1'b0;
     end else begin
-      pps_last <= pps_sync;
+      pps_last      <= pps_sync;
+      pps_event     <= pps_rise;
+      measure_valid <= pps_rise;
+      if (pps_rise) begin
+        measure_adjust <= adjust_pending;
+      end
+      if (adjust_we) begin
+        adjust_pending <= 1'b1;
+      end else if (pps_rise) begin
+        adjust_pending <= 1'b0;
+      end
+      correct_valid <= measure_valid && (discipline_enable || measure_adjust);
     end
   end
 
   assign pps_rise = pps_sync && !pps_last;
 
-  // Offset capture and software adjust
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Offset stamp
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (pps_rise),
+    .test_enable (scan_en),
+    .gclk        (offset_clock)
+  );
+
+  always_ff @(posedge offset_clock or negedge rst_n) begin
     if (!rst_n) begin
-      pps_offset     <= '0;
-      pps_event      <= 1'b0;
-      measure_valid  <= 1'b0;
-      measure_adjust <= 1'b0;
-      adjust_pending <= 1'b0;
-      adjust_value   <= '0;
+      pps_offset <= '0;
     end else begin
-      pps_event     <= pps_rise;
-      measure_valid <= pps_rise;
-      if (pps_rise) begin
-        pps_offset     <= tod_ns;
-        measure_adjust <= adjust_pending;
-      end
-      if (adjust_we) begin
-        adjust_pending <= 1'b1;
-        adjust_value   <= adjust;
-      end else if (pps_rise) begin
-        adjust_pending <= 1'b0;
-      end
+      pps_offset <= tod_ns;
     end
   end
 
-  // Step that puts the edge on the second, nearest way round
-  assign offset_signed = signed'({2'b00, pps_offset});
+  // Software adjust
+  clock_gate u_adjust_gate (
+    .clk         (clk),
+    .enable      (adjust_we),
+    .test_enable (scan_en),
+    .gclk        (adjust_clock)
+  );
 
-  always_comb begin
-    step = '0;
-    if (discipline_enable) begin
-      if (offset_signed >= HALF_SECOND) begin
-        step = NS_PER_SECOND + PPS_LATENCY - offset_signed;
-      end else begin
-        step = PPS_LATENCY - offset_signed;
-      end
+  always_ff @(posedge adjust_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      adjust_value <= '0;
+    end else begin
+      adjust_value <= adjust;
     end
+  end
+
+  // Step that puts the edge on the second, nearest way round. The adjust
+  // value is applied at the next PPS edge whether or not the discipline is
+  // enabled, so software can steer the count by itself.
+  always_comb begin
+    step_base = NS_STEP;
+    if (discipline_enable) begin
+      step_base = (pps_offset >= HALF_SECOND) ? EARLY_BASE : LATE_BASE;
+    end
+    step       = step_base - signed'(discipline_enable ? {2'b00, pps_offset} : 32'd0);
     step_total = step;
     if (measure_adjust) begin
       step_total = step + 32'(signed'(adjust_value));
     end
   end
 
-  // The adjust value is applied at the next PPS edge whether or not the
-  // discipline is enabled, so software can steer the count by itself. The
-  // correction is stored with the cycle's 10 ns already added.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_correction_gate (
+    .clk         (clk),
+    .enable      (measure_valid),
+    .test_enable (scan_en),
+    .gclk        (correction_clock)
+  );
+
+  always_ff @(posedge correction_clock or negedge rst_n) begin
     if (!rst_n) begin
-      correct_valid <= 1'b0;
-      correction    <= '0;
+      correction <= '0;
     end else begin
-      correct_valid <= measure_valid && (discipline_enable || measure_adjust);
-      correction    <= step_total + NS_STEP;
+      correction <= step_total;
     end
   end
 
@@ -144,7 +177,7 @@ module tod_clock (
   assign fold_down = ns_sum < 0;
   assign fold_up   = ns_sum >= NS_PER_SECOND;
   assign ns_folded = ns_sum + (fold_down ? NS_PER_SECOND : fold_up ? -NS_PER_SECOND : 32'sd0);
-  assign sec_step  = fold_down ? 32'hFFFF_FFFF : 32'(fold_up);
+  assign sec_step  = fold_down ? 32'hFFFF_FFFF : 32'd1;
 
   always_comb begin
     ns_next      = 30'(ns_folded);
@@ -158,32 +191,64 @@ module tod_clock (
     end
   end
 
-  // tod_time is never written or stepped, so the gate engines see a time
-  // base that advances by exactly 10 ns every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tod_ns   <= '0;
-      tod_sec  <= '0;
-      tod_time <= '0;
+      tod_ns  <= '0;
+      stepped <= 1'b0;
     end else begin
-      tod_ns   <= ns_next;
-      tod_sec  <= sec_next;
-      tod_time <= tod_time + 32'd10;
+      tod_ns  <= ns_next;
+      stepped <= correct_valid || ns_we;
     end
   end
 
+  // Seconds
+  assign sec_load = fold_up || fold_down || sec_we;
+
+  clock_gate u_sec_gate (
+    .clk         (clk),
+    .enable      (sec_load),
+    .test_enable (scan_en),
+    .gclk        (sec_clock)
+  );
+
+  always_ff @(posedge sec_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tod_sec <= '0;
+    end else begin
+      tod_sec <= sec_next;
+    end
+  end
+
+  // The gate engines take TOD_NS in [29:0] and, in bit 31, a flag that is
+  // set for one cycle when TOD_NS took a step other than its 10 ns
+  assign tod_time = {stepped, 1'b0, tod_ns};
+
   // PPS output
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign out_load = (second_start && !sec_we) || (out_remaining != '0);
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gclk        (out_clock)
+  );
+
+  always_ff @(posedge out_clock or negedge rst_n) begin
     if (!rst_n) begin
       out_remaining <= '0;
-      pps_out       <= 1'b0;
     end else if (second_start && !sec_we) begin
       out_remaining <= pps_out_width;
-      pps_out       <= pps_out_enable && (pps_out_width != '0);
     end else begin
-      if (out_remaining != '0) begin
-        out_remaining <= out_remaining - 24'd1;
-      end
+      out_remaining <= out_remaining - 24'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pps_out <= 1'b0;
+    end else if (second_start && !sec_we) begin
+      pps_out <= pps_out_enable && (pps_out_width != '0);
+    end else begin
       pps_out <= pps_out_enable && (out_remaining > 24'd1);
     end
   end
