@@ -44,6 +44,12 @@ module eligibility
   logic [2:0]                            candidate_port;
   logic [TC_W-1:0]                       candidate_tc;
 
+  // Inputs from far units, registered
+  logic [NUM_PORTS-1:0]                  reset_held;
+  logic [NUM_PORTS-1:0]                  enable_held;
+  logic [NUM_PORTS-1:0]                  done_held;
+  logic [NUM_PORTS-1:0][TC_MAX-1:0]      gates_held;
+
   // Per-port release state
   logic [NUM_PORTS-1:0][TIME_W-1:0]      committed;
   logic [NUM_PORTS-1:0][1:0]             released;
@@ -82,17 +88,37 @@ module eligibility
   logic [NUM_PORTS-1:0]                  port_ok;
   logic [NUM_PORTS-1:0][TC_W-1:0]        best_tc;
   logic [2:0]                            first_port;
-  logic [2:0]                            scan_port;
+  logic [NUM_PORTS-1:0]                  upper_ok;
+  logic [NUM_PORTS-1:0]                  pick_from;
+  logic [NUM_PORTS-1:0]                  grant;
   logic                                  select_any;
   logic [2:0]                            select_port;
   logic                                  stale;
   logic                                  checking;
 
+  // Input registers. The candidate choice sees port state and gates a
+  // cycle late, and a finished copy is counted a cycle late. The check
+  // itself takes the port reset and enable as they arrive, so no copy is
+  // released on a port in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held  <= '1;
+      enable_held <= '0;
+      done_held   <= '0;
+      gates_held  <= '0;
+    end else begin
+      reset_held  <= port_reset;
+      enable_held <= port_enable;
+      done_held   <= copy_done;
+      gates_held  <= gate_states;
+    end
+  end
+
   // Copies finished and the committed time they leave: the other released
   // copy's transmission time plus the start allowance
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      done[p]          = copy_done[p] && (released[p] != 2'd0);
+      done[p]          = done_held[p] && (released[p] != 2'd0);
       reload[p]        = (released[p] == 2'd2) ? younger_reload[p] : START_ALLOWANCE;
       committed_now[p] = done[p] ? reload[p] : committed[p];
       released_now[p]  = released[p] - 2'(done[p]);
@@ -255,9 +281,9 @@ module eligibility
           if (stale && checking) begin
             ready[p][t] = 1'b0;
           end else if (stale || checking) begin
-            ready[p][t] = gate_states[p][t] && second_valid[p][t];
+            ready[p][t] = gates_held[p][t] && second_valid[p][t];
           end else begin
-            ready[p][t] = gate_states[p][t] && head_valid[p][t];
+            ready[p][t] = gates_held[p][t] && head_valid[p][t];
           end
         end
         if (ready[p][t]) begin
@@ -269,22 +295,24 @@ module eligibility
         end
       end
       best_tc[p] = (skip_valid[p] && lower_any[p]) ? lower_tc[p] : top_tc[p];
-      port_ok[p] = port_enable[p]
-                && !port_reset[p]
+      port_ok[p] = enable_held[p]
+                && !reset_held[p]
                 && ((3'(released[p]) + 3'(candidate_valid && (candidate_port == 3'(p)))) < 3'd2)
                 && (ready[p] != '0);
     end
   end
 
   // Round robin over ports
+  // Lowest ready port from first_port up, else the lowest ready port
   always_comb begin
-    select_any  = 1'b0;
+    upper_ok    = port_ok & ~((NUM_PORTS'(1) << first_port) - NUM_PORTS'(1));
+    pick_from   = (upper_ok != '0) ? upper_ok : port_ok;
+    grant       = pick_from & (~pick_from + NUM_PORTS'(1));
+    select_any  = (port_ok != '0);
     select_port = '0;
     for (int k = 0; k < NUM_PORTS; k++) begin
-      scan_port = first_port + 3'(k);
-      if (!select_any && port_ok[scan_port]) begin
-        select_any  = 1'b1;
-        select_port = scan_port;
+      if (grant[k]) begin
+        select_port = 3'(k);
       end
     end
   end
@@ -308,7 +336,7 @@ module eligibility
   // Announcement to the gate engines
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      ann_valid[p] = select_any && (select_port == 3'(p));
+      ann_valid[p] = grant[p];
       ann_tc[p]    = best_tc[p];
     end
   end

@@ -108,14 +108,32 @@ module gate_engine
     return sum[29:0];
   endfunction
 
+  // Time and configuration, registered at the input
   ns_t                    now;
   logic                   stepped;
   ns_t                    change_ns;
+  logic                   gates_enabled;
+  logic                   arm_request;
+  logic [5:0]             op_last;
+  logic [5:0]             pending_last;
 
   // Time compared with TOD_NS: the entry end or the change time
   logic                   use_change;
-  ns_t                    due_time;
-  logic [30:0]            due_raw;
+  logic [30:0]            change_raw;
+  logic [30:0]            kept_raw;
+  logic [30:0]            next_raw;
+  logic [30:0]            idle_raw;
+  logic                   change_reached;
+  logic                   kept_reached;
+  logic                   next_reached;
+  logic                   idle_reached;
+  logic                   kept_stale;
+  logic                   next_stale;
+  logic                   idle_stale;
+  logic                   took_next;
+  logic                   took_idle;
+  logic                   end_reached;
+  logic                   end_stale;
   logic                   due_reached;
 
   // Change time
@@ -221,6 +239,9 @@ module gate_engine
 
   // Close times in cycles
   logic [15:0]            now_cycle;
+  logic [17:0]            distance_ahead;
+  logic                   distance_behind;
+  logic                   distance_far;
   logic [14:0]            walk_left;
   logic [14:0]            walk_left_next;
   logic [19:0]            times_3;
@@ -232,8 +253,11 @@ module gate_engine
   // Report
   logic [TC_IDX_W-1:0]    report_tc;
   logic                   report_tc_ok;
-  logic [15:0]            close_left;
+  logic                   report_ok;
+  logic                   report_open;
   logic                   boundary;
+  tc_mask_t               class_open;
+  logic [NUM_TC-1:0][15:0] class_left;
 
   // Register loads
   logic                   current_load;
@@ -244,22 +268,75 @@ module gate_engine
   logic                   bound_clock;
   logic                   address_clock;
 
-  assign now       = tod_time[29:0];
-  assign stepped   = tod_time[31];
-  assign change_ns = change_time[29:0];
+  // The time of day arrives as the count of the next cycle, so the
+  // registered value is TOD_NS. A step is seen one cycle late. The
+  // configuration is taken one cycle late with it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now           <= '0;
+      stepped       <= 1'b0;
+      change_ns     <= '0;
+      gates_enabled <= 1'b0;
+      arm_request   <= 1'b0;
+      op_last       <= '0;
+      pending_last  <= '0;
+    end else begin
+      now           <= tod_time[29:0];
+      stepped       <= tod_time[31];
+      change_ns     <= change_time[29:0];
+      gates_enabled <= gate_enable;
+      arm_request   <= swap_arm;
+      op_last       <= op_length;
+      pending_last  <= pending_length;
+    end
+  end
 
   // ==========================================================================
   // Entry end and change time against TOD_NS
   // ==========================================================================
 
-  // One compare against TOD_NS serves both times. It takes the change time
-  // while the prefetched entry starts the pending list, while no list runs,
-  // and in the cycle of an arm. An entry end that falls in an arm cycle is
+  // Both times are compared a cycle ahead with the registered time of the
+  // next cycle, which is the time input now. The entry end is compared in
+  // each value it can take at the next edge, and the one it took is picked
+  // after the edge, which keeps the advance off the compares.
+  assign change_raw = ns_raw(change_time[29:0], tod_time[29:0]);
+  assign kept_raw   = ns_raw(current_end, tod_time[29:0]);
+  assign next_raw   = ns_raw(next_end, tod_time[29:0]);
+  assign idle_raw   = ns_raw(change_ns, tod_time[29:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      change_reached <= 1'b1;
+      kept_reached   <= 1'b1;
+      next_reached   <= 1'b1;
+      idle_reached   <= 1'b1;
+      kept_stale     <= 1'b0;
+      next_stale     <= 1'b0;
+      idle_stale     <= 1'b0;
+      took_next      <= 1'b0;
+      took_idle      <= 1'b0;
+    end else begin
+      change_reached <= change_raw[29] || (change_raw == '0);
+      kept_reached   <= kept_raw[29] || (kept_raw == '0);
+      next_reached   <= next_raw[29] || (next_raw == '0);
+      idle_reached   <= idle_raw[29] || (idle_raw == '0);
+      kept_stale     <= ns_stale(kept_raw);
+      next_stale     <= ns_stale(next_raw);
+      idle_stale     <= ns_stale(idle_raw);
+      took_next      <= advance;
+      took_idle      <= idle_swap;
+    end
+  end
+
+  assign end_reached = took_next ? next_reached : (took_idle ? idle_reached : kept_reached);
+  assign end_stale   = took_next ? next_stale : (took_idle ? idle_stale : kept_stale);
+
+  // One compare result serves both times. It takes the change time while
+  // the prefetched entry starts the pending list, while no list runs, and
+  // in the cycle of an arm. An entry end that falls in an arm cycle is
   // taken one cycle later.
-  assign use_change  = !gate_enable || (!started && armed) || (next_valid && next_swap) || swap_arm;
-  assign due_time    = use_change ? change_ns : current_end;
-  assign due_raw     = ns_raw(due_time, now);
-  assign due_reached = due_raw[29] || (due_raw == '0);
+  assign use_change  = !gates_enabled || (!started && armed) || (next_valid && next_swap) || arm_request;
+  assign due_reached = use_change ? change_reached : end_reached;
 
   // The swap takes place when TOD_NS reaches the change time after the arm,
   // so a change time that is not ahead at the arm waits until the count has
@@ -288,7 +365,7 @@ module gate_engine
   // ==========================================================================
 
   assign current_due   = !use_change && due_reached;
-  assign current_stale = (!use_change && ns_stale(due_raw)) || idle_long;
+  assign current_stale = (!use_change && end_stale) || idle_long;
 
   // An entry end kept through a long stop of the list may lie more than
   // half a second away, where its distance is no longer known, so a list
@@ -318,15 +395,15 @@ module gate_engine
   // programmed intervals, so the list keeps its phase, and a late advance
   // clears the lookahead, so every class reports closed until it is walked
   // again. Gates enabled in the middle of an entry take it up where it is.
-  assign resume         = gate_enable && listed && !started && !use_change && !current_due && !current_stale;
-  assign advance_start  = gate_enable && !started && next_valid && (use_change || current_due || current_stale);
-  assign advance_swap   = gate_enable && started && next_valid && next_swap && change_passed;
-  assign advance_normal = gate_enable && started && next_valid && !next_swap && current_due;
+  assign resume         = gates_enabled && listed && !started && !use_change && !current_due && !current_stale;
+  assign advance_start  = gates_enabled && !started && next_valid && (use_change || current_due || current_stale);
+  assign advance_swap   = gates_enabled && started && next_valid && next_swap && change_passed;
+  assign advance_normal = gates_enabled && started && next_valid && !next_swap && current_due;
   assign advance        = advance_start || advance_swap || advance_normal;
   assign advance_late   = (advance_normal && current_due_last) || (advance_swap && change_passed_last);
-  assign idle_swap      = !gate_enable && armed && change_passed;
+  assign idle_swap      = !gates_enabled && armed && change_passed;
   assign swap_now       = advance_swap || idle_swap;
-  assign arm_accept     = swap_arm && !swap_now;
+  assign arm_accept     = arm_request && !swap_now;
 
   // Shared entry-end adder and change compare
   assign walk_return = gl_rvalid && read_busy && read_walk;
@@ -353,7 +430,7 @@ module gate_engine
   // List reads, prefetch first
   // ==========================================================================
 
-  assign need_prefetch  = gate_enable && listed && !next_valid;
+  assign need_prefetch  = gates_enabled && listed && !next_valid;
   assign walk_want      = started && walk_valid && ((run | beyond) != '0) && !walk_far && !restart_req;
   assign issue_prefetch = !read_busy && need_prefetch;
   assign issue_walk     = !read_busy && !need_prefetch && walk_want;
@@ -371,8 +448,8 @@ module gate_engine
   // A result is dropped when its request was overtaken by an arm, a
   // restart of the walk or a disable
   assign read_return   = gl_rvalid && read_busy;
-  assign kill_prefetch = arm_accept || !gate_enable;
-  assign kill_walk     = restart_fire || !gate_enable;
+  assign kill_prefetch = arm_accept || !gates_enabled;
+  assign kill_walk     = restart_fire || !gates_enabled;
   assign prefetch_take = read_return && !read_walk && !read_stale && !kill_prefetch;
   assign step          = read_return && read_walk && !read_stale && !kill_walk;
 
@@ -452,7 +529,7 @@ module gate_engine
         armed      <= 1'b1;
         next_valid <= 1'b0;
       end
-      if (!gate_enable) begin
+      if (!gates_enabled) begin
         started    <= 1'b0;
         next_valid <= 1'b0;
       end
@@ -502,12 +579,12 @@ module gate_engine
         current_index <= advance_swap ? 6'd0 : next_index;
       end else if (idle_swap) begin
         current_end   <= change_ns;
-        current_index <= pending_length;
+        current_index <= pending_last;
       end
       if (swap_now) begin
-        current_length <= pending_length;
+        current_length <= pending_last;
       end else if (advance_start) begin
-        current_length <= op_length;
+        current_length <= op_last;
       end
     end
   end
@@ -520,7 +597,7 @@ module gate_engine
   assign walk_behind       = walk_raw[29];
   assign walk_far          = ns_far(walk_raw);
   assign walk_ahead        = ns_low(walk_raw);
-  assign walk_length       = walk_pending ? pending_length : current_length;
+  assign walk_length       = walk_pending ? pending_last : current_length;
   assign walk_gates        = gl_rdata[24 +: NUM_TC];
   assign walk_cut          = !walk_pending && armed && change_first;
   assign walk_pending_step = walk_pending || (step && walk_cut);
@@ -529,14 +606,14 @@ module gate_engine
 
   // A restart moves the walk back to the entry after the current one. It
   // waits for a cycle without an advance so that it sees the new entry.
-  assign restart_fire = restart_req && started && gate_enable && !advance && !walk_return;
+  assign restart_fire = restart_req && started && gates_enabled && !advance && !walk_return;
   assign restart_keep = !restart_clear && (beyond == '0) && walk_far && walk_valid;
   assign walk_load    = restart_fire || step || advance_swap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_valid <= 1'b0;
-    end else if (!gate_enable) begin
+    end else if (!gates_enabled) begin
       walk_valid <= 1'b0;
     end else if (restart_fire) begin
       walk_valid <= 1'b1;
@@ -628,7 +705,7 @@ module gate_engine
         run_n = run | (current_gates & ~found & ~beyond);
       end
     end
-    if (!gate_enable) begin
+    if (!gates_enabled) begin
       found_n  = '0;
       run_n    = '0;
       beyond_n = '0;
@@ -661,7 +738,7 @@ module gate_engine
       found  <= found_n;
       run    <= run_n;
       beyond <= beyond_n;
-      if (!gate_enable) begin
+      if (!gates_enabled) begin
         restart_req   <= 1'b0;
         restart_clear <= 1'b0;
       end else if (restart_set) begin
@@ -680,31 +757,41 @@ module gate_engine
 
   // Walk distance in cycles, floor(x / 10) as x * 0x3333 / 2^17, which never
   // rounds up and is at most one cycle low below the horizon of 2^18 ns
-  assign times_3     = {2'b00, walk_ahead} + {1'b0, walk_ahead, 1'b0};
+  assign times_3     = {2'b00, distance_ahead} + {1'b0, distance_ahead, 1'b0};
   assign times_51    = {4'h0, times_3} + {times_3, 4'h0};
   assign times_13107 = {8'h00, times_51} + {times_51, 8'h00};
 
   always_comb begin
-    if (walk_behind) begin
+    if (distance_behind) begin
       walk_left_next = '0;
-    end else if (walk_far) begin
+    end else if (distance_far) begin
       walk_left_next = HORIZON_CYCLES;
     end else begin
       walk_left_next = times_13107[31:17];
     end
   end
 
-  // Close times are kept as cycle counts. The walk distance was measured a
-  // cycle ago, hence the one cycle taken off.
-  assign close_base = now_cycle + 16'(walk_left) - 16'd1;
+  // Close times are kept as cycle counts. The walk distance is measured
+  // over two cycles, hence the two cycles taken off. A walk step comes at
+  // least three cycles after the walk position it reads was loaded, so the
+  // distance it uses is that of its own position. A restart can use the
+  // position of one or two steps before, which is nearer, so a bound saved
+  // from it is early and never late.
+  assign close_base = now_cycle + 16'(walk_left) - 16'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      now_cycle <= '0;
-      walk_left <= '0;
+      now_cycle       <= '0;
+      distance_ahead  <= '0;
+      distance_behind <= 1'b0;
+      distance_far    <= 1'b0;
+      walk_left       <= '0;
     end else begin
-      now_cycle <= now_cycle + 16'd1;
-      walk_left <= walk_left_next;
+      now_cycle       <= now_cycle + 16'd1;
+      distance_ahead  <= walk_ahead;
+      distance_behind <= walk_behind;
+      distance_far    <= walk_far;
+      walk_left       <= walk_left_next;
     end
   end
 
@@ -735,34 +822,37 @@ module gate_engine
   // Report
   // ==========================================================================
 
-  // Answer to the announced class, one cycle later, so one cycle less than
-  // the distance to the close (adding the inverse subtracts one more)
+  // Answer of every class, formed before the announcement arrives, so the
+  // announced class only drives the final select. The answer is one cycle
+  // later, so one cycle less than the distance to the close (adding the
+  // inverse subtracts one more).
+  assign boundary = use_change ? change_passed : current_due;
+  assign report_ok = started && !boundary;
+
+  for (genvar t = 0; t < NUM_TC; t++) begin : g_answer
+    logic [15:0] close_left;
+    logic        bounded;
+
+    assign close_left    = close_cycle[t] + ~now_cycle;
+    assign bounded       = found[t] || beyond[t];
+    assign class_open[t] = report_ok && current_gates[t] && (bounded ? !close_left[15] : (run[t] && walk_far));
+    assign class_left[t] = bounded ? close_left : TIME_MAX;
+  end
+
   assign report_tc_ok = (32'(ann_tc) < NUM_TC);
   assign report_tc    = report_tc_ok ? TC_IDX_W'(ann_tc) : '0;
-  assign close_left   = close_cycle[report_tc] + ~now_cycle;
-  assign boundary     = use_change ? change_passed : current_due;
+  assign report_open  = ann_valid && report_tc_ok && class_open[report_tc];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ge_open      <= 1'b0;
       ge_time_left <= '0;
-    end else if (!gate_enable) begin
+    end else if (!gates_enabled) begin
       ge_open      <= 1'b1;
       ge_time_left <= TIME_MAX;
     end else begin
-      ge_open      <= 1'b0;
-      ge_time_left <= '0;
-      if (ann_valid && started && report_tc_ok && current_gates[report_tc] && !boundary) begin
-        if (found[report_tc] || beyond[report_tc]) begin
-          if (!close_left[15]) begin
-            ge_open      <= 1'b1;
-            ge_time_left <= close_left;
-          end
-        end else if (run[report_tc] && walk_far) begin
-          ge_open      <= 1'b1;
-          ge_time_left <= TIME_MAX;
-        end
-      end
+      ge_open      <= report_open;
+      ge_time_left <= report_open ? class_left[report_tc] : '0;
     end
   end
 
@@ -770,7 +860,7 @@ module gate_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_states <= '0;
-    end else if (!gate_enable) begin
+    end else if (!gates_enabled) begin
       gate_states <= 8'(tc_mask_t'('1));
     end else if (started) begin
       gate_states <= 8'(current_gates);

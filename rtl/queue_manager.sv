@@ -198,6 +198,8 @@ module queue_manager
   logic                             link_step;
   logic                             link_quick_ack;
   logic [3:0]                       drop_return;
+  logic [3:0]                       free_return;
+  logic [NUM_PORTS-1:0]             reset_held;
 
   // Memory port
   logic [NUM_PORTS-1:0][TC_MAX-1:0] fetch_req;
@@ -244,13 +246,23 @@ module queue_manager
   // Port reset and oversize control
   // ==========================================================================
 
-  // Drain starts two cycles into a port reset, after the last release that
-  // eligibility can have issued for the port
+  // Heads are hidden from a registered port reset, a cycle late, since
+  // eligibility also sees the reset a cycle late for its choice and takes
+  // it at once for the release. Drain starts two cycles into a port reset,
+  // after the last release that eligibility can have issued for the port.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held <= '1;
+    end else begin
+      reset_held <= port_reset;
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       handoff_free[p] = !copy_valid[p] || copy_ready[p];
       drain_mode[p]   = port_reset[p] && reset_age[p][1];
-      hide[p]         = port_reset[p] || (oversize_state[p] != OVERSIZE_IDLE);
+      hide[p]         = reset_held[p] || (oversize_state[p] != OVERSIZE_IDLE);
     end
   end
 
@@ -944,15 +956,18 @@ module queue_manager
   // Counts, drain status and oversize sequence
   // ==========================================================================
 
+  // Returned descriptors are counted a cycle late to keep the link
+  // arbitration off the count, so the count is never above the free list.
+  // A reservation still shows at the next edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc_free <= DESC_COUNT;
+      free_return <= '0;
+      desc_free   <= DESC_COUNT;
     end else begin
-      desc_free <= desc_free
-                 - (reserve_valid ? 10'(reserve_count) : 10'd0)
-                 + 10'(drop_return)
-                 + 10'(pop_valid)
-                 + 10'(link_to_drain);
+      free_return <= 4'(drop_return) + 4'(pop_valid) + 4'(link_to_drain);
+      desc_free   <= desc_free
+                   - (reserve_valid ? 10'(reserve_count) : 10'd0)
+                   + 10'(free_return);
     end
   end
 

@@ -29,6 +29,7 @@ module tod_clock (
 
   localparam logic signed [31:0] NS_STEP       = 32'sd10;
   localparam logic signed [31:0] NS_PER_SECOND = 32'sd1_000_000_000;
+  localparam logic        [29:0] AHEAD_WRAP    = 30'd999_999_990;
   localparam logic        [29:0] HALF_SECOND   = 30'd500_000_000;
 
   // The synchronised edge is seen 10 to 20 ns after the pin edge. The step
@@ -63,6 +64,8 @@ module tod_clock (
   logic [31:0]        sec_next;
   logic               second_start;
   logic               stepped;
+  logic [29:0]        ahead_next;
+  logic [29:0]        ns_ahead;
   logic [23:0]        out_remaining;
 
   logic               sec_load;
@@ -191,13 +194,18 @@ module tod_clock (
     end
   end
 
+  // Count of the next cycle for the gate engines
+  assign ahead_next = (ns_next >= AHEAD_WRAP) ? (ns_next - AHEAD_WRAP) : (ns_next + 30'(NS_STEP));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tod_ns  <= '0;
-      stepped <= 1'b0;
+      tod_ns   <= '0;
+      ns_ahead <= 30'(NS_STEP);
+      stepped  <= 1'b0;
     end else begin
-      tod_ns  <= ns_next;
-      stepped <= correct_valid || ns_we;
+      tod_ns   <= ns_next;
+      ns_ahead <= ahead_next;
+      stepped  <= correct_valid || ns_we;
     end
   end
 
@@ -219,9 +227,11 @@ module tod_clock (
     end
   end
 
-  // The gate engines take TOD_NS in [29:0] and, in bit 31, a flag that is
-  // set for one cycle when TOD_NS took a step other than its 10 ns
-  assign tod_time = {stepped, 1'b0, tod_ns};
+  // The gate engines register their time, so they take the count of the
+  // next cycle as it is without a step, in [29:0]. Bit 31 is set for one
+  // cycle when TOD_NS took a step other than its 10 ns, and an engine sees
+  // that step a cycle late.
+  assign tod_time = {stepped, 1'b0, ns_ahead};
 
   // PPS output
   assign out_load = (second_start && !sec_we) || (out_remaining != '0);
