@@ -35,13 +35,14 @@ module buffer_manager
   localparam int PORT_W       = $clog2(NUM_PORTS);
   localparam int REQUESTERS   = 3 * NUM_PORTS;
   localparam int LINK_W       = 16;
+  localparam int USED_W       = CELL_W + REF_W;
   localparam int COUNT_W      = CELL_W + 1;
 
   // Link word fields
   localparam int NEXT_LSB     = 0;
   localparam int REFS_LSB     = CELL_W;
-  localparam logic [LINK_W-1:0] NEXT_MASK = LINK_W'((1 << CELL_W) - 1);
-  localparam logic [LINK_W-1:0] REFS_MASK = LINK_W'(((1 << REF_W) - 1) << CELL_W);
+  localparam logic [USED_W-1:0] NEXT_MASK = USED_W'((1 << CELL_W) - 1);
+  localparam logic [USED_W-1:0] REFS_MASK = USED_W'(((1 << REF_W) - 1) << CELL_W);
 
   typedef enum logic [2:0] {
     OP_NONE,
@@ -160,20 +161,90 @@ module buffer_manager
   assign alloc_ready   = spare_valid || empty;
   assign refill_wanted = !spare_valid && !refill_busy && (list_count != '0);
 
+  // The requests cross the chip from the ports, so they are registered before the round robin.
+  // A port drops its request, or raises its next one, in the cycle that shows the answer, so the
+  // registered request is masked by that answer. The fields are taken from the ports directly,
+  // since they stay stable while a request is raised.
+  logic [NUM_PORTS-1:0] alloc_waiting;
+  logic [NUM_PORTS-1:0] free_waiting;
+  logic [NUM_PORTS-1:0] bm_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_waiting <= '0;
+      free_waiting  <= '0;
+      bm_waiting    <= '0;
+    end else begin
+      alloc_waiting <= alloc_req & ~alloc_grant & ~alloc_fail;
+      free_waiting  <= free_req & ~free_ack;
+      bm_waiting    <= bm_req & ~bm_ack;
+    end
+  end
+
   // Round robin over allocations, frees and port requests
-  assign pending     = {bm_req & ~bm_busy, free_req & ~free_busy, alloc_req & ~alloc_busy};
+  assign pending     = {bm_waiting & ~bm_busy, free_waiting & ~free_busy, alloc_waiting & ~alloc_busy};
   assign turn_masked = pending & turn_mask;
   assign winner      = (|turn_masked) ? first_set(turn_masked) : first_set(pending);
   assign turn_next   = (|turn_masked) ? above_first(turn_masked) : above_first(pending);
 
+  // The round robin runs in the read cycle and its choice is issued in the write cycle after,
+  // so neither the round robin nor the issue fills a cycle. A request is answered only in a write
+  // cycle and no requester is issued in a read cycle, so the choice still waits at its issue.
+  logic [REQUESTERS-1:0] chosen;
+  logic [REQUESTERS-1:0] chosen_turn;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen      <= '0;
+      chosen_turn <= '1;
+    end else if (!write_phase) begin
+      chosen      <= winner;
+      chosen_turn <= turn_next;
+    end
+  end
+
   // A winning allocation that finds the spare cell in refill holds the slot rather than let the
   // round robin pass it, which keeps every wait bounded
   assign issue_slot    = init_done && write_phase;
-  assign issue_request = issue_slot && !link_pending && !refill_wanted && (|pending) &&
-                         !((|winner[NUM_PORTS-1:0]) && !alloc_ready);
+  assign issue_request = issue_slot && !link_pending && !refill_wanted && (|chosen) &&
+                         !((|chosen[NUM_PORTS-1:0]) && !alloc_ready);
 
   // The link write of an allocation follows it in the next slot and takes its cells from it
   assign link_pending = (op_read.op == OP_ALLOC) && op_read.link;
+
+  // The winner is one-hot, so the fields of the port requests are gathered by AND-OR trees
+  logic [NUM_PORTS-1:0] alloc_winner;
+  logic [NUM_PORTS-1:0] free_winner;
+  logic [NUM_PORTS-1:0] bm_winner;
+  slot_t                request_slot;
+
+  assign alloc_winner = chosen[NUM_PORTS-1:0];
+  assign free_winner  = chosen[2*NUM_PORTS-1:NUM_PORTS];
+  assign bm_winner    = chosen[REQUESTERS-1:2*NUM_PORTS];
+
+  always_comb begin
+    request_slot = '0;
+    if (|alloc_winner) begin
+      request_slot.op      = spare_valid ? OP_ALLOC : OP_FAIL;
+      request_slot.address = spare_cell;
+    end else if (|free_winner) begin
+      request_slot.op      = OP_FREE;
+    end else if (|(bm_winner & bm_op)) begin
+      request_slot.op      = OP_DECREMENT;
+    end else begin
+      request_slot.op      = OP_READ_NEXT;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      request_slot.port    = request_slot.port | ({PORT_W{alloc_winner[p] | free_winner[p] | bm_winner[p]}} &
+                                                  PORT_W'(p));
+      request_slot.address = request_slot.address | ({CELL_W{free_winner[p]}} & free_last[p]) |
+                                                    ({CELL_W{bm_winner[p]}} & bm_cell[p]);
+      request_slot.operand = request_slot.operand | ({CELL_W{alloc_winner[p]}} & alloc_prev[p]) |
+                                                    ({CELL_W{free_winner[p]}} & free_first[p]);
+      request_slot.refs    = request_slot.refs | ({REF_W{alloc_winner[p]}} & alloc_refs[p]);
+      request_slot.link    = request_slot.link | (alloc_winner[p] & alloc_link[p]);
+    end
+  end
 
   // The refill reads the head as it stands at issue. An operation one slot ahead that may move the
   // head has not reached its modify stage yet, so the refill waits one slot behind it.
@@ -189,27 +260,7 @@ module buffer_manager
         issue.address = head;
       end
     end else if (issue_request) begin
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        if (winner[p]) begin
-          issue.op      = spare_valid ? OP_ALLOC : OP_FAIL;
-          issue.port    = PORT_W'(p);
-          issue.address = spare_cell;
-          issue.operand = alloc_prev[p];
-          issue.refs    = alloc_refs[p];
-          issue.link    = alloc_link[p];
-        end
-        if (winner[NUM_PORTS+p]) begin
-          issue.op      = OP_FREE;
-          issue.port    = PORT_W'(p);
-          issue.address = free_last[p];
-          issue.operand = free_first[p];
-        end
-        if (winner[2*NUM_PORTS+p]) begin
-          issue.op      = bm_op[p] ? OP_DECREMENT : OP_READ_NEXT;
-          issue.port    = PORT_W'(p);
-          issue.address = bm_cell[p];
-        end
-      end
+      issue = request_slot;
     end
   end
 
@@ -217,7 +268,7 @@ module buffer_manager
   // Pipeline registers
   // ==========================================================================
 
-  logic [LINK_W-1:0] link_data;
+  logic [USED_W-1:0] link_data;
   logic [LINK_W-1:0] sram_data;
 
   logic slot_clock;
@@ -251,13 +302,13 @@ module buffer_manager
     if (!rst_n) begin
       turn_mask <= '1;
     end else begin
-      turn_mask <= turn_next;
+      turn_mask <= chosen_turn;
     end
   end
 
-  // Link memory output, captured bare
+  // Link memory output, captured bare. The zero bits above the count are not kept.
   always_ff @(posedge clk) begin
-    link_data <= sram_data;
+    link_data <= sram_data[USED_W-1:0];
   end
 
   // ==========================================================================
@@ -266,11 +317,11 @@ module buffer_manager
 
   logic                   write_valid;
   logic [CELL_W-1:0]      write_cell;
-  logic [LINK_W-1:0]      write_data;
-  logic [LINK_W-1:0]      write_mask;
+  logic [USED_W-1:0]      write_data;
+  logic [USED_W-1:0]      write_mask;
 
   logic                   modify;
-  logic [LINK_W-1:0]      merged;
+  logic [USED_W-1:0]      merged;
   logic [CELL_W-1:0]      merged_next;
   logic [REF_W-1:0]       merged_refs;
   logic [REF_W-1:0]       decremented;
@@ -351,20 +402,20 @@ module buffer_manager
       case (op_modify.op)
         OP_ALLOC: begin
           write_valid <= 1'b1;
-          write_data  <= LINK_W'(op_modify.refs) << REFS_LSB;
+          write_data  <= USED_W'(op_modify.refs) << REFS_LSB;
           write_mask  <= REFS_MASK;
         end
 
         OP_LINK: begin
           write_valid <= 1'b1;
-          write_data  <= LINK_W'(op_modify.operand) << NEXT_LSB;
+          write_data  <= USED_W'(op_modify.operand) << NEXT_LSB;
           write_mask  <= NEXT_MASK;
         end
 
         // Splice: last.next = head, head = first
         OP_FREE: begin
           write_valid <= 1'b1;
-          write_data  <= LINK_W'(head) << NEXT_LSB;
+          write_data  <= USED_W'(head) << NEXT_LSB;
           write_mask  <= NEXT_MASK;
         end
 
@@ -372,10 +423,10 @@ module buffer_manager
         OP_DECREMENT: begin
           write_valid <= 1'b1;
           if (released) begin
-            write_data <= LINK_W'(head) << NEXT_LSB;
+            write_data <= USED_W'(head) << NEXT_LSB;
             write_mask <= NEXT_MASK | REFS_MASK;
           end else begin
-            write_data <= LINK_W'(decremented) << REFS_LSB;
+            write_data <= USED_W'(decremented) << REFS_LSB;
             write_mask <= REFS_MASK;
           end
         end
@@ -539,11 +590,11 @@ module buffer_manager
       bm_busy    <= '0;
     end else begin
       alloc_busy <= (alloc_busy & ~alloc_grant & ~alloc_fail) |
-                    (issue_request ? winner[NUM_PORTS-1:0] : '0);
+                    (issue_request ? chosen[NUM_PORTS-1:0] : '0);
       free_busy  <= (free_busy & ~free_ack) |
-                    (issue_request ? winner[2*NUM_PORTS-1:NUM_PORTS] : '0);
+                    (issue_request ? chosen[2*NUM_PORTS-1:NUM_PORTS] : '0);
       bm_busy    <= (bm_busy & ~bm_ack) |
-                    (issue_request ? winner[REQUESTERS-1:2*NUM_PORTS] : '0);
+                    (issue_request ? chosen[REQUESTERS-1:2*NUM_PORTS] : '0);
     end
   end
 
@@ -581,14 +632,14 @@ module buffer_manager
       sram_enable     = write_valid;
       sram_write      = 1'b1;
       sram_addr       = write_cell;
-      sram_write_data = write_data;
-      sram_mask       = write_mask;
+      sram_write_data = LINK_W'(write_data);
+      sram_mask       = LINK_W'(write_mask);
     end else begin
       sram_enable     = reads_memory(op_read.op);
       sram_write      = 1'b0;
       sram_addr       = op_read.address;
-      sram_write_data = write_data;
-      sram_mask       = write_mask;
+      sram_write_data = LINK_W'(write_data);
+      sram_mask       = LINK_W'(write_mask);
     end
   end
 
@@ -653,7 +704,7 @@ module buffer_manager
       wait_count <= '0;
     end else begin
       for (int i = 0; i < REQUESTERS; i++) begin
-        if (!pending[i] || !init_done || (issue_request && winner[i])) begin
+        if (!pending[i] || !init_done || (issue_request && chosen[i])) begin
           wait_count[i] <= '0;
         end else begin
           wait_count[i] <= wait_count[i] + 8'd1;

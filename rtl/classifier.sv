@@ -84,16 +84,44 @@ module classifier
 
   assign candidates = hdr_req & ~port_busy & ~hdr_done;
 
+  // Lowest set bit, one-hot
+  function automatic logic [NUM_PORTS-1:0] first_set(input logic [NUM_PORTS-1:0] vector);
+    return vector & (~vector + 1'b1);
+  endfunction
+
+  // Round robin from the port after the last pick, one-hot, so that the
+  // header fields of the picked port are gathered by AND-OR trees
+  logic [NUM_PORTS-1:0] after_last;
+  logic [NUM_PORTS-1:0] later;
+  logic [NUM_PORTS-1:0] pick_onehot;
+  logic [NUM_PORTS-1:0] uses_table;
+  logic [8:0]           pick_vid;
+  logic                 pick_rtag;
+  logic [SEQ_W-1:0]     pick_seq;
+
   always_comb begin
-    pick_port = pick_last;
-    for (int step = NUM_PORTS; step >= 1; step--) begin
-      if (candidates[pick_last + 3'(step)]) begin
-        pick_port = pick_last + 3'(step);
-      end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      after_last[port] = 3'(port) > pick_last;
+      uses_table[port] = hdr_tagged[port] && hdr_vid[port][11:9] == 3'd0;
+    end
+    later       = candidates & after_last;
+    pick_onehot = (|later) ? first_set(later) : first_set(candidates);
+  end
+
+  always_comb begin
+    pick_port = '0;
+    pick_vid  = '0;
+    pick_rtag = 1'b0;
+    pick_seq  = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      pick_port = pick_port | ({3{pick_onehot[port]}} & 3'(port));
+      pick_vid  = pick_vid | ({9{pick_onehot[port]}} & hdr_vid[port][8:0]);
+      pick_rtag = pick_rtag | (pick_onehot[port] & hdr_rtag[port]);
+      pick_seq  = pick_seq | ({SEQ_W{pick_onehot[port]}} & hdr_seq[port]);
     end
   end
 
-  assign pick_uses_table = hdr_tagged[pick_port] && hdr_vid[pick_port][11:9] == 3'd0;
+  assign pick_uses_table = |(pick_onehot & uses_table);
 
   // In-flight limit
   logic       lookup_valid;
@@ -139,7 +167,7 @@ module classifier
   end
 
   always_ff @(posedge clk) begin
-    table_addr  <= spi_go ? st_addr : hdr_vid[pick_port][8:0];
+    table_addr  <= spi_go ? st_addr : pick_vid;
     table_wdata <= st_wdata;
   end
 
@@ -160,22 +188,22 @@ module classifier
   // Lookup, read and entry stages
   // ==========================================================================
 
-  logic [2:0]       lookup_port;
-  logic             lookup_table;
-  logic             lookup_rtag;
-  logic [SEQ_W-1:0] lookup_seq;
+  logic [2:0]         lookup_port;
+  logic               lookup_table;
+  logic               lookup_rtag;
+  logic [SEQ_W-1:0]   lookup_seq;
 
-  logic [2:0]       read_port;
-  logic             read_table;
-  logic             read_rtag;
-  logic [SEQ_W-1:0] read_seq;
+  logic [2:0]         read_port;
+  logic               read_table;
+  logic               read_rtag;
+  logic [SEQ_W-1:0]   read_seq;
 
-  logic [2:0]       entry_port;
-  logic             entry_rtag;
-  logic [SEQ_W-1:0] entry_seq;
-  logic [31:0]      entry_word;
+  logic [2:0]         entry_port;
+  logic               entry_rtag;
+  logic [SEQ_W-1:0]   entry_seq;
+  logic [VALID_BIT:0] entry_word;
 
-  logic             decide_load;
+  logic               decide_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,8 +224,8 @@ module classifier
   always_ff @(posedge clk) begin
     lookup_port  <= pick_port;
     lookup_table <= pick_uses_table;
-    lookup_rtag  <= hdr_rtag[pick_port];
-    lookup_seq   <= hdr_seq[pick_port];
+    lookup_rtag  <= pick_rtag;
+    lookup_seq   <= pick_seq;
     read_port    <= lookup_port;
     read_table   <= lookup_table;
     read_rtag    <= lookup_rtag;
@@ -217,7 +245,7 @@ module classifier
     entry_port <= read_port;
     entry_rtag <= read_rtag;
     entry_seq  <= read_seq;
-    entry_word <= read_table ? table_rdata : port_default[read_port];
+    entry_word <= read_table ? table_rdata[VALID_BIT:0] : port_default[read_port][VALID_BIT:0];
   end
 
   // ==========================================================================

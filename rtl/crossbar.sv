@@ -40,34 +40,50 @@ module crossbar
   logic [REQUESTERS-1:0][ROW_W-1:0]  incoming_row;
 
   logic [REQUESTERS-1:0]             request_valid;
-  logic [REQUESTERS-1:0]             request_prio;
   logic [REQUESTERS-1:0][1:0]        request_bank;
+  logic [REQUESTERS-1:0][1:0]        request_next_bank;
   logic [REQUESTERS-1:0][ROW_W-1:0]  request_row;
   logic [NUM_PORTS-1:0][63:0]        request_data;
 
   logic [REQUESTERS-1:0]             granted;
   logic [REQUESTERS-1:0]             ready;
+  logic [REQUESTERS-1:0]             take;
+  logic [REQUESTERS-1:0]             holding;
+  logic [REQUESTERS-1:0]             spare_valid;
+  logic [REQUESTERS-1:0]             request_load;
 
   assign incoming_req  = {rd_req,  wr_req};
   assign incoming_prio = {rd_prio, wr_prio};
   assign incoming_bank = {rd_bank, wr_bank};
   assign incoming_row  = {rd_row,  wr_row};
 
-  // Free or being granted
-  assign ready    = ~request_valid | granted;
+  // Ready comes from registers, so that no port sees the grant in the same
+  // cycle. A writer takes one word every two cycles. A reader has a spare
+  // register behind its request register, which keeps back-to-back reads
+  // one cycle apart and their latency at five cycles.
+  assign take    = incoming_req & ready;
+  assign holding = request_valid & ~granted;
+
+  for (genvar i = 0; i < REQUESTERS; i++) begin : g_ready
+    if (i < NUM_PORTS) begin : g_write
+      assign ready[i]        = !request_valid[i];
+      assign spare_valid[i]  = 1'b0;
+      assign request_load[i] = take[i];
+    end else begin : g_read
+      assign ready[i]        = !spare_valid[i];
+      assign request_load[i] = !holding[i] && (spare_valid[i] || take[i]);
+    end
+  end
+
   assign wr_ready = ready[NUM_PORTS-1:0];
   assign rd_ready = ready[REQUESTERS-1:NUM_PORTS];
 
-  // The priority bit follows its port every cycle, so a request that waits is raised as soon as
-  // its port's buffer reaches its limit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= '0;
-      request_prio  <= '0;
     end else begin
-      request_prio <= incoming_prio;
       for (int i = 0; i < REQUESTERS; i++) begin
-        if (incoming_req[i] && ready[i]) begin
+        if (request_load[i]) begin
           request_valid[i] <= 1'b1;
         end else if (granted[i]) begin
           request_valid[i] <= 1'b0;
@@ -81,10 +97,12 @@ module crossbar
     logic             load_clock;
     logic [1:0]       bank;
     logic [ROW_W-1:0] row;
+    logic [1:0]       load_bank;
+    logic [ROW_W-1:0] load_row;
 
     clock_gate u_load_gate (
       .clk         (clk),
-      .enable      (incoming_req[i] && ready[i]),
+      .enable      (request_load[i]),
       .test_enable (scan_en),
       .gclk        (load_clock)
     );
@@ -94,22 +112,58 @@ module crossbar
         bank <= '0;
         row  <= '0;
       end else begin
-        bank <= incoming_bank[i];
-        row  <= incoming_row[i];
+        bank <= load_bank;
+        row  <= load_row;
       end
     end
 
-    assign request_bank[i] = bank;
-    assign request_row[i]  = row;
+    assign request_bank[i]      = bank;
+    assign request_row[i]       = row;
+    assign request_next_bank[i] = load_bank;
 
     if (i < NUM_PORTS) begin : g_write
       logic [63:0] data;
+
+      assign load_bank = incoming_bank[i];
+      assign load_row  = incoming_row[i];
 
       always_ff @(posedge load_clock) begin
         data <= wr_data[i];
       end
 
       assign request_data[i] = data;
+    end else begin : g_read
+      logic             spare_clock;
+      logic             spare;
+      logic [1:0]       spare_bank;
+      logic [ROW_W-1:0] spare_row;
+
+      // A read taken while the request register still waits goes to the spare
+      clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (take[i] && holding[i]),
+        .test_enable (scan_en),
+        .gclk        (spare_clock)
+      );
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          spare <= 1'b0;
+        end else if (take[i] && holding[i]) begin
+          spare <= 1'b1;
+        end else if (!holding[i]) begin
+          spare <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge spare_clock) begin
+        spare_bank <= incoming_bank[i];
+        spare_row  <= incoming_row[i];
+      end
+
+      assign spare_valid[i] = spare;
+      assign load_bank      = spare ? spare_bank : incoming_bank[i];
+      assign load_row       = spare ? spare_row : incoming_row[i];
     end
   end
 
@@ -118,6 +172,7 @@ module crossbar
   // ==========================================================================
 
   logic [NUM_BANKS-1:0][REQUESTERS-1:0] bank_request;
+  logic [NUM_BANKS-1:0][REQUESTERS-1:0] bank_prio;
   logic [NUM_BANKS-1:0][REQUESTERS-1:0] bank_grant;
   logic [NUM_BANKS-1:0]                 bank_enable;
   logic [NUM_BANKS-1:0]                 bank_write;
@@ -125,11 +180,24 @@ module crossbar
   logic [NUM_BANKS-1:0][63:0]           bank_write_data;
   logic [NUM_BANKS-1:0][63:0]           bank_read_data;
 
-  // Requests per bank
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int i = 0; i < REQUESTERS; i++) begin
-        bank_request[b][i] = request_valid[i] && (request_bank[i] == b[1:0]);
+  // Each arbiter takes its requests and priorities from registers of its own, loaded with the
+  // request registers, so that its inputs need not reach all four banks. The priority bit follows
+  // its port every cycle, so a request that waits is raised as soon as its port's buffer reaches
+  // its limit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_request <= '0;
+      bank_prio    <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bank_prio[b] <= incoming_prio;
+        for (int i = 0; i < REQUESTERS; i++) begin
+          if (request_load[i]) begin
+            bank_request[b][i] <= (request_next_bank[i] == 2'(b));
+          end else if (granted[i]) begin
+            bank_request[b][i] <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -142,7 +210,7 @@ module crossbar
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .request (bank_request[b]),
-      .prio    (request_prio),
+      .prio    (bank_prio[b]),
       .grant   (bank_grant[b])
     );
   end
@@ -323,12 +391,14 @@ module crossbar
   // A request loses a cycle to an equal only while the round robin passes it, which is at most
   // 15 times. Cycles lost to a higher priority are not counted, and a change of its own priority
   // starts the count again.
+  logic [REQUESTERS-1:0]      held_prio;
   logic [REQUESTERS-1:0]      winner_prio;
   logic [REQUESTERS-1:0][4:0] equal_wait;
 
   always_comb begin
     for (int i = 0; i < REQUESTERS; i++) begin
-      winner_prio[i] = |(bank_grant[request_bank[i]] & request_prio);
+      held_prio[i]   = bank_prio[request_bank[i]][i];
+      winner_prio[i] = |(bank_grant[request_bank[i]] & bank_prio[request_bank[i]]);
     end
   end
 
@@ -337,9 +407,9 @@ module crossbar
       equal_wait <= '0;
     end else begin
       for (int i = 0; i < REQUESTERS; i++) begin
-        if (!request_valid[i] || granted[i] || (incoming_prio[i] != request_prio[i])) begin
+        if (!request_valid[i] || granted[i] || (incoming_prio[i] != held_prio[i])) begin
           equal_wait[i] <= '0;
-        end else if (winner_prio[i] == request_prio[i]) begin
+        end else if (winner_prio[i] == held_prio[i]) begin
           equal_wait[i] <= equal_wait[i] + 5'd1;
         end
       end

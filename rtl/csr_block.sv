@@ -160,16 +160,15 @@ module csr_block #(
     DECODE,
     LOCAL,
     COUNT,
+    GATHER,
     TABLE,
     FINISH
   } state_t;
 
-  // Gated registers also take the clock while the reset is low, so that a
-  // reset without a falling edge, as at the start of a simulation, still
-  // reaches them.
-  logic resetting;
-
-  assign resetting = !rst_n;
+  // A gated register in reset at time zero, where the reset has no falling
+  // edge, sees a clock edge through its gate's test enable, which the core
+  // holds high during reset. The enables leave the reset net out, because
+  // that net reaches every register of the chip and arrives late.
 
   // ==========================================================================
   // Request handshake
@@ -273,13 +272,17 @@ module csr_block #(
         end
 
         LOCAL: begin
-          state <= FINISH;
+          state <= is_read ? GATHER : FINISH;
         end
 
         COUNT: begin
           if (count_ready) begin
-            state <= FINISH;
+            state <= GATHER;
           end
+        end
+
+        GATHER: begin
+          state <= FINISH;
         end
 
         TABLE: begin
@@ -315,7 +318,7 @@ module csr_block #(
 
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (resetting || take_request),
+    .enable      (take_request),
     .test_enable (scan_en),
     .gclk        (request_clock)
   );
@@ -339,7 +342,7 @@ module csr_block #(
 
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (resetting || (local_write && history_space && !addr_held[0])),
+    .enable      (local_write && history_space && !addr_held[0]),
     .test_enable (scan_en),
     .gclk        (history_clock)
   );
@@ -376,22 +379,27 @@ module csr_block #(
   // Read data
   // ==========================================================================
 
-  logic [31:0] read_value;
+  // A local read takes three registered stages: the address selects in
+  // DECODE, the global word and the port word in LOCAL, or the counter and
+  // its waiting events in COUNT, and their OR, or the saturated sum of the
+  // counter, in GATHER. The acknowledge follows in FINISH.
+  logic [15:0] count_base;
+  logic [1:0]  count_extra;
+  logic [16:0] count_total;
   logic [15:0] count_value;
+  logic [31:0] global_word;
+  logic [31:0] port_word;
+
   logic [31:0] rdata_next;
   logic        rdata_load;
   logic        rdata_clock;
 
   always_comb begin
     rdata_load = 1'b0;
-    rdata_next = read_value;
+    rdata_next = counter_space ? {16'h0000, count_value} : (global_word | port_word);
     case (state)
-      LOCAL: begin
-        rdata_load = is_read;
-      end
-      COUNT: begin
-        rdata_load = count_ready;
-        rdata_next = {16'h0000, count_value};
+      GATHER: begin
+        rdata_load = 1'b1;
       end
       TABLE: begin
         if (st_req && st_ack && is_read) begin
@@ -410,7 +418,7 @@ module csr_block #(
 
   clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (resetting || rdata_load),
+    .enable      (rdata_load),
     .test_enable (scan_en),
     .gclk        (rdata_clock)
   );
@@ -475,11 +483,12 @@ module csr_block #(
   // head and takes it with its waiting events.
   logic [PORTS-1:0][2:0]  head;
   logic [PORTS-1:0][15:0] head_sum;
+  logic [PORTS-1:0][15:0] head_count;
+  logic [PORTS-1:0][1:0]  head_extra;
   logic [PORTS-1:0]       ring_read;
   logic [PORTS-1:0]       head_clear;
 
   assign count_ready = (head[port_index] == counter_index);
-  assign count_value = head_sum[port_index];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -507,14 +516,16 @@ module csr_block #(
       end
     end
 
-    assign head[p]     = position;
-    assign total       = {1'b0, ring[0]} + 17'(head_waiting);
-    assign head_sum[p] = total[16] ? 16'hFFFF : total[15:0];
-    assign turn        = (|waiting) || ring_read[p];
+    assign head[p]       = position;
+    assign total         = {1'b0, ring[0]} + 17'(head_waiting);
+    assign head_sum[p]   = total[16] ? 16'hFFFF : total[15:0];
+    assign head_count[p] = ring[0];
+    assign head_extra[p] = head_waiting;
+    assign turn          = (|waiting) || ring_read[p];
 
     clock_gate u_ring_gate (
       .clk         (clk),
-      .enable      (resetting || turn),
+      .enable      (turn),
       .test_enable (scan_en),
       .gclk        (ring_clock)
     );
@@ -595,7 +606,7 @@ module csr_block #(
     // PORT_CTRL
     clock_gate u_ctrl_gate (
       .clk         (clk),
-      .enable      (resetting || ctrl_write[p]),
+      .enable      (ctrl_write[p]),
       .test_enable (scan_en),
       .gclk        (ctrl_clock)
     );
@@ -613,7 +624,7 @@ module csr_block #(
     // PORT_DEFAULT
     clock_gate u_default_gate (
       .clk         (clk),
-      .enable      (resetting || default_write[p]),
+      .enable      (default_write[p]),
       .test_enable (scan_en),
       .gclk        (default_clock)
     );
@@ -629,7 +640,7 @@ module csr_block #(
     // GATE_CTRL enable and pending length
     clock_gate u_gate_gate (
       .clk         (clk),
-      .enable      (resetting || gate_write[p]),
+      .enable      (gate_write[p]),
       .test_enable (scan_en),
       .gclk        (gate_clock)
     );
@@ -647,7 +658,7 @@ module csr_block #(
     // A swap makes the pending length operational, a write in the same cycle wins
     clock_gate u_length_gate (
       .clk         (clk),
-      .enable      (resetting || gate_write[p] || swap_seen[p]),
+      .enable      (gate_write[p] || swap_seen[p]),
       .test_enable (scan_en),
       .gclk        (length_clock)
     );
@@ -663,7 +674,7 @@ module csr_block #(
     // GATE_CHANGE
     clock_gate u_change_gate (
       .clk         (clk),
-      .enable      (resetting || change_write[p]),
+      .enable      (change_write[p]),
       .test_enable (scan_en),
       .gclk        (change_clock)
     );
@@ -716,7 +727,7 @@ module csr_block #(
 
       clock_gate u_sdu_gate (
         .clk         (clk),
-        .enable      (resetting || (local_write && sdu_space && (sdu_port == 3'(p)) && (sdu_class == 3'(t)))),
+        .enable      (local_write && sdu_space && (sdu_port == 3'(p)) && (sdu_class == 3'(t))),
         .test_enable (scan_en),
         .gclk        (sdu_clock)
       );
@@ -759,7 +770,7 @@ module csr_block #(
 
   clock_gate u_mask_gate (
     .clk         (clk),
-    .enable      (resetting || (global_write && (global_register == REG_IRQ_MASK))),
+    .enable      (global_write && (global_register == REG_IRQ_MASK)),
     .test_enable (scan_en),
     .gclk        (mask_clock)
   );
@@ -777,7 +788,7 @@ module csr_block #(
 
   clock_gate u_aging_gate (
     .clk         (clk),
-    .enable      (resetting || (global_write && (global_register == REG_AGING))),
+    .enable      (global_write && (global_register == REG_AGING)),
     .test_enable (scan_en),
     .gclk        (aging_clock)
   );
@@ -795,7 +806,7 @@ module csr_block #(
 
   clock_gate u_adjust_gate (
     .clk         (clk),
-    .enable      (resetting || (global_write && (global_register == REG_TOD_ADJUST))),
+    .enable      (global_write && (global_register == REG_TOD_ADJUST)),
     .test_enable (scan_en),
     .gclk        (adjust_clock)
   );
@@ -813,7 +824,7 @@ module csr_block #(
 
   clock_gate u_pps_gate (
     .clk         (clk),
-    .enable      (resetting || (global_write && (global_register == REG_PPS_CTRL))),
+    .enable      (global_write && (global_register == REG_PPS_CTRL)),
     .test_enable (scan_en),
     .gclk        (pps_clock)
   );
@@ -835,7 +846,7 @@ module csr_block #(
 
   clock_gate u_mdio_gate (
     .clk         (clk),
-    .enable      (resetting || (global_write && (global_register == REG_MDIO_CMD) && !mdio_busy)),
+    .enable      (global_write && (global_register == REG_MDIO_CMD) && !mdio_busy),
     .test_enable (scan_en),
     .gclk        (mdio_clock)
   );
@@ -963,7 +974,7 @@ module csr_block #(
 
   clock_gate u_checks_gate (
     .clk         (clk),
-    .enable      (resetting || (checks_clear || (check_seen && check_count != 32'hFFFF_FFFF))),
+    .enable      (checks_clear || (check_seen && check_count != 32'hFFFF_FFFF)),
     .test_enable (scan_en),
     .gclk        (checks_clock)
   );
@@ -978,7 +989,7 @@ module csr_block #(
 
   clock_gate u_cycles_gate (
     .clk         (clk),
-    .enable      (resetting || (cycles_clear || (pending_seen && pending_count != 32'hFFFF_FFFF))),
+    .enable      (cycles_clear || (pending_seen && pending_count != 32'hFFFF_FFFF)),
     .test_enable (scan_en),
     .gclk        (cycles_clock)
   );
@@ -991,9 +1002,13 @@ module csr_block #(
     end
   end
 
-  // Read latency maximum, pairs of ports first
+  // Read latency maximum, taken over the ports in a tree of registered pairs.
+  // Latencies still in the tree when the register is read count after the
+  // clear.
   logic [3:0]      pair_valid;
   logic [3:0][7:0] pair_max;
+  logic [1:0]      half_valid;
+  logic [1:0][7:0] half_max;
   logic            group_valid;
   logic [7:0]      group_max;
   logic [7:0]      latency_max;
@@ -1002,6 +1017,10 @@ module csr_block #(
     if (!rst_n) begin
       pair_valid  <= 4'h0;
       pair_max    <= '0;
+      half_valid  <= 2'b00;
+      half_max    <= '0;
+      group_valid <= 1'b0;
+      group_max   <= 8'h00;
       latency_max <= 8'h00;
     end else begin
       for (int i = 0; i < 4; i++) begin
@@ -1013,6 +1032,14 @@ module csr_block #(
         pair_max[i]   <= (even > odd) ? even : odd;
       end
 
+      for (int i = 0; i < 2; i++) begin
+        half_valid[i] <= pair_valid[2*i] | pair_valid[2*i+1];
+        half_max[i]   <= (pair_max[2*i] > pair_max[2*i+1]) ? pair_max[2*i] : pair_max[2*i+1];
+      end
+
+      group_valid <= |half_valid;
+      group_max   <= (half_max[0] > half_max[1]) ? half_max[0] : half_max[1];
+
       if (read_clear) begin
         latency_max <= group_valid ? group_max : 8'h00;
       end else if (group_valid && group_max > latency_max) begin
@@ -1021,30 +1048,49 @@ module csr_block #(
     end
   end
 
-  always_comb begin
-    group_valid = |pair_valid;
-    group_max   = 8'h00;
-    for (int i = 0; i < 4; i++) begin
-      if (pair_max[i] > group_max) begin
-        group_max = pair_max[i];
-      end
-    end
-  end
-
   // ==========================================================================
   // Read multiplexer
   // ==========================================================================
 
-  // Each source is indexed by its address field, the port before the
-  // register, which gives about one multiplexer per bit.
-  logic [31:0][31:0] global_words;
-  logic [31:0]       global_value;
-  logic [1:0]        ctrl_value;
-  logic [31:0]       default_value;
-  logic [31:0]       gate_value;
-  logic [31:0]       change_value;
-  logic [31:0]       port_value;
-  logic [10:0]       sdu_value;
+  // The address is decoded into one-hot selects in DECODE, so that the
+  // sources, which lie near their users across the chip, are gathered by
+  // plain AND-OR trees in LOCAL. The selects of a space that is not
+  // addressed stay zero, so the words of the spaces are simply ORed.
+  localparam int GLOBALS = int'(REG_FREE_CELLS) + 1;
+
+  logic [GLOBALS-1:0] global_select;
+  logic [PORTS-1:0]   port_select;
+  logic [3:0]         register_select;
+  logic [PORTS-1:0]   sdu_port_select;
+  logic [NUM_TC-1:0]  sdu_class_select;
+  logic               select_clock;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (state == DECODE),
+    .test_enable (scan_en),
+    .gclk        (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    for (int k = 0; k < GLOBALS; k++) begin
+      global_select[k] <= global_space && (global_register == 5'(k));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      port_select[p]     <= (port_index == 3'(p));
+      sdu_port_select[p] <= sdu_space && (sdu_port == 3'(p));
+    end
+    for (int r = 0; r < 4; r++) begin
+      register_select[r] <= port_space && (port_register == 4'(r));
+    end
+    for (int t = 0; t < NUM_TC; t++) begin
+      sdu_class_select[t] <= (sdu_class == 3'(t));
+    end
+  end
+
+  // Global registers
+  logic [GLOBALS-1:0][31:0] global_words;
+  logic [31:0]              global_value;
 
   always_comb begin
     global_words                  = '0;
@@ -1067,34 +1113,64 @@ module csr_block #(
     global_words[REG_FREE_CELLS]  = {6'h00, desc_free, 6'h00, free_cells};
   end
 
-  assign global_value  = global_words[global_register];
-  assign ctrl_value    = {software_reset[port_index], port_enable[port_index]};
-  assign default_value = port_default[port_index];
-  assign gate_value    = {10'h000, pending_length[port_index], 2'b00, op_length[port_index], 6'h00,
-                          swap_pending[port_index], gate_enable[port_index]};
-  assign change_value  = change_time[port_index];
-  assign sdu_value     = max_sdu[sdu_port][sdu_class];
-
-  // Counters are read through their ring
   always_comb begin
-    case (port_register)
-      REG_PORT_CTRL:    port_value = {30'h0, ctrl_value};
-      REG_PORT_DEFAULT: port_value = default_value;
-      REG_GATE_CTRL:    port_value = gate_value;
-      REG_GATE_CHANGE:  port_value = change_value;
-      default:          port_value = 32'h0000_0000;
-    endcase
-  end
-
-  always_comb begin
-    read_value = 32'h0000_0000;
-    if (global_space) begin
-      read_value = global_value;
-    end else if (port_space) begin
-      read_value = port_value;
-    end else if (sdu_space) begin
-      read_value = {21'h00_0000, sdu_value};
+    global_value = '0;
+    for (int k = 0; k < GLOBALS; k++) begin
+      global_value = global_value | ({32{global_select[k]}} & global_words[k]);
     end
   end
+
+  // Port registers, maximum SDU and counter heads
+  logic [31:0] port_value;
+  logic [10:0] sdu_value;
+
+  always_comb begin
+    port_value  = '0;
+    count_base  = '0;
+    count_extra = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] word;
+      word = ({32{register_select[2'(REG_PORT_CTRL)]}}    & {30'h0, software_reset[p], port_enable[p]})
+           | ({32{register_select[2'(REG_PORT_DEFAULT)]}} & port_default[p])
+           | ({32{register_select[2'(REG_GATE_CTRL)]}}    & {10'h000, pending_length[p], 2'b00, op_length[p],
+                                                               6'h00, swap_pending[p], gate_enable[p]})
+           | ({32{register_select[2'(REG_GATE_CHANGE)]}}  & change_time[p]);
+      port_value  = port_value | ({32{port_select[p]}} & word);
+      count_base  = count_base | ({16{port_select[p]}} & head_count[p]);
+      count_extra = count_extra | ({2{port_select[p]}} & head_extra[p]);
+    end
+  end
+
+  always_comb begin
+    sdu_value = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int t = 0; t < NUM_TC; t++) begin
+        sdu_value = sdu_value | ({11{sdu_port_select[p] && sdu_class_select[t]}} & sdu_limit[p][t]);
+      end
+    end
+  end
+
+  // First read stage, loaded in LOCAL or with the counter in COUNT
+  logic stage_clock;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (local_read || (state == COUNT && count_ready)),
+    .test_enable (scan_en),
+    .gclk        (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    global_word <= global_value;
+    if (state == COUNT) begin
+      port_word <= {14'h0000, count_extra, count_base};
+    end else begin
+      port_word <= port_value | {21'h00_0000, sdu_value};
+    end
+  end
+
+  // Counter read, saturated as the ring saturates it
+  assign count_total = {1'b0, port_word[15:0]} + 17'(port_word[17:16]);
+  assign count_value = count_total[16] ? 16'hFFFF : count_total[15:0];
 
 endmodule

@@ -53,6 +53,24 @@ module port_egress
   localparam logic BM_DECREMENT = 1'b1;
 
   // ==========================================================================
+  // Port reset
+  // ==========================================================================
+
+  // The port reset comes from one register across the chip, so it is taken
+  // into a local register first and acts here one cycle later. The MAC
+  // already refuses bytes in that cycle, and no copy is released to the
+  // port within two cycles of the reset's end.
+  logic reset_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held <= 1'b0;
+    end else begin
+      reset_held <= port_reset;
+    end
+  end
+
+  // ==========================================================================
   // Copy slots
   // ==========================================================================
 
@@ -159,7 +177,7 @@ module port_egress
   assign last_cell   = (walk_cells_left == '0);
   assign cell_words  = last_cell ? ({1'b0, walk_last_words} + 4'd1) : 4'd8;
   assign cell_issued = (walk_word == cell_words);
-  assign drain_mode  = walk_drain || port_reset;
+  assign drain_mode  = walk_drain || reset_held;
 
   // Only one cell waits for its decrement, so the walker is at most one cell ahead
   assign advance = walk_active && !decrement_pending && (drain_mode || cell_issued) &&
@@ -310,15 +328,22 @@ module port_egress
   // Buffer manager requests
   // ==========================================================================
 
+  logic bm_answered;
   logic start_decrement;
   logic start_read_next;
   logic request_load;
   logic bm_req_next;
 
-  assign start_decrement = decrement_pending && ((decrement_wait == '0) || port_reset);
-  assign start_read_next = walk_active && !last_cell && !next_valid;
-  assign request_load    = !bm_req && (start_decrement || start_read_next);
-  assign bm_req_next     = bm_req ? !bm_ack : (start_decrement || start_read_next);
+  // The next request is raised in the cycle of the answer, without the
+  // operation just answered. The buffer manager registers the request and
+  // masks it in the cycle after the answer.
+  assign bm_answered     = bm_req && bm_ack;
+  assign start_decrement = decrement_pending && ((decrement_wait == '0) || reset_held) &&
+                           !(bm_answered && (bm_op == BM_DECREMENT));
+  assign start_read_next = walk_active && !last_cell && !next_valid &&
+                           !(bm_answered && (bm_op == BM_READ_NEXT));
+  assign request_load    = (!bm_req || bm_ack) && (start_decrement || start_read_next);
+  assign bm_req_next     = (bm_req && !bm_ack) || request_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -485,9 +510,10 @@ module port_egress
   logic                   end_of_word;
   logic                   pop;
   logic                   keep;
+  logic                   spare_valid;
 
   // Words of a port in reset are dropped
-  assign keep = capture && !port_reset;
+  assign keep = capture && !reset_held;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_stage
     logic        load_clock;
@@ -513,17 +539,17 @@ module port_egress
     assign stage_bytes[i] = bytes;
   end
 
-  assign send        = !port_reset && (staged != '0) && (!tx_valid || tx_ready);
+  assign send        = !reset_held && (staged != '0) && !spare_valid;
   assign end_of_word = (byte_index == stage_bytes[stage_read]);
   assign pop         = send && end_of_word;
-  assign staged_next = port_reset ? '0 : (staged + COUNT_W'(keep) - COUNT_W'(pop));
+  assign staged_next = reset_held ? '0 : (staged + COUNT_W'(keep) - COUNT_W'(pop));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_write <= '0;
       stage_read  <= '0;
       byte_index  <= '0;
-    end else if (port_reset) begin
+    end else if (reset_held) begin
       stage_read  <= stage_write;
       byte_index  <= '0;
     end else begin
@@ -551,46 +577,82 @@ module port_egress
   // MAC transmit register
   // ==========================================================================
 
-  logic tx_valid_next;
+  // The MAC's ready follows the port reset, so it only steers the transmit
+  // register and a spare byte register. The staging sends whenever the
+  // spare is empty, which keeps one byte per cycle.
+  logic [7:0] spare_data;
+  logic       spare_last;
+  logic [7:0] send_data;
+  logic       send_last;
+  logic       tx_free;
+  logic       tx_load;
+  logic       spare_load;
+  logic       tx_valid_next;
+  logic       spare_valid_next;
+
+  assign send_data  = stage_data[stage_read][byte_index*8 +: 8];
+  assign send_last  = stage_last[stage_read] && end_of_word;
+  assign tx_free    = !tx_valid || tx_ready;
+  assign tx_load    = tx_free && (spare_valid || send);
+  assign spare_load = send && !tx_free;
 
   always_comb begin
-    if (port_reset) begin
-      tx_valid_next = 1'b0;
-    end else if (send) begin
-      tx_valid_next = 1'b1;
-    end else if (tx_ready) begin
-      tx_valid_next = 1'b0;
+    if (reset_held) begin
+      tx_valid_next    = 1'b0;
+      spare_valid_next = 1'b0;
+    end else if (tx_free) begin
+      tx_valid_next    = spare_valid || send;
+      spare_valid_next = 1'b0;
     end else begin
-      tx_valid_next = tx_valid;
+      tx_valid_next    = 1'b1;
+      spare_valid_next = spare_valid || send;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_valid <= 1'b0;
+      tx_valid    <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      tx_valid <= tx_valid_next;
+      tx_valid    <= tx_valid_next;
+      spare_valid <= spare_valid_next;
     end
   end
 
   // Byte to the MAC
   logic byte_clock;
+  logic spare_clock;
 
   clock_gate u_byte_gate (
     .clk         (clk),
-    .enable      (send),
+    .enable      (tx_load),
     .test_enable (scan_en),
     .gclk        (byte_clock)
+  );
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gclk        (spare_clock)
   );
 
   always_ff @(posedge byte_clock or negedge rst_n) begin
     if (!rst_n) begin
       tx_data <= '0;
       tx_last <= 1'b0;
+    end else if (spare_valid) begin
+      tx_data <= spare_data;
+      tx_last <= spare_last;
     end else begin
-      tx_data <= stage_data[stage_read][byte_index*8 +: 8];
-      tx_last <= stage_last[stage_read] && end_of_word;
+      tx_data <= send_data;
+      tx_last <= send_last;
     end
+  end
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= send_data;
+    spare_last <= send_last;
   end
 
   // Copy sent
@@ -610,7 +672,7 @@ module port_egress
       idle <= 1'b1;
     end else begin
       idle <= (count_next == '0) && (inflight_next == '0) && (staged_next == '0) &&
-              !tx_valid_next && !bm_req_next;
+              !tx_valid_next && !spare_valid_next && !bm_req_next;
     end
   end
 

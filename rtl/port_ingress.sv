@@ -81,6 +81,67 @@ module port_ingress
 );
 
   // ==========================================================================
+  // Port controls and received byte
+  // ==========================================================================
+
+  // The port controls come from one register each across the chip, so they
+  // are taken into local registers first. Reset and enable act one cycle
+  // later here, while the MAC already holds its byte stream.
+  logic       reset_held;
+  logic       enable_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held  <= 1'b0;
+      enable_held <= 1'b0;
+    end else begin
+      reset_held  <= port_reset;
+      enable_held <= port_enable;
+    end
+  end
+
+  // Each byte from the MAC is registered before it is parsed, so that the
+  // MAC's valid, which follows the port reset, ends at a register. One byte
+  // every two cycles is four times the line rate. No byte is taken while
+  // the local reset is still held.
+  logic       in_valid;
+  logic [7:0] in_data;
+  logic       in_last;
+  logic       in_error;
+  logic       in_load;
+  logic       take;
+
+  assign rx_ready = !in_valid && !reset_held;
+  assign in_load  = rx_valid && rx_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else if (reset_held) begin
+      in_valid <= 1'b0;
+    end else if (in_load) begin
+      in_valid <= 1'b1;
+    end else if (take) begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  logic in_clock;
+
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (in_load),
+    .test_enable (scan_en),
+    .gclk        (in_clock)
+  );
+
+  always_ff @(posedge in_clock) begin
+    in_data  <= rx_data;
+    in_last  <= rx_last;
+    in_error <= rx_error;
+  end
+
+  // ==========================================================================
   // Frame state
   // ==========================================================================
 
@@ -97,6 +158,7 @@ module port_ingress
   localparam int STAGING_WORDS = 4;
 
   frame_state_t      state;
+  frame_state_t      state_next;
   frame_state_t      close_next;
 
   logic [LEN_W-1:0]  byte_count;
@@ -131,13 +193,13 @@ module port_ingress
   logic       at_limit;
   logic       room;
   logic [2:0] lane;
-  logic       take;
+  logic       byte_ready;
   logic       start;
   logic       frame_byte;
   logic       store_byte;
 
   assign lane       = byte_count[2:0];
-  assign abort_now  = (state == FRAME_RECEIVE || state == FRAME_CLOSE) && (port_reset || !port_enable);
+  assign abort_now  = (state == FRAME_RECEIVE || state == FRAME_CLOSE) && (reset_held || !enable_held);
   assign mac_good   = !error_seen && !too_long && byte_count >= LEN_W'(FRAME_MIN);
   assign frame_bad  = too_long || no_cell || aborted || (ended && !mac_good);
   assign store_ok   = accepted && !frame_bad;
@@ -147,15 +209,15 @@ module port_ingress
 
   always_comb begin
     case (state)
-      FRAME_IDLE:    rx_ready = 1'b1;
-      FRAME_RECEIVE: rx_ready = !abort_now && (!keep_bytes || at_limit || room);
-      FRAME_SKIP:    rx_ready = 1'b1;
-      default:       rx_ready = 1'b0;
+      FRAME_IDLE:    byte_ready = 1'b1;
+      FRAME_RECEIVE: byte_ready = !abort_now && (!keep_bytes || at_limit || room);
+      FRAME_SKIP:    byte_ready = 1'b1;
+      default:       byte_ready = 1'b0;
     endcase
   end
 
-  assign take       = rx_valid && rx_ready;
-  assign start      = take && state == FRAME_IDLE && port_enable && !port_reset;
+  assign take       = in_valid && byte_ready;
+  assign start      = take && state == FRAME_IDLE && enable_held && !reset_held;
   assign frame_byte = start || (take && state == FRAME_RECEIVE);
   assign store_byte = frame_byte && keep_bytes && !at_limit;
 
@@ -206,58 +268,66 @@ module port_ingress
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state <= FRAME_IDLE;
-    end else begin
-      case (state)
-        FRAME_IDLE: begin
-          if (start) begin
-            state <= rx_last ? FRAME_CLOSE : FRAME_RECEIVE;
-          end else if (take && !port_reset && !rx_last) begin
-            state <= FRAME_SKIP;
-          end
+  always_comb begin
+    state_next = state;
+    case (state)
+      FRAME_IDLE: begin
+        if (start) begin
+          state_next = in_last ? FRAME_CLOSE : FRAME_RECEIVE;
+        end else if (take && !reset_held && !in_last) begin
+          state_next = FRAME_SKIP;
         end
-        FRAME_RECEIVE: begin
-          if (abort_now || (take && rx_last)) begin
-            state <= FRAME_CLOSE;
-          end
+      end
+      FRAME_RECEIVE: begin
+        if (abort_now || (take && in_last)) begin
+          state_next = FRAME_CLOSE;
         end
-        FRAME_SKIP: begin
-          if (port_reset || (take && rx_last)) begin
-            state <= FRAME_IDLE;
-          end
+      end
+      FRAME_SKIP: begin
+        if (reset_held || (take && in_last)) begin
+          state_next = FRAME_IDLE;
         end
-        FRAME_CLOSE: begin
-          if (close_ready) begin
-            state <= close_next;
-          end
+      end
+      FRAME_CLOSE: begin
+        if (close_ready) begin
+          state_next = close_next;
         end
-        FRAME_EOF: begin
-          if (eof_done) begin
-            state <= eof_accept ? FRAME_LINK : FRAME_FREE;
-          end
+      end
+      FRAME_EOF: begin
+        if (eof_done) begin
+          state_next = eof_accept ? FRAME_LINK : FRAME_FREE;
         end
-        FRAME_FREE: begin
-          if (free_ack) begin
-            state <= FRAME_LINK;
-          end
+      end
+      FRAME_FREE: begin
+        if (free_ack) begin
+          state_next = FRAME_LINK;
         end
-        FRAME_LINK: begin
-          if (link_ack) begin
-            state <= skip_rest ? FRAME_SKIP : FRAME_IDLE;
-          end
+      end
+      FRAME_LINK: begin
+        if (link_ack) begin
+          state_next = skip_rest ? FRAME_SKIP : FRAME_IDLE;
         end
-        default: begin
-          state <= FRAME_IDLE;
-        end
-      endcase
-    end
+      end
+      default: begin
+        state_next = FRAME_IDLE;
+      end
+    endcase
   end
 
-  assign eof_req  = state == FRAME_EOF;
-  assign free_req = state == FRAME_FREE;
-  assign link_req = state == FRAME_LINK;
+  // The requests to the central units are registers of their own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state    <= FRAME_IDLE;
+      eof_req  <= 1'b0;
+      free_req <= 1'b0;
+      link_req <= 1'b0;
+    end else begin
+      state    <= state_next;
+      eof_req  <= state_next == FRAME_EOF;
+      free_req <= state_next == FRAME_FREE;
+      link_req <= state_next == FRAME_LINK;
+    end
+  end
 
   // ==========================================================================
   // Frame flags
@@ -290,17 +360,17 @@ module port_ingress
       if (frame_byte && at_limit) begin
         too_long <= 1'b1;
       end
-      if (frame_byte && rx_last) begin
+      if (frame_byte && in_last) begin
         ended      <= 1'b1;
-        error_seen <= rx_error;
+        error_seen <= in_error;
       end
 
       if (abort_now) begin
         aborted <= 1'b1;
       end
       if (abort_now && state == FRAME_RECEIVE) begin
-        skip_rest <= !port_reset;
-      end else if (port_reset) begin
+        skip_rest <= !reset_held;
+      end else if (reset_held) begin
         skip_rest <= 1'b0;
       end
 
@@ -355,7 +425,7 @@ module port_ingress
   logic        parse_byte;
   logic        header_ready;
 
-  assign field      = {previous_byte, rx_data};
+  assign field      = {previous_byte, in_data};
   assign parse_byte = frame_byte && !at_limit;
 
   always_comb begin
@@ -380,7 +450,7 @@ module port_ingress
       hdr_tagged <= 1'b0;
       hdr_rtag   <= 1'b0;
     end else begin
-      if (header_ready && !rx_last) begin
+      if (header_ready && !in_last) begin
         hdr_req <= 1'b1;
       end else if (hdr_done) begin
         hdr_req <= 1'b0;
@@ -428,11 +498,11 @@ module port_ingress
   );
 
   always_ff @(posedge parse_clock) begin
-    previous_byte <= rx_data;
+    previous_byte <= in_data;
   end
 
   always_ff @(posedge vid_clock) begin
-    hdr_vid <= {previous_byte[3:0], rx_data};
+    hdr_vid <= {previous_byte[3:0], in_data};
   end
 
   always_ff @(posedge seq_clock) begin
@@ -499,7 +569,7 @@ module port_ingress
       );
 
       always_ff @(posedge byte_clock) begin
-        data <= rx_data;
+        data <= in_data;
       end
 
       assign staging[e][l] = data;
@@ -533,6 +603,7 @@ module port_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_req     <= 1'b0;
+      alloc_link    <= 1'b0;
       cells_granted <= '0;
     end else begin
       if (alloc_start) begin
@@ -543,8 +614,10 @@ module port_ingress
 
       if (finish) begin
         cells_granted <= '0;
+        alloc_link    <= 1'b0;
       end else if (alloc_req && alloc_grant) begin
         cells_granted <= cells_granted + 5'd1;
+        alloc_link    <= 1'b1;
       end
     end
   end
@@ -575,7 +648,6 @@ module port_ingress
     link_first <= alloc_cell;
   end
 
-  assign alloc_link = cells_granted != 5'd0;
   assign alloc_prev = last_cell;
   assign free_first = link_first;
   assign free_last  = last_cell;

@@ -101,16 +101,36 @@ module seq_recovery
 
   assign background_force = background_wait[4];
 
-  // End-of-frame round robin
-  logic [2:0] eof_last;
-  logic [2:0] eof_port;
+  // End-of-frame round robin from the port after the last one served,
+  // one-hot, so that the fields are gathered by AND-OR trees
+  function automatic logic [NUM_PORTS-1:0] first_set(input logic [NUM_PORTS-1:0] vector);
+    return vector & (~vector + 1'b1);
+  endfunction
+
+  logic [2:0]            eof_last;
+  logic [2:0]            eof_port;
+  logic [NUM_PORTS-1:0]  eof_after;
+  logic [NUM_PORTS-1:0]  eof_later;
+  logic [NUM_PORTS-1:0]  eof_onehot;
+  logic [HANDLE_W-1:0]   eof_pick_handle;
+  logic [SEQ_W-1:0]      eof_pick_seq;
 
   always_comb begin
-    eof_port = eof_last;
-    for (int step = NUM_PORTS; step >= 1; step--) begin
-      if (eof_want[eof_last + 3'(step)]) begin
-        eof_port = eof_last + 3'(step);
-      end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      eof_after[port] = 3'(port) > eof_last;
+    end
+    eof_later  = eof_want & eof_after;
+    eof_onehot = (|eof_later) ? first_set(eof_later) : first_set(eof_want);
+  end
+
+  always_comb begin
+    eof_port        = '0;
+    eof_pick_handle = '0;
+    eof_pick_seq    = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      eof_port        = eof_port | ({3{eof_onehot[port]}} & 3'(port));
+      eof_pick_handle = eof_pick_handle | ({HANDLE_W{eof_onehot[port]}} & eof_handle[port]);
+      eof_pick_seq    = eof_pick_seq | ({SEQ_W{eof_onehot[port]}} & eof_seq[port]);
     end
   end
 
@@ -144,8 +164,8 @@ module seq_recovery
       end else if (|eof_want) begin
         issue_valid  = 1'b1;
         issue_kind   = KIND_EOF;
-        issue_handle = eof_handle[eof_port];
-        issue_seq    = eof_seq[eof_port];
+        issue_handle = eof_pick_handle;
+        issue_seq    = eof_pick_seq;
       end else if (spi_want) begin
         issue_valid  = 1'b1;
         issue_kind   = hi_we ? KIND_SPI_WRITE : KIND_SPI_READ;
@@ -169,22 +189,37 @@ module seq_recovery
   // ==========================================================================
 
   logic [23:0] aging_count;
+  logic [23:0] aging_limit;
+  logic        aging_on;
   logic        aging_tick;
 
-  assign aging_tick = aging_period != 24'd0 && aging_count >= aging_period - 24'd1;
+  // The period comes from the register block across the chip, so it is
+  // registered here and a new period takes effect a cycle later. The count
+  // runs from 1 to the period, so the compare needs no subtraction.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aging_on    <= 1'b0;
+      aging_limit <= '0;
+    end else begin
+      aging_on    <= aging_period != 24'd0;
+      aging_limit <= aging_period;
+    end
+  end
+
+  assign aging_tick = aging_on && aging_count >= aging_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aging_count   <= '0;
+      aging_count   <= 24'd1;
       aging_pending <= 1'b0;
     end else begin
-      if (aging_period == 24'd0 || aging_tick) begin
-        aging_count <= '0;
+      if (!aging_on || aging_tick) begin
+        aging_count <= 24'd1;
       end else begin
         aging_count <= aging_count + 24'd1;
       end
 
-      if (aging_period == 24'd0) begin
+      if (!aging_on) begin
         aging_pending <= 1'b0;
       end else if (aging_tick) begin
         aging_pending <= 1'b1;
@@ -278,6 +313,8 @@ module seq_recovery
 
   logic [HANDLE_W-1:0] stage3_handle;
   logic [SEQ_W-1:0]    stage3_seq;
+  logic [SEQ_W-6:0]    stage3_high_less;
+  logic [SEQ_W-6:0]    stage3_high_more;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,6 +341,12 @@ module seq_recovery
     stage3_port   <= stage2_port;
     stage3_handle <= stage2_handle;
     stage3_seq    <= stage2_seq;
+  end
+
+  // The upper sequence bits one below and one above, for the window test
+  always_ff @(posedge clk) begin
+    stage3_high_less <= stage2_seq[SEQ_W-1:5] - 1'b1;
+    stage3_high_more <= stage2_seq[SEQ_W-1:5] + 1'b1;
   end
 
   // ==========================================================================
@@ -347,8 +390,12 @@ module seq_recovery
   logic [WINDOW_W-1:0] window;
   logic                take_any;
   logic [AGE_W-1:0]    age;
-  logic [SEQ_W-1:0]    ahead;
-  logic [SEQ_W-1:0]    behind;
+  logic [4:0]          ahead;
+  logic [4:0]          behind;
+  logic                ahead_borrow;
+  logic                behind_borrow;
+  logic                ahead_near;
+  logic                behind_near;
   logic                step_ahead;
   logic                step_behind;
   logic                duplicate;
@@ -360,11 +407,20 @@ module seq_recovery
   assign take_any    = history[TAKE_ANY_BIT];
   assign age         = history[AGE_LSB +: AGE_W];
 
-  assign ahead       = stage3_seq - recovered;
-  assign behind      = recovered - stage3_seq;
-  assign step_ahead  = ahead[SEQ_W-1:5] == '0 && ahead[4:0] != 5'd0;
-  assign step_behind = behind[SEQ_W-1:5] == '0;
-  assign duplicate   = step_behind && window[behind[4:0]];
+  // Differences below 32 either way, without a 16-bit subtraction in the
+  // loop: the upper bits of seq - recovered are zero when the upper bits
+  // are equal, or, with a borrow from the lower five, one apart.
+  assign ahead         = stage3_seq[4:0] - recovered[4:0];
+  assign behind        = recovered[4:0] - stage3_seq[4:0];
+  assign ahead_borrow  = stage3_seq[4:0] < recovered[4:0];
+  assign behind_borrow = recovered[4:0] < stage3_seq[4:0];
+  assign ahead_near    = ahead_borrow ? (stage3_high_less == recovered[SEQ_W-1:5])
+                                      : (stage3_seq[SEQ_W-1:5] == recovered[SEQ_W-1:5]);
+  assign behind_near   = behind_borrow ? (stage3_high_more == recovered[SEQ_W-1:5])
+                                       : (stage3_seq[SEQ_W-1:5] == recovered[SEQ_W-1:5]);
+  assign step_ahead    = ahead_near && ahead != 5'd0;
+  assign step_behind   = behind_near;
+  assign duplicate     = step_behind && window[behind];
   assign rogue       = !step_ahead && !step_behind;
   assign accept      = take_any || (!rogue && !duplicate);
 
@@ -376,8 +432,8 @@ module seq_recovery
   logic [63:0]         update_word;
   logic                write_needed;
 
-  assign window_ahead  = (window << ahead[4:0]) | WINDOW_W'(1);
-  assign window_behind = window | (WINDOW_W'(1) << behind[4:0]);
+  assign window_ahead  = (window << ahead) | WINDOW_W'(1);
+  assign window_behind = window | (WINDOW_W'(1) << behind);
   assign age_next      = (age == AGE_LIMIT) ? AGE_LIMIT : age + AGE_W'(1);
 
   always_comb begin
