@@ -635,8 +635,8 @@ the gates are disabled. A gate engine reads its lists only after its first swap.
 
 Each list runs cyclically, from entry 0 to the entry given by its length field, each
 entry for its interval. MAX_SDU[p][t] holds the largest copy length, in bytes without
-FCS, that port p sends in class t. The registers of classes at or above ``NUM_TC`` hold
-their value and have no effect.
+FCS, that port p sends in class t. Only classes below ``NUM_TC`` have a register. The
+addresses of classes at or above ``NUM_TC`` read 0 and ignore writes.
 
 5.6 Tables in memory
 --------------------
