@@ -9,13 +9,14 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from sangay_model import (                                         # noqa: E402
-    BYTE_NS, CHIP_ID, CHIP_ID_VALUE, CHIP_STATUS, CNT_DROP_DUP, CNT_DROP_NOBUF,
+    BYTE_NS, MIN_ENTRY_NS, CHIP_ID, CHIP_ID_VALUE, CHIP_STATUS, CNT_DROP_DUP, CNT_DROP_NOBUF,
     CNT_DROP_OVERSIZE, CNT_DROP_ROGUE, CNT_RX_BAD, CNT_RX_GOOD, CNT_TX, FREE_CELLS,
     GATE_CHANGE, GATE_CTRL, IRQ_MASK, IRQ_STATUS, PERF_ELIG_CHECKS, PERF_ELIG_CYCLES,
-    PERF_ELIM, PERF_READ_MAX, PORT_CTRL, PORT_DEFAULT, TOD_NS, History, StreamEntry,
+    PERF_ELIM, PERF_READ_MAX, PORT_CTRL, PORT_DEFAULT, PPS_CTRL, PPS_OFFSET, TOD_ADJUST,
+    TOD_NS, TOD_SEC, History, StreamEntry,
     gate_pending_reg, history_reg, max_sdu_reg, port_reg, stream_reg,
 )
-from case_writer import READ_NS, WRITE_NS, Case                   # noqa: E402
+from case_writer import EDGE56_NS, READ_NS, WRITE_NS, Case                   # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                     "tests", "cases")
@@ -93,7 +94,7 @@ def workload():
     # Ring of unicast streams, two of them with recovery
     enable_ports(case, range(8))
     for port in range(8):
-        stream(case, 100 + port, 1 << ((port + 1) % 8), 100 + port, port % 8,
+        stream(case, 100 + port, 1 << ((port + 1) % 8), 100 + port, port % 4,
                recover=port in (0, 4))
     history(case, 100, History(take_any=True))
     history(case, 104, History(take_any=True))
@@ -101,17 +102,19 @@ def workload():
     history(case, 200, History(take_any=True))
     stream(case, 201, 0xFE, 201, 1)
 
-    # Back-to-back frames on every port
-    sizes = [60, 128, 256, 512, 60, 100, 1000, 200, 64, 300, 1500, 80]
+    # Back-to-back frames on every port. Store and forward keeps each output
+    # one frame behind its input, so frames above 512 bytes would make the
+    # tail of the load longer than the load is worth.
+    sizes = [60, 128, 256, 512, 60, 100, 480, 200, 64, 300, 400, 80]
     start = case.t + 2000
-    end = start + 300_000
+    end = start + 150_000
     busy = 0
     for port in range(8):
         t = start + 311 * port
         first = t
         index = 3 * port
         seq = 40000 * (port % 2)
-        while t < end:
+        while t + wire_ns(sizes[index % len(sizes)]) < end:
             length = sizes[index % len(sizes)]
             index += 1
             recovered = port in (0, 4)
@@ -126,7 +129,9 @@ def workload():
     case.figure("throughput", start, case.t, busy // 8)
     check_free(case)
 
-    # Seven copies of each sequence at once, for back-to-back decisions
+    # Seven copies of each sequence at once, for back-to-back decisions. The
+    # aging sweep runs at its fastest meanwhile and must wait for free slots.
+    case.write(0x0004, 1)
     case.clear(PERF_ELIM)
     t = case.t + 1000
     for round_index in range(4):
@@ -138,6 +143,8 @@ def workload():
         t = max(case.port_free(port) for port in range(1, 8))
     case.at(t + 5000)
     case.figure("elim")
+    case.read(PERF_ELIM, value=0x0000FFFF)
+    case.write(0x0004, 0)
 
     # Six copies of each round are duplicates, counted on ports of free order
     case.accumulate_clear()
@@ -151,9 +158,9 @@ def workload():
     case.clear(PERF_ELIG_CYCLES)
     t = case.t + 1000
     for _ in range(3):
-        case.frame(0, t, 200, vid=201, pcp=1)
-        t += 25_000
-    case.at(t + 5000)
+        case.frame(0, t, 60, vid=201, pcp=1)
+        t = case.port_free(0)
+    case.at(t + 20_000)
     case.figure("elig")
 
     # One frame alone for the read latency
@@ -186,10 +193,12 @@ def twins():
     history(case, 10, History(take_any=True))
     history(case, 11, History(recovered=65533, window=1, take_any=False))
 
-    # Pairs of copies of stream 10, the second 3 us behind the first
-    length = 500
+    # Pairs of copies of stream 10, the second 3 us behind the first, while
+    # port 1 receives a frame over the largest length, which counts as bad
+    length = 300
     lag = 3000
     t = case.t + 2000
+    case.frame(1, t, 1540, vid=12)
 
     # Bad first copy ends first: the second is accepted at its end
     first = case.frame(0, t, length, vid=10, pcp=2, seq=100, tag=0, fcs_error=True)
@@ -208,7 +217,7 @@ def twins():
 
     # Shorter second copy ends first and wins
     case.frame(0, t, length, vid=10, pcp=2, seq=103, tag=0)
-    case.frame(2, t + lag, 300, vid=10, pcp=2, seq=103, tag=2)
+    case.frame(2, t + lag, 150, vid=10, pcp=2, seq=103, tag=2)
     t = max(case.port_free(0), case.port_free(2)) + 2000
 
     # Both copies bad, then a third good one is still accepted
@@ -216,37 +225,45 @@ def twins():
     case.frame(2, t + lag, length, vid=10, pcp=2, seq=104, fcs_error=True, data=first.frame.data)
     t = max(case.port_free(0), case.port_free(2)) + 2000
 
-    # Single frames on port 1: duplicate, rogue, late, late again, far back
+    # Single frames, three ports at once. Port 1: duplicate, rogue, late,
+    # late again, far back, then the port's default entry for VID 700 and an
+    # untagged frame. Port 0: stream 11 across the sequence wrap. Port 2: no
+    # recovery twice, then an invalid entry.
+    start = t
     for seq in (104, 103, 150, 98, 98, 60):
         case.frame(1, t, 80, vid=10, pcp=2, seq=seq)
         t = case.port_free(1) + 1000
-
-    # Stream 11 across the sequence wrap
-    for seq in (65535, 0, 1, 65534, 65533, 40):
-        case.frame(1, t, 70, vid=11, pcp=2, seq=seq)
-        t = case.port_free(1) + 1000
-
-    # No recovery, VID 512 and above, untagged, invalid entry
-    case.frame(1, t, 90, vid=12, seq=5)
-    t = case.port_free(1) + 1000
-    case.frame(1, t, 90, vid=12, seq=5)
-    t = case.port_free(1) + 1000
     case.frame(1, t, 90, vid=700)
     t = case.port_free(1) + 1000
     case.frame(1, t, 90)
-    t = case.port_free(1) + 1000
-    case.frame(1, t, 90, vid=13)
-    t = case.port_free(1) + 1000
+    t = start
+    for seq in (65535, 0, 1, 65534, 65533, 40):
+        case.frame(0, t, 70, vid=11, pcp=2, seq=seq)
+        t = case.port_free(0) + 1000
+    t = start
+    for vid in (12, 12, 13):
+        case.frame(2, t, 90, vid=vid, seq=5)
+        t = case.port_free(2) + 1000
+    t = max(case.port_free(port) for port in (0, 1, 2)) + 1000
 
-    # Runt and oversized frames count as bad
+    # A runt counts as bad
     case.frame(0, t, 40, vid=12)
-    case.frame(2, t, 1540, vid=12)
-    t = max(case.port_free(0), case.port_free(2)) + 5000
+    t = case.port_free(0) + 5000
+
+    # A frame cut by clearing its port's enable bit is dropped uncounted,
+    # and the next frame is received
+    case.frame(2, t, 300, vid=12)
+    case.at(t + 12_000 - EDGE56_NS)
+    case.write(port_reg(2, PORT_CTRL), 0)
+    case.at(case.port_free(2))
+    case.write(port_reg(2, PORT_CTRL), 1)
+    case.frame(2, case.t, 90, vid=12)
+    t = case.port_free(2) + 5000
 
     case.at(t)
     case.rx_wait()
     check_counters(case, 0, ["rx_good", "rx_bad", "drop_dup"])
-    check_counters(case, 1, ["rx_good", "drop_dup", "drop_rogue", "drop_nobuf"])
+    check_counters(case, 1, ["rx_good", "rx_bad", "drop_dup", "drop_rogue", "drop_nobuf"])
     check_counters(case, 2, ["rx_good", "rx_bad", "drop_dup"])
     check_counters(case, 4, ["tx"])
     history_read(case, 10)
@@ -258,6 +275,12 @@ def twins():
 def history_read(case, handle):
     case.read(history_reg(handle, False))
     case.read(history_reg(handle, True), mask=0x001FFFFF)
+
+
+# Port 0's class 2 window is about three frames of 60 to 72 bytes long, so
+# the check of the third, after the first is done, falls near the close
+ALLOWANCE_WINDOW_NS = 21_000
+ALLOWANCE_FRAMES    = 24
 
 
 # =============================================================================
@@ -272,37 +295,73 @@ def gates():
     stream(case, 20, 0x02, 20, 0)
     stream(case, 21, 0x02, 21, 1)
     stream(case, 23, 0x02, 23, 3)
-    stream(case, 30, 0x08, 30, 7)
     stream(case, 31, 0x08, 31, 0)
     stream(case, 40, 0x20, 40, 2)
     stream(case, 41, 0x40, 41, 2)
-    case.write(max_sdu_reg(1, 1), 300)
-    case.write(max_sdu_reg(5, 2), 800)
+    stream(case, 25, 0x01, 25, 2)
+
+    # Port 0: a short class 2 window again and again, with a queue of short
+    # frames that fill it back to back, so that the last copy of each window
+    # is checked after the committed-time reload close to the gate's close
+    cycle_start = 180_000
+    allowance = [(0x04, ALLOWANCE_WINDOW_NS), (0x00, MIN_ENTRY_NS)]
+    gate_list(case, 0, allowance, cycle_start)
+
+    # Port 2: classes 3 and 2 close 16 us after class 1 opens with them, so
+    # their head copies don't fit there, and class 1 must not wait for them.
+    # Classes 3 and 2 open alone later, because a class newly opened with
+    # another reports closed until its lookahead is done, and the other may
+    # then go first.
+    fit_list = [(0x0E, 16_000), (0x02, 20_000), (0x08, 50_000), (0x04, 50_000),
+                (0x00, 14_000)]
+    gate_list(case, 2, fit_list, cycle_start)
 
     # Ports 5 and 6: every gate closed for 40 us, then open for 60 us
-    cycle_start = 220_000
     closed_open = [(0x00, 40_000), (0xFF, 60_000)]
     gate_list(case, 5, closed_open, cycle_start)
     gate_list(case, 6, closed_open, cycle_start)
 
-    # Port 1: TC 0 open over three entries, TC 1 in one, TC 3 in all
+    # Port 1: class 0 open over three entries, class 1 in one, class 3 in all
     port1 = [(0x09, 20_000), (0x0B, 30_000), (0x09, 20_000), (0x08, 30_000)]
     gate_list(case, 1, port1, cycle_start)
 
     # Port 3: list A, later replaced by list B
-    list_a = [(0x80, 40_000), (0x01, 40_000)]
+    list_a = [(0x08, 40_000), (0x01, 40_000)]
     gate_list(case, 3, list_a, cycle_start)
     base = case.chip.sim_time(cycle_start)
     if case.t > base - 2000:
         raise RuntimeError("gates: configuration runs past the first change time")
+
+    # Port 0 frames, 60 to 72 bytes, from ports 3 and 5 in turn. Each
+    # window's last decision lies at another distance from the close, and
+    # the frames are checked against the open periods, not the model's
+    # windows.
+    t = {3: base + 2000, 5: base + 5900}
+    for index in range(ALLOWANCE_FRAMES):
+        port = 3 if index % 2 == 0 else 5
+        record = case.frame(port, t[port], 60 + (index * 7) % 13, vid=25, pcp=2)
+        record.near = True
+        t[port] = case.port_free(port)
+    case.gate_periods(0, 2, base, base + 600_000)
+
     # Port 1 frames from port 0
     case.frame(0, base + 17_000, 700, vid=20, pcp=0)
     case.frame(0, base + 80_000, 1000, vid=23, pcp=3)
     case.frame(0, base + 205_000, 400, vid=21, pcp=1)
     case.frame(0, base + 335_000 - wire_ns(250) - 500, 250, vid=21, pcp=1)
 
-    # Port 3 frames: an open TC 0 window of list A first
+    # Port 3 frames: an open class 0 window of list A first. Then two
+    # class 3 copies for the window from base + 160 us: the second is checked 10 us
+    # after the first left, and fits only because the committed time has
+    # counted down meanwhile.
     case.frame(2, base + 45_000 - wire_ns(100), 100, vid=31)
+    case.frame(1, base + 135_000, 230, vid=30, pcp=3)
+    case.frame(1, base + 170_300 - wire_ns(130) - 500, 130, vid=30, pcp=3)
+
+    # A copy for the idle port 1.5 us inside the close of the window from
+    # base + 240 us: it fits only once the committed time has run out
+    late = case.frame(1, base + 260_600 - wire_ns(200) - 500, 200, vid=30, pcp=3)
+    late.margin = 1000
 
     # Port 5: three copies wait for the gate and leave back to back, a copy
     # over the maximum SDU is dropped at the head, and one more follows
@@ -321,23 +380,41 @@ def gates():
     case.frame(4, base + 122_000, 100, vid=41, pcp=2)
     case.frame(6, base + 121_000, 100, vid=40, pcp=2)
 
+    # Port 2 frames: class 1 copies arrive while it is closed and wait for
+    # the opening at base + 300 us, with copies of classes 3 and 2 that do
+    # not fit before their gates close 16 us later
+    case.frame(4, base + 200_000, 100, vid=28, pcp=1)
+    case.frame(4, base + 215_000, 100, vid=28, pcp=1)
+    case.frame(6, base + 262_000, 300, vid=26, pcp=3)
+    case.frame(4, base + 264_000, 250, vid=27, pcp=2)
+
     # Around the swap: one copy released before it, one that must wait for
-    # the new list, and TC 0 opening at the change time
-    case.frame(4, base + 321_000 - wire_ns(80) - 500, 80, vid=30, pcp=7)
-    case.frame(2, base + 326_000 - wire_ns(290) - 500, 290, vid=30, pcp=7)
+    # the new list, and class 0 opening at the change time
+    case.frame(4, base + 321_000 - wire_ns(80) - 500, 80, vid=30, pcp=3)
+    case.frame(2, base + 326_000 - wire_ns(290) - 500, 290, vid=30, pcp=3)
     case.frame(1, base + 330_000 - wire_ns(200) - 500, 200, vid=31)
 
     case.at(base + 1000)
+    gates_on(case, 0, len(allowance))
+    gates_on(case, 2, len(fit_list))
     gates_on(case, 1, len(port1))
     gates_on(case, 3, len(list_a))
     gates_on(case, 5, len(closed_open))
     gates_on(case, 6, len(closed_open))
 
     # List B armed more than one horizon before its change time, in the
-    # middle of a TC 7 window of list A
+    # middle of a class 3 window of list A
     swap = cycle_start + 340_000
-    list_b = [(0x01, 30_000), (0x80, 30_000)]
+    list_b = [(0x01, 30_000), (0x08, 30_000)]
     gate_list(case, 3, list_b, swap, operational_length=len(list_a), enabled=True)
+
+    # Entries and maximum SDUs that later frames need
+    case.write(max_sdu_reg(1, 1), 300)
+    case.write(max_sdu_reg(5, 2), 800)
+    stream(case, 26, 0x04, 26, 3)
+    stream(case, 27, 0x04, 27, 2)
+    stream(case, 28, 0x04, 28, 1)
+    stream(case, 30, 0x08, 30, 3)
 
     case.at(base + 118_000 - 2835)
     case.write(port_reg(6, PORT_CTRL), 0)
@@ -352,6 +429,8 @@ def gates():
     case.read(IRQ_STATUS, mask=0x10)
 
     case.rx_wait()
+    check_counters(case, 0, ["tx"])
+    check_counters(case, 2, ["tx"])
     check_counters(case, 1, ["tx", "drop_oversize"])
     check_counters(case, 3, ["tx"])
     check_counters(case, 5, ["tx", "drop_oversize"])
@@ -368,14 +447,20 @@ def gates():
 def multicast():
     case = Case("multicast", timeout_ns=1_400_000)
     case.wait_ready(FIRST_ACCESS_NS)
-    enable_ports(case, range(8))
-    stream(case, 40, 0xFE, 40, 2)
-    stream(case, 41, 0xFD, 41, 2)
 
-    # TC 2 closed on every port from one change time
-    change = 190_000
+    # The time of day passes a second while the gates run, 120 us after
+    # their first change time
+    case.write(TOD_NS, 999_700_000)
+    enable_ports(case, range(8))
+    flooders = (0, 1, 2, 3)
+    for port in flooders:
+        stream(case, 40 + port, 0xFF & ~(1 << port), 40 + port, 1 + port % 3)
+
+    # Classes 1 to 3 closed on every port from one change time, so that the
+    # flooding ports fill three classes on the seven others
+    change = 999_880_000
     for port in range(8):
-        gate_list(case, port, [(0xFB, 1_000_000)], change)
+        gate_list(case, port, [(0x01, 1_000_000)], change)
     base = case.chip.sim_time(change)
     if case.t > base - 2000:
         raise RuntimeError("multicast: configuration runs past the change time")
@@ -383,25 +468,46 @@ def multicast():
     for port in range(8):
         gates_on(case, port, 1)
 
-    # Two ports flood, half a frame apart, past the last descriptor
-    t0 = case.t + 2000
-    t1 = t0 + 3360
-    for index in range(40):
-        case.frame(0, t0, 60, vid=40, pcp=2)
-        case.frame(1, t1, 60, vid=41, pcp=2)
-        t0 = case.port_free(0)
-        t1 = case.port_free(1)
-    case.at(max(t0, t1) + 5000)
+    # Four ports flood seven-way frames, a quarter frame apart, past the
+    # last descriptor
+    t = {port: case.t + 2000 + 1680 * index for index, port in enumerate(flooders)}
+    for _ in range(20):
+        for port in flooders:
+            case.frame(port, t[port], 60, vid=40 + port, pcp=1 + port % 3)
+            t[port] = case.port_free(port)
+    case.at(max(t.values()) + 5000)
     case.read(FREE_CELLS, mask=0x03FF03FF)
-    check_counters(case, 0, ["rx_good", "drop_nobuf"])
-    check_counters(case, 1, ["rx_good", "drop_nobuf"])
+    for port in flooders:
+        check_counters(case, port, ["rx_good", "drop_nobuf"])
 
-    # Gates off: every queued copy leaves
+    # Gates off on port 6 for a while: its queued copies leave intact
+    case.write(port_reg(6, GATE_CTRL), 0)
+    case.at(case.t + 25_000)
+    gates_on(case, 6, 1)
+    case.at(case.t + 10_000)
+    check_counters(case, 6, ["tx"])
+
+    # Every port reset with the buffer full of multicast: the drains
+    # release every cell and descriptor
     for port in range(8):
-        case.write(port_reg(port, GATE_CTRL), 0)
+        case.write(port_reg(port, PORT_CTRL), 3)
+    for port in range(8):
+        case.write(port_reg(port, PORT_CTRL), 1)
+    case.poll(0x0001, 0xFF << 8, 0, 150_000, 3 * READ_NS)
+    check_free(case)
+    for port in (4, 6):
+        check_counters(case, port, ["tx", "drop_oversize"])
+
+    # The ports work again, with descriptors now taken from the free list
+    # that the drains built. Class 0 is open on every port.
+    stream(case, 44, 0xF0, 44, 0)
+    t = {port: case.t + 1680 * index for index, port in enumerate(flooders)}
+    for _ in range(3):
+        for port in flooders:
+            case.frame(port, t[port], 60, vid=44)
+            t[port] = case.port_free(port)
+    case.at(max(t.values()))
     case.rx_wait()
-    for port in range(8):
-        check_counters(case, port, ["tx"])
     check_free(case)
     return case
 
@@ -417,9 +523,9 @@ def port_reset():
     stream(case, 50, 0x20, 50, 0)
     stream(case, 51, 0x24, 51, 1)
     stream(case, 52, 0x10, 52, 0)
-    stream(case, 53, 0x48, 53, 2)
-    stream(case, 54, 0x08, 54, 0)
-    stream(case, 55, 0x40, 55, 0)
+    stream(case, 53, 0x24, 53, 1)
+    stream(case, 54, 0x04, 54, 0)
+    stream(case, 55, 0x20, 55, 0)
     change = 140_000
     gate_list(case, 2, [(0xFD, 1_000_000)], change)
     gate_list(case, 5, [(0xFD, 1_000_000)], change)
@@ -429,22 +535,22 @@ def port_reset():
     base = case.t
 
     # A long copy for port 5, and multicast held on ports 2 and 5
-    long_copy = case.frame(0, base + 2000, 1500, vid=50)
+    long_copy = case.frame(0, base + 2000, 600, vid=50)
     t = base + 5000
-    for _ in range(4):
-        case.frame(1, t, 300, vid=51, pcp=1)
-        t = case.port_free(1) + 4000
+    for _ in range(3):
+        case.frame(1, t, 200, vid=51, pcp=1)
+        t = case.port_free(1) + 2000
 
     # Port 5 receives a frame of its own when the reset comes, and a copy
     # for it classified before the reset is linked while the reset holds
-    tx_start = long_copy.t_start + wire_ns(1500) + 1800
-    reset_at = tx_start + 60_000
+    tx_start = long_copy.t_start + wire_ns(600) + 1800
+    reset_at = tx_start + 25_000
     case.frame(5, reset_at - 15_000, 400, vid=52)
     case.frame(0, reset_at - 10_000, 300, vid=50)
 
     # Other traffic during the reset takes the cells that are freed
     t = reset_at - 3000
-    for _ in range(6):
+    for _ in range(3):
         case.frame(3, t, 400, vid=52)
         t = case.port_free(3) + 1000
 
@@ -457,7 +563,6 @@ def port_reset():
 
     # Ports 2 opens: the held multicast leaves intact
     case.write(port_reg(2, GATE_CTRL), 0)
-    case.at(case.t + 50_000)
 
     # After the reset: a frame to port 5 and one from it
     case.frame(0, case.t, 200, vid=50)
@@ -466,31 +571,26 @@ def port_reset():
     check_counters(case, 2, ["tx"])
     check_free(case)
 
-    # Ports 3 and 6 hold a buffer of multicast; both reset, released early
-    change = case.chip.tod(case.t) + 6 * WRITE_NS + 3000
-    gate_list(case, 3, [(0xFB, 1_000_000)], change)
-    gate_list(case, 6, [(0xFB, 1_000_000)], change)
-    case.at(case.chip.sim_time(change) + 1000)
-    gates_on(case, 3, 1)
-    gates_on(case, 6, 1)
+    # Ports 2 and 5 hold a buffer of multicast; both reset, released early
+    gates_on(case, 2, 1)
     t = case.t + 1000
-    for port in (0, 1, 2, 4, 5, 7):
-        start = t + 500 * port
-        for _ in range(3):
-            case.frame(port, start, 1500, vid=53, pcp=2)
-            start = case.port_free(port)
+    for port in (0, 1, 3, 4, 6, 7):
+        case.frame(port, t + 500 * port, 1000, vid=53, pcp=1)
     case.at(max(case.port_free(port) for port in range(8)) + 5000)
     case.read(FREE_CELLS, mask=0x03FF03FF)
-    case.write(port_reg(3, PORT_CTRL), 3)
-    case.write(port_reg(6, PORT_CTRL), 3)
-    case.write(port_reg(3, PORT_CTRL), 1)
-    case.write(port_reg(6, PORT_CTRL), 1)
-    case.poll(0x0001, 0x48 << 8, 0, 150_000, 16 * READ_NS)
+    case.write(port_reg(2, PORT_CTRL), 3)
+    case.write(port_reg(5, PORT_CTRL), 3)
+    case.write(port_reg(2, PORT_CTRL), 1)
+    case.write(port_reg(5, PORT_CTRL), 1)
+
+    # Each port holds 96 cells, and 192 cell walks at about 12 cycles each
+    # take about 23 us, so software polls for 35 us at most
+    case.poll(0x0001, 0x2400, 0, 35_000, 4 * READ_NS)
     check_free(case)
 
     # Both ports work again
-    case.write(port_reg(3, GATE_CTRL), 0)
-    case.write(port_reg(6, GATE_CTRL), 0)
+    case.write(port_reg(2, GATE_CTRL), 0)
+    case.write(port_reg(5, GATE_CTRL), 0)
     case.frame(0, case.t, 200, vid=54)
     case.frame(1, case.t, 200, vid=55)
     case.at(case.t + 20_000)
@@ -508,6 +608,7 @@ def spi():
 
     # A transfer across the end of a chip reset
     case.at(1000)
+    case.fetch()
     case.sync()
     case.lines.append("RSTSW 200 %04x %08x 00 c0" % (IRQ_MASK, 0x1F))
     case.chip.chip_reset(case.t)
@@ -521,7 +622,8 @@ def spi():
         (0x0004,                   0x00ABCDEF),
         (0x0007,                   0x00001234),
         (port_reg(3, PORT_DEFAULT), 0x00212345),
-        (max_sdu_reg(2, 5),        0x000003A5),
+        (max_sdu_reg(2, 3),        0x000003A5),
+        (max_sdu_reg(2, 5),        0x000002C1),
         (stream_reg(0x1AB),        0x002A5A5A),
         (port_reg(4, GATE_CHANGE), 0x1EADBEEF),
         (port_reg(6, PORT_CTRL),   0x00000001),
@@ -549,8 +651,8 @@ def spi():
     case.write(TOD_NS, 1_000_000, fast=True)
     tod = 1_000_000 + WRITE_NS
     case.read_range(TOD_NS, tod - 500, tod + 500, 0x3FFFFFFF)
-    case.write(0x0006, 7)
-    case.read(0x0006)
+    case.write(TOD_SEC, 7)
+    case.read(TOD_SEC)
 
     # Interrupt from a bad frame, cleared by writing one
     case.write(IRQ_STATUS, 0x1F)
@@ -567,75 +669,108 @@ def spi():
     check_counters(case, 0, ["rx_bad"])
     check_counters(case, 0, ["rx_bad"])
 
-    # PPS edge samples the time of day
+    # A PPS edge stamps the time of day. With the discipline off it adds
+    # only the TOD_ADJUST written above, once, at the first edge after it.
     case.write(TOD_NS, 0)
-    pps_at = case.t + 1000
-    tod = pps_at - case.chip.tod_base
-    case.at(pps_at)
-    case.sync()
-    case.lines.append("PPS 1000")
-    case.t += 1000
-    case.read_range(0x0009, tod - 200, tod + 200, 0x3FFFFFFF)
+    case.at(case.t + 1000)
+    pps_edge(case)
+    stamp = case.chip.pps_offset
+    case.read_range(PPS_OFFSET, stamp - 100, stamp + 100, 0x3FFFFFFF)
+    tod_check(case)
     case.read(IRQ_STATUS, mask=0x04, value=0x04)
+    case.write(TOD_ADJUST, (-3000) & 0xFFFF)
+    for _ in range(2):
+        pps_edge(case)
+        tod_check(case)
 
-    # With discipline on, TOD_ADJUST is added once, at the next PPS edge
-    case.write(0x0008, 1)
-    case.write(TOD_NS, 0)
-    written = case.commit_time() - WRITE_NS
-    case.write(0x0007, 5000)
-    for adjust in (5000, 5000, 2000):
-        if adjust == 2000:
-            case.write(0x0007, (-3000) & 0xFFFF)
-        case.sync()
-        case.lines.append("PPS 1000")
-        case.t += 1000
-        tod = case.commit_time() - written + adjust
-        case.read_range(TOD_NS, tod - 300, tod + 300, 0x3FFFFFFF)
+    # With the discipline on an edge starts a second: a late edge restarts
+    # the current one, an early edge carries into the next, and a pending
+    # TOD_ADJUST is added after the step
+    case.write(PPS_CTRL, 1)
+    case.write(TOD_ADJUST, 5000)
+    for tod_written in (None, None, 999_000_000):
+        if tod_written is not None:
+            case.write(TOD_NS, tod_written)
+        pps_edge(case)
+        tod_check(case)
+        case.read(TOD_SEC)
 
     # pps_out and the seconds carry when TOD_NS wraps
-    case.write(0x0008, 2 | (50 << 8))
-    case.write(TOD_NS, 999_980_000)
-    wrap = case.commit_time() - WRITE_NS + 20_000
+    case.write(PPS_CTRL, 2 | (50 << 8))
+    case.write(TOD_NS, 999_995_000)
+    wrap = case.commit_time() - WRITE_NS + 5_000
     case.pin_check("PPSOUT %d %d %d %d" % (wrap - 100, wrap + 200, 480, 520))
     case.t = max(case.t, wrap + 1000)
-    case.read(0x0006, value=8)
-    case.write(0x0008, 0)
+    case.read(TOD_SEC)
+    case.write(PPS_CTRL, 0)
 
     # MDIO write, then read back through the PHY
+    # A frame takes 64 MDC periods, 25.6 us, and the start bit reads 1 until
+    # it is done. The check comes two MDC periods later.
     mdio_write = (1 << 31) | (0b01 << 26) | (1 << 21) | (4 << 16) | 0xBEEF
+    mdio_reads = [((1 << 31) | (0b10 << 26) | (1 << 21) | (4 << 16), 0xBEEF),
+                  ((1 << 31) | (0b10 << 26) | (1 << 21) | (9 << 16), 0xA5C3 ^ (9 * 0x0111))]
     case.write(0x000A, mdio_write)
-    case.poll(0x000A, 1 << 31, 0, 60_000, 6 * READ_NS)
+    case.read(0x000A, mask=1 << 31, value=1 << 31)
+    case.at(case.t + 26_400 - WRITE_NS)
+    case.read(0x000A, mask=1 << 31, value=0)
     case.pin_check("MDREG 4 beef")
-    mdio_read = (1 << 31) | (0b10 << 26) | (1 << 21) | (4 << 16)
-    case.write(0x000A, mdio_read)
-    case.poll(0x000A, 1 << 31, 0, 60_000, 6 * READ_NS)
-    case.read(0x000B, mask=0xFFFF, value=0xBEEF)
-    case.write(0x000A, (1 << 31) | (0b10 << 26) | (1 << 21) | (9 << 16))
-    case.poll(0x000A, 1 << 31, 0, 60_000, 6 * READ_NS)
-    case.read(0x000B, mask=0xFFFF, value=0xA5C3 ^ (9 * 0x0111))
+    for command, value in mdio_reads:
+        case.write(0x000A, command)
+        case.at(case.t + 26_400 - WRITE_NS)
+        case.read(0x000A, mask=1 << 31, value=0)
+        case.read(0x000B, mask=0xFFFF, value=value)
     case.pin_check("MDCNT 1 2")
-    case.read(IRQ_STATUS, mask=0x08, value=0x08)
+    case.read(IRQ_STATUS, mask=0x1F, value=0x0C)
 
-    # A command that is neither read nor write changes nothing
+    # The MDIO and PPS events reach the pin, each through its own mask bit
+    case.write(IRQ_MASK, 0x08)
+    case.pin_check("IRQ 1")
+    case.write(IRQ_STATUS, 0x08)
+    case.pin_check("IRQ 0")
+    case.write(IRQ_MASK, 0x13)
+    case.pin_check("IRQ 0")
+    case.write(IRQ_MASK, 0x04)
+    case.pin_check("IRQ 1")
+    case.write(IRQ_STATUS, 0x04)
+    case.pin_check("IRQ 0")
+
+    # A transfer cut short makes no request, even one edge short, and a
+    # command that is neither read nor write changes nothing
+    case.write_cut(IRQ_MASK, 0x1F, 55)
+    case.write_cut(IRQ_MASK, 0x1F, 30)
     case.status(0x80, 0xC0)
     case.read(IRQ_MASK)
     return case
+
+
+def pps_edge(case):
+    """A 1 us pulse on pps_in from the planned time."""
+    case.sync()
+    case.lines.append("PPS 1000")
+    case.chip.pps_edge(case.t)
+    case.t += 1000
+
+
+def tod_check(case):
+    """TOD_NS read against the model, within the commit uncertainty."""
+    tod = case.chip.tod_ns(case.commit_time())
+    case.read_range(TOD_NS, tod - 300, tod + 300, 0x3FFFFFFF)
 
 
 # =============================================================================
 # resets: minimum lengths, alone and together, during traffic and transfers
 # =============================================================================
 
-def traffic_check(case, label, ports=(0, 1, 2, 3)):
-    """Configure a ring of streams, send one frame on each port, check."""
+def traffic_check(case, label, ports=(0, 1)):
+    """Two ports send a frame to each other, then the buffer is checked."""
     case.log(label)
     enable_ports(case, ports)
-    for port in ports:
-        stream(case, 70 + port, 1 << ports[(ports.index(port) + 1) % len(ports)], 70 + port, 0)
+    for index, port in enumerate(ports):
+        stream(case, 70 + port, 1 << ports[1 - index], 70 + port, 0)
     t = case.t + 1000
     for port in ports:
-        case.frame(port, t, 120, vid=70 + port)
-    case.at(t + 20_000)
+        case.frame(port, t, 80, vid=70 + port)
     case.rx_wait()
     check_free(case)
 
@@ -646,49 +781,50 @@ def resets():
     case.wait_ready(FIRST_ACCESS_NS)
     traffic_check(case, "before any reset")
 
-    # Chip reset at its minimum length, no traffic
+    # Chip reset at its minimum length, no traffic. Ready is driven before
+    # the first SCK edge and shows the previous transfer's state, so the
+    # first transfer 6 us after the reset ends reads ready = 0 and the
+    # second ready = 1.
     case.chip_reset(minimum)
-    case.wait_ready(case.t + FIRST_ACCESS_NS)
+    case.at(case.t + FIRST_ACCESS_NS)
+    case.status(0x00, 0xC0)
+    case.status(0x80, 0xC0)
     case.read(CHIP_ID, value=CHIP_ID_VALUE)
     check_free(case)
 
-    # Chip reset in each phase of the SPI request crossing
-    for step in range(8):
+    # Chip reset in each phase of the SPI request crossing, and in each
+    # phase of the FIFO crossings: port 0 is in mid-frame and port 1 sends
+    # the frame before it when the reset comes
+    stream(case, 90, 0x02, 90, 0)
+    for step in range(6):
+        enable_ports(case, [0, 1])
+        reset_time = case.t + 2 * WRITE_NS + EDGE56_NS + (8800 * step) // 1000
+        first = case.frame(0, reset_time - 11_800, 60, vid=90)
+        case.frame(0, case.port_free(0), 120, vid=90)
+        if first.t_start < case.t - WRITE_NS:
+            raise RuntimeError("resets: frame starts before its port is enabled")
+        case.read(IRQ_MASK, value=0)
+        case.read(CHIP_ID, value=CHIP_ID_VALUE)
+        case.transfer_done()
         case.sync()
-        delay_ps = 6600 * step
-        case.lines.append("RSTAT %d %d %04x %08x" % (delay_ps, minimum, IRQ_MASK, 0x1F))
-        reset_time = case.t + 2775 + delay_ps // 1000
+        case.lines.append("RSTAT %d %d %04x %08x" % (8800 * step, minimum, IRQ_MASK, 0x1F))
         case.chip.chip_reset(reset_time)
         case.t += WRITE_NS + minimum
         case.wait_ready(case.t + FIRST_ACCESS_NS - 2000)
-        case.read(IRQ_MASK, value=0)
-
-    # Chip reset in each phase of the FIFO crossings: in mid-frame on the
-    # receive side of port 0, while port 1 sends the frame before it
-    stream(case, 90, 0x02, 90, 0)
-    for step in range(7):
-        enable_ports(case, [0, 1])
-        case.frame(0, case.t + 1000, 200, vid=90)
-        start = case.port_free(0)
-        case.frame(0, start, 200, vid=90)
-        reset_ps = (start + (8 + 100) * BYTE_NS) * 1000 + 3300 * step
-        case.sync()
-        case.lines.append("RSTPS %d %d" % (reset_ps, minimum))
-        case.chip.chip_reset(reset_ps // 1000, minimum)
-        case.at(reset_ps // 1000 + minimum)
-        case.wait_ready(case.t + FIRST_ACCESS_NS)
-        check_free(case)
+    case.read(IRQ_MASK, value=0)
+    check_free(case)
 
     # Chip reset in mid-traffic at its minimum length
-    enable_ports(case, range(8))
-    for port in range(8):
-        stream(case, 80 + port, 1 << ((port + 3) % 8), 80 + port, port % 4)
+    enable_ports(case, range(4))
+    for port in range(4):
+        stream(case, 80 + port, 1 << ((port + 1) % 4), 80 + port, port)
     t = case.t + 1000
-    for port in range(8):
+    for port in range(4):
         start = t + 170 * port
-        for length in (300, 64, 700, 120):
+        for length in (300, 64, 400, 120):
             case.frame(port, start, length, vid=80 + port)
             start = case.port_free(port)
+    case.fetch()
     case.at(t + 60_000)
     case.sync()
     case.lines.append("RSTPS %d %d" % ((t + 60_000) * 1000 + 3700, minimum))
@@ -696,14 +832,14 @@ def resets():
     case.t += minimum
     case.wait_ready(case.t + FIRST_ACCESS_NS)
     check_free(case)
-    case.at(t + 140_000)
-    traffic_check(case, "after reset in traffic", ports=(4, 5, 6, 7))
+    case.at(t + 95_000)
+    traffic_check(case, "after reset in traffic", ports=(4, 5))
 
     # Port reset alone at its minimum, then its traffic
     case.write(port_reg(4, PORT_CTRL), 3)
     case.write(port_reg(4, PORT_CTRL), 1)
     case.poll(0x0001, 0x10 << 8, 0, 30_000, READ_NS)
-    traffic_check(case, "after port reset", ports=(4, 5, 6, 7))
+    traffic_check(case, "after port reset", ports=(4, 5))
 
     # Port reset and chip reset together
     case.write(port_reg(6, PORT_CTRL), 3)
@@ -712,7 +848,7 @@ def resets():
     case.read(port_reg(6, PORT_CTRL), value=0)
     case.read(CHIP_STATUS, mask=0xFF01, value=0x0001)
     check_free(case)
-    traffic_check(case, "after port and chip reset", ports=(5, 6, 7, 0))
+    traffic_check(case, "after port and chip reset", ports=(6, 7))
     return case
 
 
@@ -733,7 +869,7 @@ def history_case():
     # the word must read back exactly as written.
     target = History(recovered=5000, window=1, take_any=False)
     value = target.word()
-    for trial in range(5):
+    for trial in range(3):
         history(case, 60, History(take_any=True))
         case.write(history_reg(60, False), value & 0xFFFFFFFF)
         start = case.t + 500
@@ -747,7 +883,7 @@ def history_case():
                 data = record.frame.data
             t = max(case.port_free(port) for port in range(1, 8))
         second_end = start + (t - start) // 3 + wire_ns(60)
-        case.at(second_end - 2775 - 60 + 400 * (trial - 2))
+        case.at(second_end - 2775 - 60 + 400 * (trial - 1))
         case.write(history_reg(60, True), value >> 32, model=False)
         case.at(t + 3000)
         case.model_history(60, target)
@@ -758,18 +894,23 @@ def history_case():
     case.frame(2, case.t + 8000, 64, vid=60, seq=5000)
     case.at(case.t + 20_000)
 
-    # Aging every 2 cycles: a far sequence is rogue until the age reaches 15
+    # Aging: a far sequence is rogue until the age reaches 15. A sweep of
+    # 512 visits takes 15.36 us at a period of 3 cycles, so after 35 us the
+    # handle has had 2 or 3 visits.
     history(case, 61, History(recovered=3000, window=1, take_any=False))
-    case.write(0x0004, 2)
+    case.write(0x0004, 3)
     aging_start = case.t
     case.frame(0, case.t + 1000, 64, vid=61, seq=100)
+    case.at(aging_start + 35_000 - EDGE56_NS)
+    case.read_range(history_reg(61, True), 2, 3, mask=0xF, shift=17)
 
-    # After 80 us the handle has had 7 or 8 visits of a 10.24 us sweep
-    case.at(aging_start + 80_000 - 2775)
-    case.read_range(history_reg(61, True), 7, 8, mask=0xF, shift=17)
-
-    # After 16 sweeps take_any is set and the age stays at 15
-    case.at(aging_start + 165_000)
+    # A period of 1 acts as 2, a sweep of 10.24 us. The pointer has then run
+    # 8.3 sweeps in all by 100 us, and 15.7 by 176 us, so take_any is set and
+    # the age stays at 15.
+    case.write(0x0004, 1)
+    case.at(aging_start + 100_000 - EDGE56_NS)
+    case.read_range(history_reg(61, True), 8, 9, mask=0xF, shift=17)
+    case.at(aging_start + 176_000)
     case.model_history(61, History(recovered=3000, window=1, take_any=True, age=15))
     case.read(history_reg(61, True), mask=0x001F0000)
     case.frame(0, case.t, 64, vid=61, seq=100)

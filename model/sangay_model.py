@@ -10,6 +10,7 @@ import zlib
 # -----------------------------------------------------------------------------
 
 NUM_PORTS     = 8
+NUM_TC        = 4
 NUM_CELLS     = 512
 NUM_DESC      = 512
 CELL_BYTES    = 64
@@ -21,7 +22,9 @@ FCS_BYTES     = 4
 IPG_BYTES     = 12
 CYCLE_NS      = 10
 HORIZON_NS    = 262144
-START_ALLOW   = 64
+NS_PER_SECOND = 1_000_000_000
+PPS_LATENCY   = 25
+START_ALLOW   = 256
 MIN_ENTRY_NS  = 5000
 
 # Pipeline latencies in ns. The chip fixes none of them at its pins, so the
@@ -69,7 +72,6 @@ CHIP_ID_VALUE    = 0x5A6E0001
 
 # Registers that only hold what was written, with their implemented bits
 PLAIN_REGISTERS = {
-    TOD_SEC:    0xFFFFFFFF,
     TOD_ADJUST: 0x0000FFFF,
     PPS_CTRL:   0xFFFFFF03,
 }
@@ -338,9 +340,12 @@ class GatePort:
                         result.append(t)
         return sorted(set(result))
 
-    def states(self, t):
-        """Gate states at time t, or None where no list is defined."""
-        if not self.enabled:
+    def states(self, t, listed=False):
+        """Gate states at time t, or None where no list is defined.
+
+        With listed, the states of the list whether or not the gates are on.
+        """
+        if not self.enabled and not listed:
             return 0xFF
         segment = self.segment_at(t)
         if segment is None:
@@ -379,6 +384,20 @@ class GatePort:
 
     def first_start(self):
         return self.segments[0].start if self.segments else 0
+
+    def open_periods(self, tc, t_from, t_to):
+        """Open periods (start, end) of tc that overlap [t_from, t_to]."""
+        periods = []
+        points = [t_from] + self.boundaries(t_from, t_to) + [t_to]
+        for start, end in zip(points, points[1:]):
+            states = self.states(start, listed=True)
+            if start == end or states is None or not (states >> tc) & 1:
+                continue
+            if periods and periods[-1][1] == start:
+                periods[-1] = (periods[-1][0], end)
+            else:
+                periods.append((start, end))
+        return periods
 
 class ModelError(Exception):
     pass
@@ -431,6 +450,8 @@ class FrameRecord:
         self.order    = None
         self.epoch    = 0
         self.optional = False
+        self.near     = False
+        self.margin   = None
 
 
 # -----------------------------------------------------------------------------
@@ -440,7 +461,7 @@ class FrameRecord:
 class Chip:
     """Frame-level model of the bridge with its registers and counters."""
 
-    def __init__(self, num_tc=8, nodesc_count_per_copy=False):
+    def __init__(self, num_tc=NUM_TC, nodesc_count_per_copy=False):
         self.num_tc = num_tc
         self.nodesc_count_per_copy = nodesc_count_per_copy
         self.events  = []
@@ -477,6 +498,9 @@ class Chip:
         self.gate_lists   = [[[None] * 64 for _ in range(2)] for _ in range(NUM_PORTS)]
         self.swap_armed   = [False] * NUM_PORTS
         self.tod_base     = t
+        self.sec_base     = 0
+        self.tod_written  = t
+        self.adjust_armed = False
         self.irq_status   = 0
         self.irq_mask     = 0
         self.aging_period = 0
@@ -537,8 +561,64 @@ class Chip:
     def tod(self, t):
         return t - self.tod_base
 
+    def tod_ns(self, t):
+        return (t - self.tod_base) % NS_PER_SECOND
+
+    def tod_sec(self, t):
+        return (self.sec_base + (t - self.tod_base) // NS_PER_SECOND) & 0xFFFFFFFF
+
+    def set_tod(self, t, ns, sec):
+        """Time of day (ns, sec) at time t from now on."""
+        self.tod_base    = t - ns
+        self.sec_base    = sec
+        self.tod_written = t
+
+    def pps_edge(self, t):
+        """Rising edge of pps_in at the pin at time t.
+
+        The edge is stamped PPS_LATENCY later. With the discipline on, the
+        time is stepped so that the edge falls on the nearer second boundary,
+        and a pending TOD_ADJUST is added once whether or not it is on.
+        """
+        self.run_until(t)
+        stamp = self.tod_ns(t + PPS_LATENCY)
+        self.irq_status |= 0x04
+        self.pps_offset = stamp
+        ns, sec = self.tod_ns(t), self.tod_sec(t)
+        before = sec * NS_PER_SECOND + ns
+        if self.plain.get(PPS_CTRL, 0) & 1:
+            if stamp >= NS_PER_SECOND // 2:
+                sec += 1
+            ns = 0
+        if self.adjust_armed:
+            adjust = self.plain.get(TOD_ADJUST, 0)
+            if adjust & 0x8000:
+                adjust -= 0x10000
+            ns += adjust
+            self.adjust_armed = False
+        if ns < 0 or ns >= NS_PER_SECOND:
+            raise ModelError("PPS step leaves the second; no case relies on the fold")
+        self.shift_gates(sec * NS_PER_SECOND + ns - before)
+        self.set_tod(t, ns, sec)
+        return stamp
+
+    def shift_gates(self, step):
+        """A step of the time of day moves every later gate event by -step."""
+        if step == 0:
+            return
+        if any(self.swap_armed):
+            raise ModelError("time of day stepped with a list swap armed")
+        for port, gates in enumerate(self.gates):
+            for segment in gates.segments:
+                segment.start -= step
+            self.kick(port, self.now)
+
     def sim_time(self, tod_ns):
-        return tod_ns + self.tod_base
+        """First time from the last write of TOD_NS at which it reads tod_ns."""
+        t = tod_ns + self.tod_base
+        if t < self.tod_written:
+            t += NS_PER_SECOND
+        return t
 
     def csr_write(self, t, addr, data):
         self.run_until(t)
@@ -548,8 +628,16 @@ class Chip:
             self.irq_mask = data & 0x1F
         elif addr == AGING_PERIOD:
             self.aging_period = data & 0xFFFFFF
-        elif addr == TOD_NS:
-            self.tod_base = t - (data & 0x3FFFFFFF)
+        elif addr in (TOD_NS, TOD_SEC):
+            if any(gates.enabled for gates in self.gates):
+                raise ModelError("time of day written while gates run")
+            if addr == TOD_NS:
+                self.set_tod(t, data & 0x3FFFFFFF, self.tod_sec(t))
+            else:
+                self.set_tod(t, self.tod_ns(t), data & 0xFFFFFFFF)
+        elif addr == TOD_ADJUST:
+            self.plain[addr] = data & PLAIN_REGISTERS[addr]
+            self.adjust_armed = True
         elif addr in PLAIN_REGISTERS:
             self.plain[addr] = data & PLAIN_REGISTERS[addr]
         elif 0x0100 <= addr < 0x0180:
@@ -557,7 +645,8 @@ class Chip:
             self.write_port_reg(t, port, offset, data)
         elif 0x0180 <= addr < 0x01C0:
             port, tc = (addr - 0x0180) // 8, (addr - 0x0180) % 8
-            self.max_sdu[port][tc] = data & 0x7FF
+            if tc < self.num_tc:
+                self.max_sdu[port][tc] = data & 0x7FF
         elif 0x1000 <= addr < 0x1200:
             self.stream_table[addr - 0x1000] = data & 0x3FFFFF
         elif 0x2000 <= addr < 0x2400:
@@ -574,6 +663,8 @@ class Chip:
 
     def write_port_reg(self, t, port, offset, data):
         if offset == PORT_CTRL:
+            if self.port_enable[port] and not data & 1:
+                self.cut_ingress(port)
             self.port_enable[port] = bool(data & 1)
             reset = bool(data & 2)
             if reset and not self.port_reset[port]:
@@ -633,6 +724,8 @@ class Chip:
             return self.irq_mask
         if addr == AGING_PERIOD:
             return self.aging_period
+        if addr == TOD_SEC:
+            return self.tod_sec(t)
         if addr in PLAIN_REGISTERS:
             return self.plain.get(addr, 0)
         if 0x0100 <= addr < 0x0180:
@@ -653,7 +746,7 @@ class Chip:
                 return value
         if 0x0180 <= addr < 0x01C0:
             port, tc = (addr - 0x0180) // 8, (addr - 0x0180) % 8
-            return self.max_sdu[port][tc]
+            return self.max_sdu[port][tc] if tc < self.num_tc else 0
         if 0x1000 <= addr < 0x1200:
             return self.stream_table.get(addr - 0x1000, 0)
         if 0x2000 <= addr < 0x2400:
@@ -796,7 +889,8 @@ class Chip:
                 record.copies.append(copy)
                 self.schedule(self.now + LINK_NS, "link", copy)
 
-    def begin_port_reset(self, t, port):
+    def cut_ingress(self, port):
+        """The frame being received is dropped without counting."""
         record = self.in_flight.get(port)
         if record is not None:
             if record.fate == "stored":
@@ -804,6 +898,9 @@ class Chip:
                 self.free_desc += record.refs
             record.fate = "reset"
             del self.in_flight[port]
+
+    def begin_port_reset(self, t, port):
+        self.cut_ingress(port)
         for tc in range(8):
             for copy in self.queues[port][tc]:
                 copy.fate = "drained"
@@ -868,24 +965,26 @@ class Chip:
         # One release per evaluation, then evaluate again
         if len(self.released[port]) >= 2:
             return
+        # Highest open class whose head fits. A class that does not fit
+        # passes the check to the next lower open class.
+        committed = self.committed_at(port, t)
         candidate = None
         for tc in range(self.num_tc - 1, -1, -1):
-            if self.queues[port][tc] and gates.is_open(tc, t):
-                candidate = tc
-                break
+            if not self.queues[port][tc] or not gates.is_open(tc, t):
+                continue
+            head = self.queues[port][tc][0]
+            head_close = gates.close_time(tc, t)
+            head_need = committed + head.tx_ns()
+            if head_close is not None:
+                left = head_close - t
+                self.margins.append((head.frame_rec.ident, port, left - head_need))
+                if head_need > left:
+                    continue
+            candidate, copy, close, need = tc, head, head_close, head_need
+            break
         if candidate is None:
             self.schedule_gate_change(port, t)
             return
-        copy = self.queues[port][candidate][0]
-        close = gates.close_time(candidate, t)
-        committed = self.committed_at(port, t)
-        need = committed + copy.tx_ns()
-        if close is not None:
-            left = close - t
-            self.margins.append((copy.frame_rec.ident, port, left - need))
-            if need > left:
-                self.schedule_gate_change(port, t)
-                return
         self.queues[port][candidate].pop(0)
         self.free_desc += 1
         copy.t_release = t

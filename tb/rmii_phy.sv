@@ -25,6 +25,7 @@ module rmii_phy (
   bit           rx_framing_ok;
   bit           rx_whole_bytes;
   realtime      rx_start;
+  realtime      rx_end;
   event         rx_done;
   int           rx_gap_cycles;
   string        rx_problem;
@@ -144,6 +145,7 @@ module rmii_phy (
       end else begin
         if (in_frame) begin
           in_frame = 1'b0;
+          rx_end   = $realtime;
 
           // Preamble of 31 dibits 01, then the SFD's last dibit 11
           rx_framing_ok = 1'b1;

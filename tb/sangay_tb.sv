@@ -186,6 +186,10 @@ module sangay_tb;
   int           group_next     [MAX_EXPECT];
   int           port_groups    [NUM_PORTS][$];
 
+  // Open periods that bound every frame of a port, where the script gives them
+  longint       gate_open      [NUM_PORTS][$];
+  longint       gate_close     [NUM_PORTS][$];
+
   // Received frames
   byte unsigned rx_buffer      [NUM_PORTS][MAX_BYTES];
   int           rx_matched     [NUM_PORTS] = '{default: 0};
@@ -360,11 +364,12 @@ module sangay_tb;
 
   task automatic check_frame(input int port, input int length, input bit fcs_ok,
                              input bit framing_ok, input bit whole_bytes, input realtime start,
-                             input int gap, input string problem);
+                             input realtime stop, input int gap, input string problem);
     int entry;
     int group;
     int found;
     bit truncated;
+    bit in_period;
 
     // Outputs mean nothing before the first reset has acted
     if (start < real'(RX_ARMED_NS)) begin
@@ -385,6 +390,20 @@ module sangay_tb;
     if (gap < 48 && rx_frames[port] > 1) begin
       fail($sformatf("port %0d frame at %0.1f after an idle gap of %0d REF_CLK cycles",
                      port, start, gap));
+    end
+
+    // Whole frame inside one open period of its gate
+    if (gate_open[port].size() != 0) begin
+      in_period = 1'b0;
+      for (int index = 0; index < gate_open[port].size(); index++) begin
+        if (start >= real'(gate_open[port][index]) && stop <= real'(gate_close[port][index])) begin
+          in_period = 1'b1;
+        end
+      end
+      if (!in_period) begin
+        fail($sformatf("port %0d frame from %0.1f to %0.1f lies outside every open period of its gate",
+                       port, start, stop));
+      end
     end
 
     // Match against the next entry of each group of the port
@@ -500,7 +519,8 @@ module sangay_tb;
         rx_buffer[p][index] = u_phy.rx_data[index];
       end
       check_frame(p, u_phy.rx_length, u_phy.rx_fcs_ok, u_phy.rx_framing_ok,
-                  u_phy.rx_whole_bytes, u_phy.rx_start, u_phy.rx_gap_cycles, u_phy.rx_problem);
+                  u_phy.rx_whole_bytes, u_phy.rx_start, u_phy.rx_end, u_phy.rx_gap_cycles,
+                  u_phy.rx_problem);
     end
 
   end
@@ -509,10 +529,49 @@ module sangay_tb;
   // Register access
   // ==========================================================================
 
+  // A read request leaves its data in the chip's read data register, and the
+  // next transfer of any kind returns it. A read that nothing waits on is
+  // therefore checked when the following transfer fetches it.
+  bit          fetch_pending = 1'b0;
+  string       fetch_kind;
+  logic [15:0] fetch_address;
+  logic [31:0] fetch_value;
+  logic [31:0] fetch_mask;
+  longint      fetch_low;
+  longint      fetch_high;
+  int          fetch_shift;
+  longint      accumulator;
+
+  task automatic settle_fetch(input logic [7:0] status, input logic [31:0] data);
+    longint field;
+    check_status(status, $sformatf("fetch %04x", fetch_address));
+    if (verbose) begin
+      $display("%0d ns register %04x reads %08x", $time, fetch_address, data);
+    end
+    if (fetch_kind == "R") begin
+      if ((data & fetch_mask) !== fetch_value) begin
+        fail($sformatf("register %04x reads %08x, expected %08x under mask %08x",
+                       fetch_address, data, fetch_value, fetch_mask));
+      end
+    end else if (fetch_kind == "RR") begin
+      field = longint'((data >> fetch_shift) & fetch_mask);
+      if (field < fetch_low || field > fetch_high) begin
+        fail($sformatf("register %04x field reads %0d, expected %0d to %0d",
+                       fetch_address, field, fetch_low, fetch_high));
+      end
+    end else if (fetch_kind == "RACC") begin
+      accumulator += longint'(data & fetch_mask);
+    end
+  endtask
+
   task automatic spi_transfer(input logic [7:0] command, input logic [15:0] address,
                               input logic [31:0] wdata, input bit fast_cs,
                               output logic [7:0] status, output logic [31:0] rdata);
     u_spi.transfer(command, address, wdata, fast_cs, 25.0, status, rdata);
+    if (fetch_pending) begin
+      fetch_pending = 1'b0;
+      settle_fetch(status, rdata);
+    end
   endtask
 
   task automatic check_status(input logic [7:0] status, input string what);
@@ -528,6 +587,33 @@ module sangay_tb;
     check_status(status, $sformatf("write %04x", address));
   endtask
 
+  // Read request whose data the next transfer checks
+  task automatic reg_request(input string kind, input logic [15:0] address,
+                             input logic [31:0] value, input logic [31:0] mask,
+                             input longint low, input longint high, input int shift);
+    logic [7:0]  status;
+    logic [31:0] rdata;
+    spi_transfer(8'h03, address, 32'h0, 1'b0, status, rdata);
+    check_status(status, $sformatf("read %04x", address));
+    fetch_pending = 1'b1;
+    fetch_kind    = kind;
+    fetch_address = address;
+    fetch_value   = value;
+    fetch_mask    = mask;
+    fetch_low     = low;
+    fetch_high    = high;
+    fetch_shift   = shift;
+  endtask
+
+  task automatic fetch();
+    logic [7:0]  status;
+    logic [31:0] rdata;
+    if (fetch_pending) begin
+      spi_transfer(8'h00, 16'h0, 32'h0, 1'b0, status, rdata);
+    end
+  endtask
+
+  // Read whose value is needed at once
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
     logic [7:0]  status;
     logic [31:0] rdata;
@@ -561,8 +647,6 @@ module sangay_tb;
   // Script
   // ==========================================================================
 
-  longint      accumulator;
-
   task automatic run_script();
     int          fd;
     string       line;
@@ -584,6 +668,14 @@ module sangay_tb;
       op = "";
       void'($sscanf(line, "%s", op));
 
+      // A chip reset clears the read data register, so the script fetches
+      // every read before one. RSTAT's own transfer ends before its reset.
+      if (fetch_pending && (op == "RST" || op == "RSTSW" || op == "RSTPS" || op == "WCUT"
+                            || op == "END")) begin
+        fail($sformatf("read of %04x not fetched before %s", fetch_address, op));
+        fetch_pending = 1'b0;
+      end
+
       // Time
       if (op == "" || op == "#") begin
         continue;
@@ -598,6 +690,10 @@ module sangay_tb;
         while ($time < number[0]) begin
           #(real'(number[0] - $time));
         end
+      end else if (op == "GATEWIN") begin
+        void'($sscanf(line, "%s %d %d %d", op, number[0], number[1], number[2]));
+        gate_open[number[0]].push_back(number[1]);
+        gate_close[number[0]].push_back(number[2]);
       end else if (op == "LOG") begin
         $display("%0d ns %s", $time, line.substr(4, line.len() - 2));
 
@@ -607,11 +703,10 @@ module sangay_tb;
         reg_write(word[0][15:0], word[1], op == "WF");
       end else if (op == "R") begin
         void'($sscanf(line, "%s %h %h %h", op, word[0], word[1], word[2]));
-        reg_read(word[0][15:0], data);
-        if ((data & word[2]) !== word[1]) begin
-          fail($sformatf("register %04x reads %08x, expected %08x under mask %08x",
-                         word[0][15:0], data, word[1], word[2]));
-        end
+        reg_request("R", word[0][15:0], word[1], word[2], 0, 0, 0);
+      end else if (op == "WCUT") begin
+        void'($sscanf(line, "%s %h %h %d", op, word[0], word[1], number[0]));
+        u_spi.cut(8'h02, word[0][15:0], word[1], int'(number[0]));
       end else if (op == "WTX") begin
         void'($sscanf(line, "%s %h %h %d %d", op, word[0], word[1], number[0], number[1]));
         fork
@@ -623,16 +718,13 @@ module sangay_tb;
         join
       end else if (op == "CLR") begin
         void'($sscanf(line, "%s %h", op, word[0]));
-        reg_read(word[0][15:0], data);
+        reg_request("CLR", word[0][15:0], 0, 0, 0, 0, 0);
       end else if (op == "RR") begin
         void'($sscanf(line, "%s %h %d %d %h %d", op, word[0], number[0], number[1],
                       word[2], number[2]));
-        reg_read(word[0][15:0], data);
-        number[3] = longint'((data >> number[2]) & word[2]);
-        if (number[3] < number[0] || number[3] > number[1]) begin
-          fail($sformatf("register %04x field reads %0d, expected %0d to %0d",
-                         word[0][15:0], number[3], number[0], number[1]));
-        end
+        reg_request("RR", word[0][15:0], 0, word[2], number[0], number[1], int'(number[2]));
+      end else if (op == "FETCH") begin
+        fetch();
       end else if (op == "ST") begin
         void'($sscanf(line, "%s %h %h", op, word[0], word[1]));
         spi_transfer(8'h00, 16'h0, 32'h0, 1'b0, status, data);
@@ -705,7 +797,7 @@ module sangay_tb;
       end else if (op == "RSTAT") begin
         void'($sscanf(line, "%s %d %d %h %h", op, number[0], number[1], word[0], word[1]));
         fork
-          u_spi.transfer(8'h02, word[0][15:0], word[1], 1'b0, 25.0, status, data);
+          spi_transfer(8'h02, word[0][15:0], word[1], 1'b0, status, data);
           begin
             @(u_spi.last_edge);
             #(real'(number[0]) / 1000.0);
@@ -768,10 +860,12 @@ module sangay_tb;
         accumulator = 0;
       end else if (op == "RACC") begin
         void'($sscanf(line, "%s %h %h", op, word[0], word[1]));
-        reg_read(word[0][15:0], data);
-        accumulator += longint'(data & word[1]);
+        reg_request("RACC", word[0][15:0], 0, word[1], 0, 0, 0);
       end else if (op == "ACHK") begin
         void'($sscanf(line, "%s %d", op, number[0]));
+        if (fetch_pending) begin
+          fail("sum checked before its last read was fetched");
+        end
         if (accumulator != number[0]) begin
           fail($sformatf("sum is %0d, expected %0d", accumulator, number[0]));
         end
@@ -782,6 +876,10 @@ module sangay_tb;
         figure(text, number[0], number[1], number[2]);
 
       end else if (op == "END") begin
+        number[1] = missing_count(64'h7FFF_FFFF_FFFF_FFFF, text);
+        if (number[1] != 0) begin
+          fail($sformatf("%0d expected frames never received:%s", number[1], text));
+        end
         finish_run();
         return;
       end else begin
@@ -803,10 +901,14 @@ module sangay_tb;
     logic [31:0] cycles;
     real         bytes;
     real         capacity;
+
+    // The interface's throughput figures: one recovery decision every two
+    // cycles, one release check every cycle, and a buffer read of five
+    // cycles without contention, seven at most
     if (kind == "elim") begin
       reg_read(16'h000C, data);
-      if (data[15:0] == 16'hFFFF || data[15:0] == 16'h0) begin
-        fail($sformatf("PERF_ELIM holds %08x, no gap measured", data));
+      if (data[15:0] != 16'd2) begin
+        fail($sformatf("PERF_ELIM holds %08x, the smallest gap is not 2 cycles", data));
       end
       $display("FIGURE elim_cycles_per_frame %0d", data[15:0]);
     end else if (kind == "elig") begin
@@ -815,12 +917,15 @@ module sangay_tb;
       if (checks == 0) begin
         fail("PERF_ELIG_CHECKS counted no check");
       end else begin
+        if (cycles > checks + checks / 20 + 1 || cycles + 1 < checks) begin
+          fail($sformatf("%0d cycles with a candidate pending for %0d checks", cycles, checks));
+        end
         $display("FIGURE elig_cycles_per_check %0.3f", real'(cycles) / real'(checks));
       end
     end else if (kind == "readmax") begin
       reg_read(16'h000F, data);
-      if (data[7:0] == 8'h0) begin
-        fail("PERF_READ_MAX measured no read");
+      if (data[7:0] < 8'd5 || data[7:0] > 8'd7) begin
+        fail($sformatf("PERF_READ_MAX reads %0d, expected 5 to 7 without contention", data[7:0]));
       end
       $display("FIGURE buffer_read_max_cycles %0d", data[7:0]);
     end else if (kind == "throughput") begin
@@ -836,6 +941,10 @@ module sangay_tb;
         end
       end
       capacity = real'(NUM_PORTS) * real'(span) / 80.0;
+      if (bytes < 0.97 * capacity) begin
+        fail($sformatf("output %0.0f wire bytes, below 97%% of the %0.0f the inputs carried",
+                       bytes, capacity));
+      end
       $display("FIGURE workload_line_rate_pct %0.1f", 100.0 * bytes / capacity);
     end else begin
       fail({"unknown figure ", kind});

@@ -13,7 +13,11 @@ module spi_master (
 
   localparam realtime HALF_PERIOD = 25.0;
   localparam realtime CS_LAG_MIN  = 5.0;
-  localparam realtime GAP         = 2000.0;
+  // Transfers follow each other after a short gap, and each one ends at its
+  // busy bit, without a request, when busy reads 1, as the interface allows
+  // in place of a 2 us spacing. The longest request takes under 50 cycles,
+  // so busy reads 0 after this gap unless the chip is late.
+  localparam realtime GAP         = 700.0;
   localparam int      BITS        = 56;
 
   // Raised at the last rising edge of each transfer
@@ -49,9 +53,17 @@ module spi_master (
     #(lead);
 
     // Sample on rising edges, change on falling edges
+    shift_in = '0;
     for (int index = 0; index < BITS; index++) begin
       spi_sck = 1'b1;
       shift_in[55 - index] = spi_miso;
+      if (index == 1 && spi_miso === 1'b1) begin
+        #(HALF_PERIOD);
+        spi_sck = 1'b0;
+        #(CS_LAG_MIN);
+        spi_cs_n = 1'b1;
+        break;
+      end
       if (index == BITS - 1) begin
         last_edge_time = $realtime;
         -> last_edge;
@@ -76,6 +88,27 @@ module spi_master (
     spi_mosi = 1'b0;
     status = shift_in[55:48];
     rdata  = shift_in[31:0];
+    #(GAP);
+  endtask
+
+  // A transfer that chip select ends after the given number of rising
+  // edges, which must make no request
+  task automatic cut(input logic [7:0] command, input logic [15:0] address,
+                     input logic [31:0] wdata, input int edges);
+    logic [55:0] shift_out;
+    shift_out = {command, address, wdata};
+    spi_cs_n = 1'b0;
+    spi_mosi = shift_out[55];
+    #(HALF_PERIOD);
+    for (int index = 0; index < edges; index++) begin
+      spi_sck = 1'b1;
+      #(HALF_PERIOD);
+      spi_sck  = 1'b0;
+      spi_mosi = shift_out[54 - index];
+      #(HALF_PERIOD);
+    end
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
     #(GAP);
   endtask
 
