@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 001: first synthesis and placement
-=====================================
+======================================
 
 1 What was run
 ==============
