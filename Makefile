@@ -75,7 +75,7 @@ image: place
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/ci/bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/ci/bench
 
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(LAYOUT)/place.def

@@ -11,4 +11,5 @@ Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
 001    b903b7f   place    -17.44  -27,457   -0.35      0         n/a    2.18        001_trial_placement.rst
 002    5927e26   place    -2.99   -404      -0.42      4         n/a    1.99        002_timing_pass_placement.rst
+003    f536d96   mutants  --      --        --         --        --     --          003_first_mutant_run.rst
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
