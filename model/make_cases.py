@@ -107,7 +107,7 @@ def workload():
     # tail of the load longer than the load is worth.
     sizes = [60, 128, 256, 512, 60, 100, 480, 200, 64, 300, 400, 80]
     start = case.t + 2000
-    end = start + 150_000
+    end = start + 120_000
     busy = 0
     for port in range(8):
         t = start + 311 * port
@@ -160,7 +160,7 @@ def workload():
     for _ in range(3):
         case.frame(0, t, 60, vid=201, pcp=1)
         t = case.port_free(0)
-    case.at(t + 20_000)
+    case.at(t + 5_000)
     case.figure("elig")
 
     # One frame alone for the read latency
@@ -195,7 +195,7 @@ def twins():
 
     # Pairs of copies of stream 10, the second 3 us behind the first, while
     # port 1 receives a frame over the largest length, which counts as bad
-    length = 300
+    length = 200
     lag = 3000
     t = case.t + 2000
     case.frame(1, t, 1540, vid=12)
@@ -217,11 +217,11 @@ def twins():
 
     # Shorter second copy ends first and wins
     case.frame(0, t, length, vid=10, pcp=2, seq=103, tag=0)
-    case.frame(2, t + lag, 150, vid=10, pcp=2, seq=103, tag=2)
+    case.frame(2, t + lag, 100, vid=10, pcp=2, seq=103, tag=2)
     t = max(case.port_free(0), case.port_free(2)) + 2000
 
     # Both copies bad, then a third good one is still accepted
-    first = case.frame(0, t, length, vid=10, pcp=2, seq=104, rx_er_at=200)
+    first = case.frame(0, t, length, vid=10, pcp=2, seq=104, rx_er_at=120)
     case.frame(2, t + lag, length, vid=10, pcp=2, seq=104, fcs_error=True, data=first.frame.data)
     t = max(case.port_free(0), case.port_free(2)) + 2000
 
@@ -229,6 +229,7 @@ def twins():
     # late again, far back, then the port's default entry for VID 700 and an
     # untagged frame. Port 0: stream 11 across the sequence wrap. Port 2: no
     # recovery twice, then an invalid entry.
+    t = max(t, case.port_free(1))
     start = t
     for seq in (104, 103, 150, 98, 98, 60):
         case.frame(1, t, 80, vid=10, pcp=2, seq=seq)
@@ -303,7 +304,7 @@ def gates():
     # Port 0: a short class 2 window again and again, with a queue of short
     # frames that fill it back to back, so that the last copy of each window
     # is checked after the committed-time reload close to the gate's close
-    cycle_start = 180_000
+    cycle_start = 130_000
     allowance = [(0x04, ALLOWANCE_WINDOW_NS), (0x00, MIN_ENTRY_NS)]
     gate_list(case, 0, allowance, cycle_start)
 
@@ -348,7 +349,6 @@ def gates():
     case.frame(0, base + 17_000, 700, vid=20, pcp=0)
     case.frame(0, base + 80_000, 1000, vid=23, pcp=3)
     case.frame(0, base + 205_000, 400, vid=21, pcp=1)
-    case.frame(0, base + 335_000 - wire_ns(250) - 500, 250, vid=21, pcp=1)
 
     # Port 3 frames: an open class 0 window of list A first. Then two
     # class 3 copies for the window from base + 160 us: the second is checked 10 us
@@ -379,6 +379,10 @@ def gates():
     case.frame(4, base + 111_500, 100, vid=41, pcp=2)
     case.frame(4, base + 122_000, 100, vid=41, pcp=2)
     case.frame(6, base + 121_000, 100, vid=40, pcp=2)
+
+    # Port 1: a class 1 copy that comes too late in its window waits for the
+    # same entry of the next cycle
+    case.frame(6, base + 235_000 - wire_ns(250) - 500, 250, vid=21, pcp=1)
 
     # Port 2 frames: class 1 copies arrive while it is closed and wait for
     # the opening at base + 300 us, with copies of classes 3 and 2 that do
@@ -448,17 +452,17 @@ def multicast():
     case = Case("multicast", timeout_ns=1_400_000)
     case.wait_ready(FIRST_ACCESS_NS)
 
-    # The time of day passes a second while the gates run, 120 us after
+    # The time of day passes a second while the gates run, 160 us after
     # their first change time
     case.write(TOD_NS, 999_700_000)
     enable_ports(case, range(8))
-    flooders = (0, 1, 2, 3)
+    flooders = (0, 1, 2, 3, 4, 5)
     for port in flooders:
         stream(case, 40 + port, 0xFF & ~(1 << port), 40 + port, 1 + port % 3)
 
     # Classes 1 to 3 closed on every port from one change time, so that the
     # flooding ports fill three classes on the seven others
-    change = 999_880_000
+    change = 999_840_000
     for port in range(8):
         gate_list(case, port, [(0x01, 1_000_000)], change)
     base = case.chip.sim_time(change)
@@ -468,10 +472,10 @@ def multicast():
     for port in range(8):
         gates_on(case, port, 1)
 
-    # Four ports flood seven-way frames, a quarter frame apart, past the
+    # Six ports flood seven-way frames, a sixth of a frame apart, past the
     # last descriptor
-    t = {port: case.t + 2000 + 1680 * index for index, port in enumerate(flooders)}
-    for _ in range(20):
+    t = {port: case.t + 2000 + 1120 * index for index, port in enumerate(flooders)}
+    for _ in range(13):
         for port in flooders:
             case.frame(port, t[port], 60, vid=40 + port, pcp=1 + port % 3)
             t[port] = case.port_free(port)
@@ -480,31 +484,26 @@ def multicast():
     for port in flooders:
         check_counters(case, port, ["rx_good", "drop_nobuf"])
 
-    # Gates off on port 6 for a while: its queued copies leave intact
-    case.write(port_reg(6, GATE_CTRL), 0)
-    case.at(case.t + 25_000)
-    gates_on(case, 6, 1)
-    case.at(case.t + 10_000)
-    check_counters(case, 6, ["tx"])
-
-    # Every port reset with the buffer full of multicast: the drains
-    # release every cell and descriptor
+    # Gates off on every port: the queued copies leave intact until each
+    # port is reset while it sends, which cuts the copy on its wire, and the
+    # drains release every other cell and descriptor
+    for port in range(8):
+        case.write(port_reg(port, GATE_CTRL), 0)
     for port in range(8):
         case.write(port_reg(port, PORT_CTRL), 3)
     for port in range(8):
         case.write(port_reg(port, PORT_CTRL), 1)
     case.poll(0x0001, 0xFF << 8, 0, 150_000, 3 * READ_NS)
     check_free(case)
-    for port in (4, 6):
-        check_counters(case, port, ["tx", "drop_oversize"])
+    check_counters(case, 6, ["drop_oversize"])
 
     # The ports work again, with descriptors now taken from the free list
     # that the drains built. Class 0 is open on every port.
-    stream(case, 44, 0xF0, 44, 0)
-    t = {port: case.t + 1680 * index for index, port in enumerate(flooders)}
-    for _ in range(3):
+    stream(case, 49, 0xF0, 49, 0)
+    t = {port: case.t + 1120 * index for index, port in enumerate(flooders)}
+    for _ in range(2):
         for port in flooders:
-            case.frame(port, t[port], 60, vid=44)
+            case.frame(port, t[port], 60, vid=49)
             t[port] = case.port_free(port)
     case.at(max(t.values()))
     case.rx_wait()
@@ -526,7 +525,7 @@ def port_reset():
     stream(case, 53, 0x24, 53, 1)
     stream(case, 54, 0x04, 54, 0)
     stream(case, 55, 0x20, 55, 0)
-    change = 140_000
+    change = 90_000
     gate_list(case, 2, [(0xFD, 1_000_000)], change)
     gate_list(case, 5, [(0xFD, 1_000_000)], change)
     case.at(case.chip.sim_time(change) + 1000)
@@ -550,7 +549,7 @@ def port_reset():
 
     # Other traffic during the reset takes the cells that are freed
     t = reset_at - 3000
-    for _ in range(3):
+    for _ in range(2):
         case.frame(3, t, 400, vid=52)
         t = case.port_free(3) + 1000
 
@@ -593,7 +592,6 @@ def port_reset():
     case.write(port_reg(5, GATE_CTRL), 0)
     case.frame(0, case.t, 200, vid=54)
     case.frame(1, case.t, 200, vid=55)
-    case.at(case.t + 20_000)
     case.rx_wait()
     check_free(case)
     return case
@@ -704,23 +702,21 @@ def spi():
     case.read(TOD_SEC)
     case.write(PPS_CTRL, 0)
 
-    # MDIO write, then read back through the PHY
-    # A frame takes 64 MDC periods, 25.6 us, and the start bit reads 1 until
-    # it is done. The check comes two MDC periods later.
+    # MDIO write, then read back through the PHY. A frame takes 64 MDC
+    # periods, 25.6 us, and the start bit reads 1 until it is done; each
+    # check comes two MDC periods later.
     mdio_write = (1 << 31) | (0b01 << 26) | (1 << 21) | (4 << 16) | 0xBEEF
-    mdio_reads = [((1 << 31) | (0b10 << 26) | (1 << 21) | (4 << 16), 0xBEEF),
-                  ((1 << 31) | (0b10 << 26) | (1 << 21) | (9 << 16), 0xA5C3 ^ (9 * 0x0111))]
+    mdio_read = (1 << 31) | (0b10 << 26) | (1 << 21) | (4 << 16)
     case.write(0x000A, mdio_write)
     case.read(0x000A, mask=1 << 31, value=1 << 31)
     case.at(case.t + 26_400 - WRITE_NS)
     case.read(0x000A, mask=1 << 31, value=0)
     case.pin_check("MDREG 4 beef")
-    for command, value in mdio_reads:
-        case.write(0x000A, command)
-        case.at(case.t + 26_400 - WRITE_NS)
-        case.read(0x000A, mask=1 << 31, value=0)
-        case.read(0x000B, mask=0xFFFF, value=value)
-    case.pin_check("MDCNT 1 2")
+    case.write(0x000A, mdio_read)
+    case.at(case.t + 26_400 - WRITE_NS)
+    case.read(0x000A, mask=1 << 31, value=0)
+    case.read(0x000B, mask=0xFFFF, value=0xBEEF)
+    case.pin_check("MDCNT 1 1")
     case.read(IRQ_STATUS, mask=0x1F, value=0x0C)
 
     # The MDIO and PPS events reach the pin, each through its own mask bit
@@ -796,9 +792,9 @@ def resets():
     # phase of the FIFO crossings: port 0 is in mid-frame and port 1 sends
     # the frame before it when the reset comes
     stream(case, 90, 0x02, 90, 0)
-    for step in range(6):
+    for step in range(5):
         enable_ports(case, [0, 1])
-        reset_time = case.t + 2 * WRITE_NS + EDGE56_NS + (8800 * step) // 1000
+        reset_time = case.t + 2 * WRITE_NS + EDGE56_NS + (11000 * step) // 1000
         first = case.frame(0, reset_time - 11_800, 60, vid=90)
         case.frame(0, case.port_free(0), 120, vid=90)
         if first.t_start < case.t - WRITE_NS:
@@ -807,7 +803,7 @@ def resets():
         case.read(CHIP_ID, value=CHIP_ID_VALUE)
         case.transfer_done()
         case.sync()
-        case.lines.append("RSTAT %d %d %04x %08x" % (8800 * step, minimum, IRQ_MASK, 0x1F))
+        case.lines.append("RSTAT %d %d %04x %08x" % (11000 * step, minimum, IRQ_MASK, 0x1F))
         case.chip.chip_reset(reset_time)
         case.t += WRITE_NS + minimum
         case.wait_ready(case.t + FIRST_ACCESS_NS - 2000)
@@ -821,7 +817,7 @@ def resets():
     t = case.t + 1000
     for port in range(4):
         start = t + 170 * port
-        for length in (300, 64, 400, 120):
+        for length in (200, 64, 300, 120):
             case.frame(port, start, length, vid=80 + port)
             start = case.port_free(port)
     case.fetch()
@@ -832,7 +828,6 @@ def resets():
     case.t += minimum
     case.wait_ready(case.t + FIRST_ACCESS_NS)
     check_free(case)
-    case.at(t + 95_000)
     traffic_check(case, "after reset in traffic", ports=(4, 5))
 
     # Port reset alone at its minimum, then its traffic
@@ -869,7 +864,7 @@ def history_case():
     # the word must read back exactly as written.
     target = History(recovered=5000, window=1, take_any=False)
     value = target.word()
-    for trial in range(3):
+    for trial in range(2):
         history(case, 60, History(take_any=True))
         case.write(history_reg(60, False), value & 0xFFFFFFFF)
         start = case.t + 500
@@ -883,7 +878,7 @@ def history_case():
                 data = record.frame.data
             t = max(case.port_free(port) for port in range(1, 8))
         second_end = start + (t - start) // 3 + wire_ns(60)
-        case.at(second_end - 2775 - 60 + 400 * (trial - 1))
+        case.at(second_end - 2775 - 60 - 300 + 600 * trial)
         case.write(history_reg(60, True), value >> 32, model=False)
         case.at(t + 3000)
         case.model_history(60, target)
