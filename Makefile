@@ -23,7 +23,7 @@ CONFIG        := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn place place-report image early eqcheck check-floorplan check-floorplan-selftest xcheck xcheck-selftest \
+.PHONY: synth floorplan pdn place cts groute route eco final gds report place-report image early eqcheck check-floorplan check-floorplan-selftest xcheck xcheck-selftest \
         bench ci signoff
 
 # ----------------------------------------------------------------------------
@@ -59,11 +59,55 @@ place: $(LAYOUT)/place.odb
 $(LAYOUT)/place.odb: $(LAYOUT)/pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
 	$(call when_changed,place,$(call layout,place,$<),$(TOP))
 
-# Timing of one mode and congestion of the placed design, for reading
-MODE ?= func
-place-report: place
-	@$(call layout,report,$(LAYOUT)/place.odb,$(MODE))
+REPAIR_COMMON := $(FLOW_COMMON) flow/repair_settings.tcl
+
+cts: $(LAYOUT)/cts.odb
+$(LAYOUT)/cts.odb: $(LAYOUT)/place.odb $(REPAIR_COMMON) flow/cts.tcl
+	$(call when_changed,cts,$(call layout,cts,$<),$(TOP))
+
+groute: $(LAYOUT)/groute.odb
+$(LAYOUT)/groute.odb: $(LAYOUT)/cts.odb $(REPAIR_COMMON) flow/groute.tcl
+	$(call when_changed,groute,$(call layout,groute,$<),$(TOP))
+
+route: $(LAYOUT)/route.odb
+$(LAYOUT)/route.odb: $(LAYOUT)/groute.odb $(REPAIR_COMMON) flow/route.tcl
+	$(call when_changed,route,$(call layout,route,$<),$(TOP))
+
+# The last violations are repaired on the routed database
+eco: $(LAYOUT)/eco.odb
+$(LAYOUT)/eco.odb: $(LAYOUT)/route.odb $(REPAIR_COMMON) tools/eco.tcl
+	$(call when_changed,eco,$(call routed_repair,$<),$(TOP))
+
+final: $(LAYOUT)/final.odb
+$(LAYOUT)/final.odb: $(LAYOUT)/eco.odb $(REPAIR_COMMON) flow/final.tcl
+	$(call when_changed,final,$(call layout,final,$<),$(TOP))
+
+# Seal ring of the kit's own generator, as large as the die
+KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+$(LAYOUT)/sealring.gds: $(LAYOUT)/final.odb
+	read width height < $(LAYOUT)/die.txt && \
+	env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz \
+	    -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$$width -rd height=$$height \
+	    -rd output=$@ > $(LAYOUT)/sealring.log 2>&1 || { tail $(LAYOUT)/sealring.log; exit 1; }
+
+gds: $(LAYOUT)/final.gds
+$(LAYOUT)/unfilled.gds: $(LAYOUT)/final.odb $(LAYOUT)/sealring.gds $(FLOW_COMMON) tools/gds.tcl
+	$(call when_changed,stream,$(call stream,$<,$(LAYOUT)/sealring.gds,$@),$(TOP))
+
+# Density fill of the kit's fill rules, drawn outside the cells
+$(LAYOUT)/final.gds: $(LAYOUT)/unfilled.gds scripts/fill.py
+	$(call when_changed,fill,$(PYTHON_EXE) scripts/fill.py --input $< --output $@ \
+	    --report $(LAYOUT)/fill.txt > $(LAYOUT)/fill.log 2>&1 || { tail $(LAYOUT)/fill.log; exit 1; }),$(TOP))
+
+# Timing of one mode and stage, and the congestion of a placed one, for reading
+MODE  ?= func
+STAGE ?= place
+report: $(LAYOUT)/$(STAGE).odb
+	@$(call layout,report,$(LAYOUT)/$(STAGE).odb,$(MODE))
 	@grep '^report:' $(LAYOUT)/report.log
+
+place-report: place
+	@$(MAKE) --no-print-directory report STAGE=place
 
 # Picture of the placed design
 image: place
@@ -110,7 +154,7 @@ check-floorplan-selftest: place
 # ----------------------------------------------------------------------------
 
 CI_STEPS := bench xcheck xcheck-selftest synth floorplan pdn place eqcheck early check-floorplan \
-            check-floorplan-selftest
+            check-floorplan-selftest scan-sim scan-sim-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -129,7 +173,8 @@ ci:
 # The protocol models' own rules
 -include models/model.mk
 
-# Runs what exists of the sign-off; clock tree, routing and GDS are not yet
-# in the flow, so this cannot pass.
-signoff: place
+# The whole chip from a clean checkout to GDS, the project's own checks on
+# the final layout, and the sign-off
+signoff: gds
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(LAYOUT)/final.v
 	signoff run $(CONFIG) -j $(THREADS)

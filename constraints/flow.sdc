@@ -15,6 +15,17 @@ set test_inputs [get_ports {test_mode scan_en}]
 set_input_delay -clock clk_core -max 2.0 $test_inputs
 set_input_delay -clock clk_core -min 0.0 $test_inputs
 
+# test_mode is set with the clocks stopped and held through a whole test,
+# and both sign-off modes hold it constant. Its paths through the scan output
+# multiplexers to the RMII outputs would otherwise take the crossing bound.
+set_false_path -from [get_ports test_mode] -to [all_outputs]
+
+# clk_core reaches the RMII outputs only in test mode, through the scan
+# output multiplexers and the clock muxes. The shift mode times those paths
+# against the tester, with 30 ns to spare; here they would take the bound
+# of a crossing from clk_core to ref_clk.
+set_false_path -from [get_clocks clk_core] -to $rmii_outputs
+
 # ----------------------------------------------------------------------------
 # Clock muxes
 # ----------------------------------------------------------------------------

@@ -10,20 +10,44 @@ read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 
+set stage   [file rootname [file tail $::env(FLOW_INPUT_DB)]]
+
 # ----------------------------------------------------------------------------
 # Timing, slow corner for setup and fast for hold
 # ----------------------------------------------------------------------------
 
 # The placed design is not yet repaired: buffer the wide nets here, in memory
-# only, so that the paths show logic and wire rather than fanout.
-estimate_parasitics -placement
-repair_design
-estimate_parasitics -placement
+# only, so that the paths show logic and wire rather than fanout. Behind the
+# tree the clocks are propagated, and routed stages read their wires.
+switch $stage {
+    place {
+        set wires "ideal clocks, buffered wide nets"
+        estimate_parasitics -placement
+        repair_design
+        estimate_parasitics -placement
+    }
+    cts {
+        set wires "propagated clocks, placement estimate"
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+    }
+    route - eco {
+        set wires "propagated clocks, extracted wires"
+        set_propagated_clock [all_clocks]
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    }
+    default {
+        set wires "propagated clocks, global routes"
+        set_propagated_clock [all_clocks]
+        global_route -allow_congestion
+        estimate_parasitics -global_routing
+    }
+}
 
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} \
-    -digits 3 > $reports/timing_${mode}_setup.rpt
+    -digits 3 > $reports/timing_${stage}_${mode}_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 \
-    > $reports/timing_${mode}_hold.rpt
+    > $reports/timing_${stage}_${mode}_hold.rpt
 
 # ----------------------------------------------------------------------------
 # Setup by path group
@@ -71,7 +95,7 @@ proc logic_depth {end} {
     return $depth
 }
 
-puts [format "report: %s setup at the slow corner, ideal clocks, buffered wide nets" $mode]
+puts [format "report: %s %s setup at the slow corner, %s" $stage $mode $wires]
 puts [format "report: %-20s %9s %11s %9s" group "WNS ns" "TNS ns" failing]
 set worst_setup 1e9
 foreach {group title} $group_titles {
@@ -125,4 +149,6 @@ dict for {register entry} $registers {
 # Congestion
 # ----------------------------------------------------------------------------
 
-global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_$mode.rpt
+if {$stage in {place cts}} {
+    global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_${stage}_$mode.rpt
+}

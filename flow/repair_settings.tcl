@@ -1,0 +1,59 @@
+# ============================================================================
+# repair_settings.tcl   Clock tree, repair and routing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+# Pads, the hold-keeper and the clock gates are never used for repair; the
+# clock gates stand only where the RTL puts them.
+set repair_dont_use       {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
+                           sg13g2_antennanp}
+
+proc limit_repair_cells {} {
+    foreach pattern $::repair_dont_use {
+        set_dont_use [get_lib_cells */$pattern]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer     sg13g2_buf_16
+set clock_cluster_size    8
+set clock_max_skew        0.30
+
+# ----------------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------------
+
+# Setup reads worse at global routing than behind the tree, and hold into
+# the SRAMs needs a margin at the fast corner.
+set setup_margin          0.20
+set hold_margin           0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks held back in global routing. Metal2 carries
+# the cell pins, so it is held back most.
+set layer_adjustments {
+    Metal2  0.65
+    Metal3  0.50
+    Metal4  0.15
+    Metal5  0.15
+}
+
+set filler_cells          {sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+set eco_rounds            3
+set eco_setup_margin      0.05
+set eco_hold_margin       0.10
