@@ -1,0 +1,30 @@
+# ============================================================================
+# eco.tcl   Timing and limit repair on the routed layout
+# ============================================================================
+
+# Run by laypnr from the project's root as the stage after detailed routing.
+# Each round repairs on extracted wires, routes the changed nets again and
+# is taken back if it made things worse.
+source flow/setup.tcl
+source flow/repair_settings.tcl
+read_stage
+limit_repair_cells
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -]
+
+set reports $::env(FLOW_RESULTS)
+set rules   $platform/rcx_patterns.rules
+
+# The RMII output pads stay over their own slew limit at the 10 pF board
+# load, which no repair can mend, so limits are left to the earlier stages:
+# repairing them here stops the router with an internal error.
+repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin \
+    -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules] -skip_design
+set left [finish_route]
+puts "eco: $left routing violations left"
+
+extract_parasitics -ext_model_file $rules
+puts [format "eco: setup WNS %.3f ns at the slow corner, hold WNS %.3f ns at the fast corner" \
+          [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+
+write_stage eco
