@@ -9,7 +9,8 @@ The plan of Sangay-TSN, which the Sangay-TSN specification now holds, was review
 before any design work against the requirements alone, by working concrete cases through
 it and recomputing its budgets. The plan was then fixed, and the fixed plan was reviewed
 again. Rows 1 to 19 hold the first review (serious 1 to 9, minor 10 to 15, and four
-points raised and not changed), and rows 20 to 25 the second.
+points raised and not changed), and rows 20 to 25 the second. Row 26 is a fault of the
+specification that a testbench run found later.
 
 The table below gives each failing case, its severity, the fix or the reason for none,
 and what covers it. Testbench runs are named by their ``+test`` value in
@@ -207,3 +208,13 @@ of the Sangay-TSN specification, section 15.
      - The hardware holds each port in reset until its own drain is done. Software waits
        for ``drain_busy`` to clear, and its minimum pulse is 1 us.
      - port_reset, resets
+   * - 26
+     - One gate entry of port 2 opens two classes together, with a 300-byte copy queued in
+       the higher and a 250-byte copy in the lower, both fitting. The higher class reports
+       closed until its lookahead is done, so its first check counted as failed and the
+       lower class's copy went first, 22 us ahead of the higher one.
+     - Minor
+     - A check that finds its class reported closed is not a failed check, and a lower
+       class chosen behind it waits. The Sangay-TSN specification, section 7.3, states
+       the rule.
+     - none yet (the gates run opens the two classes in separate entries)

@@ -141,13 +141,14 @@ The other signal pins are listed below.
      - out
      - ``sg13g2_IOPadOut4mA``
      - West
-     - 2.5 MHz (``clk_core``/40), registered, low when idle
+     - 2.5 MHz (``clk_core``/40), registered. Low while ``rst_n`` is low, then
+       running without pause
    * - ``mdio``
      - in-out
      - ``sg13g2_IOPadInOut4mA``
      - West
-     - Driven from the falling edge of ``mdc``. Sampled one cycle before ``mdc`` rises.
-       Needs a board pull-up.
+     - Driven from the falling edge of ``mdc``. Sampled two cycles before ``mdc``
+       rises. Needs a board pull-up.
    * - ``irq``
      - out
      - ``sg13g2_IOPadOut4mA``
@@ -236,13 +237,17 @@ was bad.
 
 A frame accepted at its end gets one copy in the queue of (port, class) on each port of
 its final mask. Each queue sends in the order in which its copies were linked. A copy is
-released only when its class's gate is open and its whole transmission (length + 24
-bytes of FCS, preamble and gap, at 80 ns a byte) ends before that gate closes. The
-candidate of a port is its highest class that is open and not empty. After a failed check
-of a class, the port's next candidate is the highest open non-empty class below it, so a
-class whose head copy doesn't fit never holds back a lower class whose copy fits. A head copy longer than
-MAX_SDU of its port and class is not sent. With GATE_CTRL bit 0 at 0 every gate of the
-port is open and never closes.
+released only when its class's gate is open and its whole transmission (length + 24 bytes
+of FCS, preamble and gap, at 80 ns a byte) ends before that gate closes. The candidate of
+a port is its highest class that is open and not empty. After a failed check of a class,
+the port's next candidate is the highest open non-empty class below it, so a class whose
+head copy doesn't fit never holds back a lower class whose copy fits. A check fails only
+when the class is found open and its copy does not fit. A class found closed at its
+check, as it is for a short time after its gate opens while the chip looks ahead for its
+next close, is not a failed check, and a lower class of the port waits for it. When one
+gate entry opens several classes, the highest of them is therefore sent first if its copy
+fits. A head copy longer than MAX_SDU of its port and class is not sent. With GATE_CTRL
+bit 0 at 0 every gate of the port is open and never closes.
 
 3.5 Outcomes and counters
 -------------------------
@@ -567,7 +572,8 @@ status follows it. Bit 8+p (drain_busy[p]) is 1 while port p's drain
 runs (section 7.2).
 
 IRQ_STATUS and IRQ_MASK share the bits below. An event sets its IRQ_STATUS bit whatever
-the mask. ``irq`` is the registered OR of IRQ_STATUS and IRQ_MASK, bit by bit.
+the mask. ``irq`` is registered, and it is 1 when any bit is set in both IRQ_STATUS and
+IRQ_MASK.
 
 =====  =========================================================================
 Bit    Event
@@ -725,14 +731,14 @@ monitors.
 
 ``rst_n`` low for at least 100 ns resets the whole chip. While it is low, and until the
 buffer initialisation is done, no frame is received or sent, ``rmiiN_tx_en``,
-``rmiiN_txd``, ``irq``, ``pps_out`` and ``mdc`` are low, ``mdio`` is released, and the
-SPI reports ready = 0 and ignores writes. The chip is ready within 6 us after
-``rst_n`` rises, and a transaction that starts after that reports ready = 1 from the
-second transaction after the reset on. Every register then holds its reset value, every port is disabled, every queue is
-empty and all 512 cells and descriptors are free. A chip reset during an SPI transaction
-ends it without a request. After any reset a MAC ignores its receive pins until
-``rmiiN_crs_dv`` has been low, so a frame in progress when the reset ends is not
-received.
+``rmiiN_txd``, ``irq`` and ``pps_out`` are low, ``mdio`` is released, and the SPI reports
+ready = 0 and ignores writes. ``mdc`` is low while ``rst_n`` is low and runs from its
+release on. The chip is ready within 6 us after ``rst_n`` rises, and a transaction that
+starts after that reports ready = 1 from the second transaction after the reset on. Every
+register then holds its reset value, every port is disabled, every queue is empty and all
+512 cells and descriptors are free. A chip reset during an SPI transaction ends it
+without a request. After any reset a MAC ignores its receive pins until ``rmiiN_crs_dv``
+has been low, so a frame in progress when the reset ends is not received.
 
 7.2 Port reset
 --------------
@@ -825,5 +831,6 @@ occur, and the result is always that of the requests applied one after the other
      - A frame whose copy is linked while the drain runs is drained. A frame that ends
        after the drain is done and the bit is clear is sent.
    * - A write of TOD_NS or TOD_SEC and running gates
-     - Not allowed while any port has its gates enabled. A TOD_ADJUST step lengthens or
-       shortens the current gate entry of every port by the step.
+     - Not allowed while any port has its gates enabled. A step of TOD_NS by the PPS
+       discipline or by TOD_ADJUST lengthens or shortens the current gate entry of every
+       port by the step.

@@ -13,13 +13,14 @@ their traffic class is open and the frame fits before the gate closes. Redundant
 of a frame that arrive on two ports of a ring are reduced to one without software help.
 
 The logic top is ``sangay_core``, and ``sangay_chip`` adds the pad ring. The chip is laid
-out and signed off flat as one level. At about 32,000 cells a flat layout takes minutes,
-flat timing is the required sign-off, and the ports lie on all four sides, so a hardened
-partition would add abstract views and budgets without saving run time.
+out and signed off flat as one level. At its size (section 14) a flat placement takes
+minutes, flat timing is the required sign-off, and the ports lie on all four sides, so a
+hardened partition would add abstract views and budgets without saving run time.
 
 The number of traffic classes per port, ``NUM_TC``, is the parameter that moves the size
-most. It is planned at 8, and any value from 4 to 8 is accepted. Class ``NUM_TC``-1 has
-the highest priority. The main figures are listed below.
+most. It was planned at 8, any value from 4 to 8 is accepted, and the chip is built
+with 4 (section 14). Class ``NUM_TC``-1 has the highest priority. The main figures are
+listed below.
 
 =================================  =============================================
 Item                               Value
@@ -30,8 +31,8 @@ Frame buffer                       512 cells of 64 bytes in four 1024 x 64 banks
 Streams                            512 stream table entries, 512 history words
 Copy descriptors                   512
 Gate control lists                 2 per port, 64 entries each
-Traffic classes per port           ``NUM_TC``, 4 to 8 (8 planned)
-Standard cells                     about 32,000 (section 14)
+Traffic classes per port           ``NUM_TC`` = 4 (4 to 8 accepted)
+Standard cells                     about 82,000 logic cells (section 14)
 SRAM macros                        9
 Package                            88-lead QFN, 84 pads bonded
 =================================  =============================================
@@ -124,16 +125,18 @@ behind the wrappers ``sync_cell``, ``reset_sync``, ``clock_gate``, ``clock_mux``
 -----------
 
 Only byte streams (about 12 wires each way) travel between a MAC and the central spine.
-``port_ingress`` forms the 64-bit words in the spine. It parses the destination, source,
-VLAN tag (TPID 0x8100) and redundancy tag (EtherType 0xF1C1 with a 16-bit sequence
-number), and sends a header request to ``classifier``, which serves the ports in round
-robin. ``classifier`` reads the stream table at the VLAN ID. A frame that is untagged or
-has a VLAN ID of 512 or above uses its port's default entry instead. ``classifier`` then
-reserves one copy descriptor for each port of the egress mask other than the ingress
-port (section 6.1) and asks ``seq_recovery`` for the header pass (section 5). A rejected
-frame is discarded before any cell is taken. An accepted frame is written cell by cell
-through the crossbar with cells taken from ``buffer_manager``, and each cell's reference
-count is set to the number of descriptors reserved.
+``port_ingress`` forms the 64-bit words in the spine. It registers each byte from the MAC
+before it parses it, and so takes at most one byte every two cycles, four times the line
+rate. It parses the destination, source, VLAN tag (TPID 0x8100) and redundancy tag
+(EtherType 0xF1C1 with a 16-bit sequence number), and sends a header request to
+``classifier``, which serves the ports in round robin. ``classifier`` reads the stream
+table at the VLAN ID. A frame that is untagged or has a VLAN ID of 512 or above uses its
+port's default entry instead. ``classifier`` then reserves one copy descriptor for each
+port of the egress mask other than the ingress port (section 6.1) and asks
+``seq_recovery`` for the header pass (section 5). A rejected frame is discarded before
+any cell is taken. An accepted frame is written cell by cell through the crossbar with
+cells taken from ``buffer_manager``, and each cell's reference count is set to the number
+of descriptors reserved.
 
 A frame is final only at its end. A good frame asks ``seq_recovery`` for the end-of-frame
 pass, and when that accepts it, ``queue_manager`` links one copy into the queue of each
@@ -348,6 +351,12 @@ three cycles, and, as in the fixed-delay properties of that paper (section 3.2),
 asserted in the crossbar and in the testbench. ``csr_block`` keeps the largest request-to-staging latency seen
 (register PERF_READ_MAX).
 
+The crossbar's ready to each port is taken from its request registers, so that no port
+sees a grant in the cycle in which it is made. A writing port therefore hands over at
+most one word every two cycles. A reading port has a spare register behind its request
+register, so that back-to-back reads are taken one cycle apart and keep the latency of
+five cycles.
+
 4.2 History pipeline
 --------------------
 
@@ -531,12 +540,14 @@ through the update stage.
 
 ``classifier`` reserves one descriptor for each port of the mask (the entry's mask
 without the ingress port and without ports that are disabled or in reset) by count.
-``queue_manager`` keeps the count of free, unreserved descriptors. When the count is
-below the number needed, the highest-numbered ports leave the mask until it fits, and
-the frame is counted once on its ingress port. A frame left with an empty mask is dropped before storage
-and counted. Any drop after the header returns the reservation. A good frame therefore
-always finds its descriptors at its end, and 512 descriptors never run out under
-multicast.
+``queue_manager`` keeps the count of free, unreserved descriptors. A reservation is taken
+from the count at the next edge, and a descriptor or reservation that is given back is
+added to it one cycle late, so the count is never above the free list. When the count is
+below the number needed, the highest-numbered ports leave the mask until it fits, and the
+frame is counted once on its ingress port. A frame left with an empty mask is dropped
+before storage and counted. Any drop after the header returns the reservation. A good
+frame therefore always finds its descriptors at its end, and 512 descriptors never run
+out under multicast.
 
 6.2 Cells
 ---------
@@ -613,6 +624,13 @@ it does not close within the horizon. While the lookahead for a newly opened cla
 done, that class reports closed. With the gates disabled every class is open with
 TIME_MAX.
 
+The time of day reaches the engines from ``tod_clock`` as ``tod_time``, whose bits
+[29:0] hold the TOD_NS value of the next cycle and whose bit 31 is set for one cycle
+after TOD_NS has taken a step other than its 10 ns. Such a step is a write of TOD_NS or a
+PPS correction, which is made at every ``pps_in`` edge while the discipline is enabled
+and at the edge that applies a TOD_ADJUST value. An engine registers ``tod_time``, so it
+works on TOD_NS itself and sees a step one cycle late.
+
 The horizon is derived from the largest release check. A port holds at most two
 released copies, so a check can ask for the rest of one frame already committed and a
 whole frame of its own. The longest frame on the wire is 1,532 + 4 + 8 + 12 = 1,556 byte
@@ -656,6 +674,21 @@ copy fits from being sent. In cycle k the candidate is released when
 with tx_time(length) = (length + 4 + 8 + 12) x 8 cycles, which counts the FCS, the
 preamble and the gap. The release adds tx_time to the port's committed time in the same
 cycle. The committed time counts down by one each cycle and stops at zero.
+
+A check fails when its class is reported open and only the fit holds the copy back. A
+check that finds its class reported closed is not a failed check and moves no class skip.
+This is the case for a class whose gate closes while it is chosen, since the choice sees
+the gates one cycle late, and for a class whose gate has just opened and whose lookahead
+is not yet done (section 7.1). A lower class of the same port that was chosen behind such
+a check waits, because its choice assumed that the higher class would be released, and
+the port's next choice starts again from its highest open class. When one gate entry
+opens several classes together, the highest of them is therefore sent first if its copy
+fits.
+
+The choice in cycle k-1 sees the gate states, the port enable and the port reset one
+cycle late, because ``eligibility`` registers them as they arrive from across the chip.
+The check in cycle k takes the enable and the reset as they are, so no copy is released
+on a port that is disabled or in reset.
 
 7.4 Committed time reload
 -------------------------
@@ -748,9 +781,15 @@ path of each crossing is bounded to one core period (10 ns).
      - ``spi_sck`` to ``clk_core``
      - Toggle through ``sync_cell``. Command, address and data are held from the 56th
        edge and copied by the core on the synchronized toggle.
-   * - SPI acknowledge
+   * - SPI acknowledge and ready
      - ``clk_core`` to ``spi_sck``
-     - Toggle, with the read data and the ready bit held by the core
+     - Busy (the request toggle XOR the acknowledge toggle) and the ready flag
+       through ``sync_cell`` in ``spi_target``, whose second stage takes the falling
+       edge of SCK
+   * - SPI read data
+     - ``clk_core`` to ``spi_sck``
+     - Held by the core from before the acknowledge toggle. It is shifted out
+       without synchronization and is valid in a transfer that reports busy = 0.
    * - ``spi_cs_n``
      - pin to ``spi_sck``
      - Asynchronous reset of the bit counter and shift register only
@@ -762,10 +801,15 @@ path of each crossing is bounded to one core period (10 ns).
      - ``sync_cell`` in ``mdio_master``
    * - ``rst_n``
      - pin to every domain
-     - Asynchronous assertion, release through ``reset_sync`` in each domain
+     - Asynchronous assertion. Release through ``reset_sync`` in the ``clk_core``
+       and ``ref_clk`` domains, and at once in the ``spi_sck`` domain (section 8.3)
    * - Per-port reset, one per port
      - ``clk_core`` to ``ref_clk``
      - Registered in ``csr_block``, then ``reset_sync`` in the MAC
+   * - MAC running, one per port
+     - ``ref_clk`` to ``clk_core``
+     - A flop that the MAC's reset releases, through ``sync_cell``. The core side of
+       the MAC passes bytes only while it is set.
 
 8.3 Synchronizer budgets
 ------------------------
@@ -775,16 +819,21 @@ cycles after it reaches the pin. The fixed 20 ns is an offset that software remo
 the remaining 10 ns is the resolution of the time of day. A pulse must stay high for at
 least 20 ns to be seen.
 
-``mdio`` is sampled through a two-flop synchronizer one core cycle before ``mdc`` rises.
-A PHY drives its bit at most 300 ns after the previous rising edge (IEEE 802.3 clause 22),
-so the bit is sampled about 90 ns after it is valid, less the pad and board delays. The
-chip drives ``mdio`` on the falling edge of ``mdc``, 200 ns ahead of the rising edge that
-the PHY samples on.
+``mdio`` passes a two-flop synchronizer, whose first stage samples the pin two core
+cycles before ``mdc`` rises. A PHY drives its bit at most 300 ns after the previous
+rising edge (IEEE 802.3 clause 22), so the bit is sampled about 80 ns after it is valid,
+less the pad and board delays. The chip drives ``mdio`` on the falling edge of ``mdc``,
+200 ns ahead of the rising edge that the PHY samples on.
 
-``rst_n`` asserts asynchronously in every domain. Its release reaches each domain two
-edges of that domain's clock after the pin rises (20 ns for ``clk_core``, 40 ns for
-``ref_clk``), and the recovery and removal of each reset tree are timed from its
-``reset_sync``. In test mode the synchronizers are bypassed.
+``rst_n`` asserts asynchronously in every domain. Its release reaches the ``clk_core``
+and ``ref_clk`` domains two edges of their clock after the pin rises (20 ns and 40 ns),
+and the recovery and removal of each of these reset trees are timed from its
+``reset_sync``. The ``spi_sck`` domain takes ``rst_n`` from the pin without a
+synchronizer, so that no SCK edge is needed to leave reset. Its release is safe because
+SCK is low and idle while ``rst_n`` rises. A transfer starts at the earliest in the first
+core cycle after the release, and its first SCK edge follows ``spi_cs_n`` by at least
+10 ns, while the paths from the ``rst_n`` pin are bounded to 10 ns. In test mode the
+synchronizers are bypassed.
 
 8.4 Port timing budgets
 -----------------------
@@ -860,7 +909,8 @@ Each reset's minimum length is derived from what it must clear, as listed below.
        synchronizer for a full pair of edges.
      - 100 ns
    * - After ``rst_n`` rises
-     - Two edges of each clock release its domain (40 ns at most). ``buffer_manager``
+     - Two edges of ``clk_core`` and of ``ref_clk`` release their domains (40 ns at
+       most), and the ``spi_sck`` domain is released with the pin. ``buffer_manager``
        then builds the free list in 512 cycles and a few more (about 5.2 us), and the
        SPI answers not ready until it is done. The hardware holds this itself.
      - ready within 6 us
@@ -972,9 +1022,9 @@ The south band is held at 100 um. The spine and the north band take the rest of 
 height in the ratio that gives the north, spine and south bands equal utilization, by a
 count of each unit's cells that the floorplan script makes on the synthesized netlist.
 The keep-out spans the north-east 300 x 300 um of the core, and no macro reaches it. In
-run 002 (core 2,359.68 x 2,362.50 um) this gave flanks of 329.86 um, a spine of
-514.38 um and a band of 498.5 um below the gate lists. The MACs sit as follows, each in
-a placement region beside its pads.
+run 002 (core 2,411.04 x 2,411.64 um) this gave flanks of 355.54 um, a spine of 524.66 um
+and a band of 537.35 um between bank 0 and the gate lists. The MACs sit as follows, each
+in a placement region beside its pads.
 
 =====  ===========================================================
 MAC    Place
@@ -1017,7 +1067,7 @@ pad and 140 um of bond pad and seal-ring offset on each side, 2,100 + 2 x 355 = 
 
 The synthesized design holds more area than this estimate (section 14), and the flow
 computes the outline from the placed cell area of each run with the formula above. Run
-002 gave a core of 2,359.68 x 2,362.50 um and a die of 3,073 um at 52.9% utilization.
+002 gave a core of 2,411.0 x 2,411.6 um and a die of 3,122 um at 53.0% utilization.
 The outline is fixed at RTL freeze, which has not been declared yet.
 
 12 Power grid and IR budget
@@ -1079,7 +1129,7 @@ queue manager's head registers and the gate engines. ``NUM_TC`` is therefore set
 the value nearest the plan, and the planned size is corrected to the measured one. The
 wide register banks were then put behind clock gates, because the kit has no flip-flop
 with an enable and each loaded bit had cost a multiplexer. No function was removed. Run
-002 gave 78,535 logic cells and 20,009 flops at ``NUM_TC`` = 4, which lies within the
+002 gave 82,071 logic cells and 21,647 flops at ``NUM_TC`` = 4, which lies within the
 sign-off ceiling of 1.5 times the locked 64,000. The largest units at that point are
 listed below (synthesis of each unit alone).
 
