@@ -27,6 +27,15 @@ set_false_path -from [get_ports test_mode] -to [all_outputs]
 set_false_path -from [get_clocks clk_core] -to $rmii_outputs
 
 # ----------------------------------------------------------------------------
+# Tester hold window
+# ----------------------------------------------------------------------------
+
+# In scan shift the tester drives and samples pps_in, mdio and the slow
+# outputs on clk_core. Their hold is repaired against its 2 ns window here,
+# since the functional mode leaves it unchecked.
+set_output_delay -clock clk_core -min -2.0 $slow_outputs
+
+# ----------------------------------------------------------------------------
 # Clock muxes
 # ----------------------------------------------------------------------------
 

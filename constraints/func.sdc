@@ -5,6 +5,16 @@
 source constraints/func_timing.sdc
 
 # ----------------------------------------------------------------------------
+# Asynchronous pins
+# ----------------------------------------------------------------------------
+
+# pps_in and mdio come from no clock of the chip, and no board clock samples
+# the slow outputs, so neither has a hold check in this mode. The layout
+# holds them to the tester's hold window of the shift mode instead.
+set_false_path -hold -from $async_inputs
+set_false_path -hold -to $slow_outputs
+
+# ----------------------------------------------------------------------------
 # Test inputs
 # ----------------------------------------------------------------------------
 

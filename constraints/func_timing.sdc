@@ -65,7 +65,6 @@ set_input_delay 0.0 -clock clk_core $async_inputs
 
 # pps_in and mdio are asynchronous, so each is bounded to one core period
 set_max_delay 10.0 -ignore_clock_latency -from $async_inputs
-set_false_path -hold -from $async_inputs
 
 # rst_n asserts at once and is released through a synchroniser in each domain
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
@@ -80,7 +79,6 @@ set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]
 # core period
 set slow_outputs [get_ports {pps_out mdc mdio irq}]
 set_max_delay 10.0 -ignore_clock_latency -to $slow_outputs
-set_false_path -hold -to $slow_outputs
 
 # ----------------------------------------------------------------------------
 # Crossings between ref_clk and clk_core

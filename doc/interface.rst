@@ -145,7 +145,7 @@ The other signal pins are listed below.
        running without pause
    * - ``mdio``
      - in-out
-     - ``sg13g2_IOPadInOut4mA``
+     - ``sg13g2_IOPadInOut16mA``
      - West
      - Driven from the falling edge of ``mdc``. Sampled two cycles before ``mdc``
        rises. Needs a board pull-up.

@@ -23,7 +23,14 @@ module reset_sync (
     end
   end
 
-  // Scan shift drives the reset from its pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan shift drives the reset from its pin. The bypass is a cell of its
+  // own, so that synthesis cannot fold it into the logic behind it and the
+  // synchronised release stays visible in the netlist.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

@@ -650,7 +650,7 @@ module sangay_chip #(
   );
 
   (* keep *)
-  sg13g2_IOPadInOut4mA u_pad_mdio (
+  sg13g2_IOPadInOut16mA u_pad_mdio (
     .pad    (mdio),
     .c2p    (core_mdio_out),
     .c2p_en (core_mdio_oe),

@@ -11,6 +11,13 @@ synth = "build/chip/synth/sangay_chip.v"
 def   = "build/chip/layout/final.def"
 gds   = "build/chip/layout/final.gds"
 
+# The pads' and bond pads' views are the flow platform's, as the layout's are
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -74,10 +81,12 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 # Crossings
 # ----------------------------------------------------------------------------
 
+# Synchronisers
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["pps_in", "mdio"]
-reason = "outside pins, synchronised into clk_core"
+reason = "outside pins, each synchronised into clk_core by a two-flop sync_cell"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,19 +96,29 @@ reason = "Gray pointers of the MAC FIFOs, one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_spi_target.req_toggle", "u_core.u_csr.ack_toggle"]
-reason = "SPI request and acknowledge toggles"
+from   = ["u_core.u_spi_target.req_toggle", "u_core.u_csr.ack_toggle", "u_core.u_csr.core_ready"]
+reason = "SPI request toggle into the core; acknowledge toggle, as busy, and the ready flag into the SCK domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_port*.u_mac.u_ref_reset.stage2"]
-reason = "MAC reset release seen from the core"
+from   = ["u_core.u_port*.u_mac.mac_alive"]
+reason = "MAC out of reset, a ref_clk flop that the MAC's reset releases, seen from the core"
+
+# Resets. The SCK domain's entry stands first, so that the chip reset entry
+# takes every other register.
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_target.*"]
+modes  = ["func"]
+reason = "the SCK domain takes the chip reset without a synchroniser, so that no SCK edge is needed to leave reset; SCK is low and idle while rst_n rises"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "chip reset, asserted at once and released through a synchroniser in each domain"
+reason = "chip reset, asserted at once and released through a synchroniser in the core and in each MAC"
 
 [[crossing]]
 scheme = "reset"
@@ -113,15 +132,23 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "in scan shift the reset synchronisers are bypassed and the tester holds rst_n"
 
-[[crossing]]
-scheme = "qualified"
-from   = ["u_core.u_spi_target.req_cmd", "u_core.u_spi_target.req_addr", "u_core.u_spi_target.req_wdata"]
-reason = "held SPI command, address and data, read on the synchronised request toggle"
+# Held data
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core.u_port*.u_mac.u_rx_fifo.storage", "u_core.u_port*.u_mac.u_tx_fifo.storage"]
+from   = ["u_core.u_spi_target.req_cmd", "u_core.u_spi_target.req_addr", "u_core.u_spi_target.req_wdata"]
+reason = "held SPI command, address and data, copied on a clock gate enabled by the synchronised request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_port*.u_mac.u_rx_fifo.g_word*.word", "u_core.u_port*.u_mac.u_tx_fifo.g_word*.word"]
 reason = "FIFO words, read behind the synchronised Gray pointer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_csr.rdata"]
+to     = ["u_core.u_spi_target.miso_bit"]
+reason = "SPI read data, loaded before the acknowledge toggle and shifted out without a select from a synchroniser; it is valid only in a transfer whose synchronised busy bit reads 0"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -138,8 +165,8 @@ reason = "mux-D scan flops and the scan output multiplexers are added by the lay
 # ----------------------------------------------------------------------------
 
 # Board and tester figures that the specification leaves open: every pin is
-# driven like a strong buffer, the slow outputs see 0.5 pF (below the 4 mA
-# pads' own limit), and the tester shifts with 10 ns of each period at the pins.
+# driven like a strong buffer, the slow outputs see 0.5 pF (within the pads'
+# own limits, mdio on a 16 mA pad), and the tester shifts with 10 ns of each period at the pins.
 [[timing.port]]
 name    = "rmii*_tx*"
 modes   = ["shift"]
