@@ -36,6 +36,14 @@ library (sangay_pads) {
     pin (p2c) { direction : output; function : "pad"; }
   }
 
+  cell (sg13g2_IOPadInOut16mA) {
+    area : 1;
+    pin (c2p) { direction : input; }
+    pin (c2p_en) { direction : input; }
+    pin (pad) { direction : inout; function : "c2p"; three_state : "!c2p_en"; }
+    pin (p2c) { direction : output; function : "pad"; }
+  }
+
   cell (sg13g2_IOPadVdd)   { area : 1; }
   cell (sg13g2_IOPadVss)   { area : 1; }
   cell (sg13g2_IOPadIOVdd) { area : 1; }
