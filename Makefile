@@ -23,7 +23,7 @@ CONFIG        := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds report place-report image early eqcheck check-floorplan check-floorplan-selftest xcheck xcheck-selftest \
+.PHONY: synth floorplan pdn place cts groute route eco final gds report read-path read-path-selftest place-report image early eqcheck check-floorplan check-floorplan-selftest xcheck xcheck-selftest \
         bench ci signoff
 
 # ----------------------------------------------------------------------------
@@ -148,6 +148,21 @@ check-floorplan-selftest: place
 	        echo "FAIL $$name: no fault beyond those of the design itself"; status=1; \
 	    fi; \
 	done; exit $$status
+
+# Every register step of the buffer read through each bank meets setup on the
+# routed layout, so the read takes its five cycles from the farthest bank too
+read-path: final
+	@$(call layout,read_path,$(LAYOUT)/final.odb,func)
+	@grep '^read_path:' $(LAYOUT)/read_path.log
+
+# The same check with a clock that leaves 1 ns must fail
+read-path-selftest: final
+	@export READ_PATH_SDC=tests/cases/read_path_tight_clock.sdc; \
+	if ( $(call layout,read_path,$(LAYOUT)/final.odb,func) ) > /dev/null 2>&1; then \
+	    echo "FAIL read-path-selftest: the check passed with 1 ns of period"; exit 1; \
+	else \
+	    echo "ok   read-path-selftest: $$(grep -m1 'FAIL' $(LAYOUT)/read_path.log)"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Continuous integration

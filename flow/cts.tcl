@@ -16,7 +16,7 @@ set_routing_layers -signal [join $signal_layers -]
 # Wide nets such as scan_en, resets and the SRAM address buses get their
 # buffer trees here, with slew and fanout held to the libraries' limits.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -25,7 +25,7 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -35,6 +35,11 @@ set clock_max_skew        0.30
 set setup_margin          0.20
 set hold_margin           0.10
 
+# Routing moves slews and loads a little past the estimate, and the routed
+# repair leaves limits alone, so these are kept in hand (percent).
+set slew_margin           15
+set cap_margin            15
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -1,0 +1,8 @@
+# ============================================================================
+# read_path_tight_clock.sdc   Functional mode with 9 ns of setup uncertainty
+# ============================================================================
+
+# Leaves 1 ns of each core period, which the steps into and out of the
+# SRAMs cannot meet: the read path check must fail on it.
+source constraints/func.sdc
+set_clock_uncertainty -setup 9.0 [get_clocks clk_core]
