@@ -807,8 +807,9 @@ occur, and the result is always that of the requests applied one after the other
      - Not allowed while a swap is armed. With no swap armed the lookahead does not read
        the pending list.
    * - A link and a release on one queue in one cycle
-     - Both take effect. The released copy leaves and the linked copy joins at the tail,
-       or becomes the head when the queue held only the released copy. No copy is lost.
+     - Both take effect. The released copy leaves at once, and the linked copy joins at
+       the tail one cycle later, or becomes the head when the queue held only the released
+       copy. No copy is lost.
    * - Links from two ports into one queue in one cycle
      - Linked one after the other, order free.
    * - Two ports finishing one cell in one cycle

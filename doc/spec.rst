@@ -131,10 +131,10 @@ rate. It parses the destination, source, VLAN tag (TPID 0x8100) and redundancy t
 (EtherType 0xF1C1 with a 16-bit sequence number), and sends a header request to
 ``classifier``, which serves the ports in round robin. ``classifier`` reads the stream
 table at the VLAN ID. A frame that is untagged or has a VLAN ID of 512 or above uses its
-port's default entry instead. ``classifier`` then reserves one copy descriptor for each
-port of the egress mask other than the ingress port (section 6.1) and asks
-``seq_recovery`` for the header pass (section 5). A rejected frame is discarded before
-any cell is taken. An accepted frame is written cell by cell through the crossbar with
+port's default entry instead. ``classifier`` then asks ``seq_recovery`` for the header
+pass (section 5), and for an accepted frame reserves one copy descriptor for each port of
+the egress mask other than the ingress port (section 6.1). A rejected frame is discarded
+before any descriptor is reserved or any cell is taken. An accepted frame is written cell by cell through the crossbar with
 cells taken from ``buffer_manager``, and each cell's reference count is set to the number
 of descriptors reserved.
 
@@ -481,8 +481,8 @@ one of the following holds.
 * ``|delta| >= 32``, and the frame is rogue.
 * ``delta <= 0`` and window bit ``-delta`` is set, and the frame is a duplicate.
 
-A rejected frame is dropped before any cell or descriptor is used, its reservation is
-returned, and it is counted on its ingress port (CNT_DROP_DUP or CNT_DROP_ROGUE). A frame
+A rejected frame is dropped before any descriptor is reserved or any cell is used, and
+it is counted on its ingress port (CNT_DROP_DUP or CNT_DROP_ROGUE). A frame
 without an R-tag, or on a stream without recovery, is not checked.
 
 5.2 End-of-frame pass
@@ -585,7 +585,8 @@ a maximum SDU (MAX_SDU, reset to 1,532 bytes). A head copy longer than it is han
 ``port_egress`` for draining, which walks its cells with the normal decrement and sends
 nothing, and it is counted (CNT_DROP_OVERSIZE on the egress port). Software sets the
 maximum SDU from its own gate list, as the longest window of the class less the frame
-overhead. The chip does not derive it from the list.
+overhead. The chip does not derive it from the list. A written value takes effect one
+cycle after the write, since the oversize test of each head copy is registered.
 
 6.5 Per-port reset drain
 ------------------------
@@ -655,7 +656,8 @@ With Lmin = 5,000 ns, H/Lmin = 52.43, so each port reads 53 + 2 = 55 entries and
 eight ports 440 entries. These take 440 cycles, or 4,400 ns, which is within 5,000 ns
 and leaves 600 ns for the two-cycle read latency and the arbitration. The smallest
 length that meets the condition is 4,690 ns (58 reads per port, 4,640 ns in all), so
-5,000 ns is the specified minimum entry length. A list with shorter entries is not
+5,000 ns is the specified minimum entry length. A walker steps one cycle after its read
+returns and so issues at most one read every six cycles, within its turn of eight. A list with shorter entries is not
 allowed, because its close times can then fall behind.
 
 7.3 Eligibility check

@@ -13,15 +13,26 @@ module bank_arbiter #(
   output logic [REQUESTERS-1:0] grant
 );
 
-  // Lowest set bit, one-hot. It is written as a sum so that synthesis builds the carry as a
-  // fast prefix rather than a ripple chain.
+  // Bits below each bit, ORed as a parallel prefix of log2(REQUESTERS)
+  // levels. Synthesis turns the subtract form of the same function into a
+  // ripple chain that ran 16 gates deep.
+  function automatic logic [REQUESTERS-1:0] any_below(input logic [REQUESTERS-1:0] vector);
+    logic [REQUESTERS-1:0] prefix;
+    prefix = vector;
+    for (int span = 1; span < REQUESTERS; span = span * 2) begin
+      prefix = prefix | (prefix << span);
+    end
+    return prefix << 1;
+  endfunction
+
+  // Lowest set bit, one-hot
   function automatic logic [REQUESTERS-1:0] first_set(input logic [REQUESTERS-1:0] vector);
-    return vector & (~vector + 1'b1);
+    return vector & ~any_below(vector);
   endfunction
 
   // Bits above the lowest set bit
   function automatic logic [REQUESTERS-1:0] above_first(input logic [REQUESTERS-1:0] vector);
-    return ~(vector ^ (vector - 1'b1));
+    return any_below(vector);
   endfunction
 
   // Each priority level keeps its own round-robin mask, so a grant at the high level never moves

@@ -64,8 +64,7 @@ module eligibility
   logic                                  candidate_present;
   logic [LEN_W-1:0]                      candidate_length;
   logic [TIME_W-1:0]                     candidate_tx;
-  logic signed [TIME_W+1:0]              budget;
-  logic signed [TIME_W+1:0]              limit;
+  logic [TIME_W:0]                       committed_wide;
   logic                                  fits;
   logic                                  release_now;
   logic [TIME_W-1:0]                     committed_sum;
@@ -90,6 +89,7 @@ module eligibility
   logic [2:0]                            first_port;
   logic [NUM_PORTS-1:0]                  upper_ok;
   logic [NUM_PORTS-1:0]                  pick_from;
+  logic [NUM_PORTS-1:0]                  at_or_below;
   logic [NUM_PORTS-1:0]                  grant;
   logic                                  select_any;
   logic [2:0]                            select_port;
@@ -132,12 +132,10 @@ module eligibility
   assign candidate_length  = use_second ? second_length[candidate_port][candidate_tc] : head_length[candidate_port][candidate_tc];
   assign candidate_tx      = TIME_W'({({1'b0, candidate_length} + WIRE_OVERHEAD), 3'b000});
 
-  // Fit test as length <= (time left - committed) / 8 - 24, which is exact
-  // for a transmission time of 8 cycles a byte and keeps one adder before
-  // the compare
-  assign budget = signed'({2'b00, ge_time_left[candidate_port]}) - signed'({2'b00, committed_now[candidate_port]});
-  assign limit  = (budget >>> 3) - signed'((TIME_W+2)'(24));
-  assign fits   = !limit[TIME_W+1] && (signed'({{(TIME_W+2-LEN_W){1'b0}}, candidate_length}) <= limit);
+  // Fit test on the committed time after the release, which is the sum
+  // that the release stores, so one adder stands before the compare
+  assign committed_wide = {1'b0, committed_now[candidate_port]} + {1'b0, candidate_tx};
+  assign fits           = (committed_wide <= {1'b0, ge_time_left[candidate_port]});
 
   // The candidate chosen while a higher class of its port was under check
   // assumed that check would release. When it neither released nor failed
@@ -164,7 +162,7 @@ module eligibility
                && ge_open[candidate_port]
                && !fits;
 
-  assign committed_sum = committed_now[candidate_port] + candidate_tx;
+  assign committed_sum = committed_wide[TIME_W-1:0];
 
   // Committed time and released copies
   always_ff @(posedge clk or negedge rst_n) begin
@@ -303,11 +301,19 @@ module eligibility
   end
 
   // Round robin over ports
-  // Lowest ready port from first_port up, else the lowest ready port
+  // Lowest ready port from first_port up, else the lowest ready port. The
+  // lowest bit is found with a prefix OR, since synthesis builds the
+  // subtract form as a ripple chain.
   always_comb begin
-    upper_ok    = port_ok & ~((NUM_PORTS'(1) << first_port) - NUM_PORTS'(1));
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      upper_ok[k] = port_ok[k] && (3'(k) >= first_port);
+    end
     pick_from   = (upper_ok != '0) ? upper_ok : port_ok;
-    grant       = pick_from & (~pick_from + NUM_PORTS'(1));
+    at_or_below = pick_from;
+    for (int span = 1; span < NUM_PORTS; span = span * 2) begin
+      at_or_below = at_or_below | (at_or_below << span);
+    end
+    grant       = pick_from & ~(at_or_below << 1);
     select_any  = (port_ok != '0);
     select_port = '0;
     for (int k = 0; k < NUM_PORTS; k++) begin
@@ -333,10 +339,12 @@ module eligibility
     end
   end
 
-  // Announcement to the gate engines
+  // Announcement to the gate engines. Every port that can offer a candidate
+  // announces its class, so that the round robin stays off the path into
+  // the engines. Only the answer of the port chosen is used.
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      ann_valid[p] = grant[p];
+      ann_valid[p] = port_ok[p];
       ann_tc[p]    = best_tc[p];
     end
   end

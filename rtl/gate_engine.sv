@@ -190,6 +190,7 @@ module gate_engine
   logic                   kill_prefetch;
   logic                   kill_walk;
   logic                   prefetch_take;
+  logic                   walk_take;
   logic                   step;
 
   // Lookahead walk
@@ -200,13 +201,19 @@ module gate_engine
   logic [30:0]            walk_raw;
   logic                   walk_behind;
   logic                   walk_far;
+  logic [30:0]            walk_next_raw;
+  logic                   walk_far_seen;
+  logic                   walk_moved;
   logic [17:0]            walk_ahead;
   logic [5:0]             walk_length;
+  logic                   walk_ready;
+  ns_t                    walk_end;
   tc_mask_t               walk_gates;
+  logic [30:0]            walk_change_raw;
   logic                   walk_cut;
   logic                   walk_pending_step;
   logic                   merge;
-  logic [15:0]            bound_cycle;
+  logic [15:0]            bound_left;
   logic [15:0]            bound_gap;
 
   // Class sets: found holds an exact close time, run is open up to the walk
@@ -227,28 +234,30 @@ module gate_engine
   logic                   restart_set;
   logic                   clear_set;
 
-  // End of an entry just read, and whether the change time comes first.
-  // A walk return never meets a prefetch issue, a prefetch return or a
-  // restart, so the two walkers share the adder and the compare.
+  // End of an entry just read. A walk return never meets a prefetch
+  // return, so the two walkers share the adder.
   logic                   walk_return;
+  logic                   base_stale;
   ns_t                    end_base;
   ns_t                    entry_end;
-  ns_t                    compare_end;
-  logic [30:0]            compare_raw;
+  logic [30:0]            next_change_raw;
+  logic [30:0]            kept_change_raw;
+  logic                   end_behind;
   logic                   change_first;
 
   // Close times in cycles
-  logic [15:0]            now_cycle;
   logic [17:0]            distance_ahead;
   logic                   distance_behind;
   logic                   distance_far;
   logic [14:0]            walk_left;
   logic [14:0]            walk_left_next;
   logic [19:0]            times_3;
-  logic [23:0]            times_51;
+  logic [19:0]            triple;
+  logic                   triple_behind;
+  logic                   triple_far;
   logic [31:0]            times_13107;
-  logic [NUM_TC-1:0][15:0] close_cycle;
-  logic [15:0]            close_base;
+  logic [NUM_TC-1:0][15:0] close_left;
+  logic [15:0]            left_load;
 
   // Report
   logic [TC_IDX_W-1:0]    report_tc;
@@ -262,10 +271,10 @@ module gate_engine
   // Register loads
   logic                   current_load;
   logic                   walk_load;
+  logic                   walk_end_clock;
   logic                   current_clock;
   logic                   next_clock;
   logic                   walk_clock;
-  logic                   bound_clock;
   logic                   address_clock;
 
   // The time of day arrives as the count of the next cycle, so the
@@ -342,7 +351,7 @@ module gate_engine
   // so a change time that is not ahead at the arm waits until the count has
   // gone far enough round the second to see it ahead again.
   assign change_passed = armed && change_seen && use_change && due_reached;
-  assign change_first  = armed && change_seen && !compare_raw[29];
+  assign change_first  = armed && change_seen && !end_behind;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,7 +361,7 @@ module gate_engine
     end else begin
       if (arm_accept) begin
         change_seen <= !due_reached;
-      end else if ((use_change && !due_reached) || (started && compare_raw[29])) begin
+      end else if ((use_change && !due_reached) || (started && (end_behind || (walk_ready && walk_change_raw[29])))) begin
         change_seen <= 1'b1;
       end
       change_passed_last <= change_passed;
@@ -405,33 +414,54 @@ module gate_engine
   assign swap_now       = advance_swap || idle_swap;
   assign arm_accept     = arm_request && !swap_now;
 
-  // Shared entry-end adder and change compare
+  // Shared entry-end adder
   assign walk_return = gl_rvalid && read_busy && read_walk;
 
   // A list keeps its phase from its swap, also when the gates are enabled
   // after it, and catches up entry by entry. An entry end more than 2^25 ns
-  // behind restarts timing from now.
+  // behind restarts timing from now. The base follows the kind of read in
+  // flight. A prefetch result is taken only with the gates enabled, no arm
+  // and no entry prefetched, where the stale test of the current entry
+  // reduces to registers.
+  assign base_stale = ((started || !armed) && end_stale) || idle_long;
+
   always_comb begin
     end_base = now;
-    if (walk_return) begin
+    if (read_walk) begin
       end_base = walk_start;
     end else if (started && read_swap) begin
       end_base = change_ns;
-    end else if (!current_stale) begin
+    end else if (!base_stale) begin
       end_base = current_end;
     end
   end
 
-  assign entry_end    = ns_add(end_base, gl_rdata[23:0]);
-  assign compare_end  = walk_return ? entry_end : current_end;
-  assign compare_raw  = ns_raw(compare_end, change_ns);
+  assign entry_end = ns_add(end_base, gl_rdata[23:0]);
+
+  // Whether the current entry ends before the change time, registered from
+  // the entry end and change time of the next cycle. A swap with the gates
+  // disabled leaves the end at the change time itself.
+  assign next_change_raw = ns_raw(next_end, change_time[29:0]);
+  assign kept_change_raw = ns_raw(current_end, change_time[29:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_behind <= 1'b0;
+    end else if (advance) begin
+      end_behind <= next_change_raw[29];
+    end else if (idle_swap) begin
+      end_behind <= 1'b0;
+    end else begin
+      end_behind <= kept_change_raw[29];
+    end
+  end
 
   // ==========================================================================
   // List reads, prefetch first
   // ==========================================================================
 
   assign need_prefetch  = gates_enabled && listed && !next_valid;
-  assign walk_want      = started && walk_valid && ((run | beyond) != '0) && !walk_far && !restart_req;
+  assign walk_want      = started && walk_valid && !walk_ready && !walk_moved && ((run | beyond) != '0) && !walk_far_seen && !restart_req;
   assign issue_prefetch = !read_busy && need_prefetch;
   assign issue_walk     = !read_busy && !need_prefetch && walk_want;
 
@@ -446,12 +476,13 @@ module gate_engine
   assign walk_addr = {PORT_ID, walk_pending ? ~list_sel : list_sel, walk_index};
 
   // A result is dropped when its request was overtaken by an arm, a
-  // restart of the walk or a disable
+  // restart of the walk or a disable. A restart never falls in the cycle of
+  // a walk return, so only a disable drops a walk result as it returns.
   assign read_return   = gl_rvalid && read_busy;
   assign kill_prefetch = arm_accept || !gates_enabled;
   assign kill_walk     = restart_fire || !gates_enabled;
   assign prefetch_take = read_return && !read_walk && !read_stale && !kill_prefetch;
-  assign step          = read_return && read_walk && !read_stale && !kill_walk;
+  assign walk_take     = read_return && read_walk && !read_stale && gates_enabled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -598,16 +629,67 @@ module gate_engine
   assign walk_far          = ns_far(walk_raw);
   assign walk_ahead        = ns_low(walk_raw);
   assign walk_length       = walk_pending ? pending_last : current_length;
-  assign walk_gates        = gl_rdata[24 +: NUM_TC];
-  assign walk_cut          = !walk_pending && armed && change_first;
+
+  // The walk steps a cycle after its read returns, from the entry end and
+  // gates registered at the return, so the entry-end adder and the compare
+  // with the change time fall in separate cycles. No read is issued and no
+  // restart taken while the step waits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_ready <= 1'b0;
+    end else begin
+      walk_ready <= walk_take;
+    end
+  end
+
+  clock_gate u_walk_end_gate (
+    .clk         (clk),
+    .enable      (walk_take),
+    .test_enable (scan_en),
+    .gclk        (walk_end_clock)
+  );
+
+  always_ff @(posedge walk_end_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_end   <= '0;
+      walk_gates <= '0;
+    end else begin
+      walk_end   <= entry_end;
+      walk_gates <= gl_rdata[24 +: NUM_TC];
+    end
+  end
+
+  // Walk beyond the horizon, registered from the time of the next cycle
+  // and the walk position of this one, so it holds whenever the walk did
+  // not move at the edge. The report counts the walk as near for the cycle
+  // after a move, and no read or restart is taken in that cycle.
+  assign walk_next_raw = ns_raw(walk_start, tod_time[29:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_far_seen <= 1'b0;
+      walk_moved    <= 1'b0;
+    end else begin
+      walk_far_seen <= ns_far(walk_next_raw);
+      walk_moved    <= restart_fire || step;
+    end
+  end
+
+  assign step              = walk_ready && gates_enabled;
+  assign walk_change_raw   = ns_raw(walk_end, change_ns);
+  assign walk_cut          = !walk_pending && armed && change_seen && !walk_change_raw[29];
   assign walk_pending_step = walk_pending || (step && walk_cut);
-  assign bound_gap         = close_base + MERGE_EARLY - bound_cycle;
-  assign merge             = (beyond != '0) && !bound_gap[15];
+
+  // The count of a saved bound lies four cycles below the walk distance
+  // of the same position, so the bound is reached when the distance comes
+  // within MERGE_EARLY of the count plus four
+  assign bound_gap = 16'(walk_left) + MERGE_EARLY - 16'd4 - bound_left;
+  assign merge     = (beyond != '0) && !bound_gap[15];
 
   // A restart moves the walk back to the entry after the current one. It
   // waits for a cycle without an advance so that it sees the new entry.
-  assign restart_fire = restart_req && started && gates_enabled && !advance && !walk_return;
-  assign restart_keep = !restart_clear && (beyond == '0) && walk_far && walk_valid;
+  assign restart_fire = restart_req && started && gates_enabled && !advance && !walk_return && !walk_ready && !walk_moved;
+  assign restart_keep = !restart_clear && (beyond == '0) && walk_far_seen && walk_valid;
   assign walk_load    = restart_fire || step || advance_swap;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -643,7 +725,7 @@ module gate_engine
           walk_pending <= 1'b1;
           walk_index   <= '0;
         end else begin
-          walk_start <= entry_end;
+          walk_start <= walk_end;
           walk_index <= (walk_index == walk_length) ? 6'd0 : walk_index + 6'd1;
         end
       end
@@ -653,18 +735,14 @@ module gate_engine
     end
   end
 
-  clock_gate u_bound_gate (
-    .clk         (clk),
-    .enable      (restart_fire && restart_keep),
-    .test_enable (scan_en),
-    .gclk        (bound_clock)
-  );
-
-  always_ff @(posedge bound_clock or negedge rst_n) begin
+  // The saved bound counts down as the class times do
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bound_cycle <= '0;
+      bound_left <= '1;
+    end else if (restart_fire && restart_keep) begin
+      bound_left <= left_load;
     end else begin
-      bound_cycle <= close_base;
+      bound_left <= bound_left - 16'd1;
     end
   end
 
@@ -756,66 +834,66 @@ module gate_engine
   // ==========================================================================
 
   // Walk distance in cycles, floor(x / 10) as x * 0x3333 / 2^17, which never
-  // rounds up and is at most one cycle low below the horizon of 2^18 ns
+  // rounds up and is at most one cycle low below the horizon of 2^18 ns.
+  // The product is taken over two cycles, first 3x and then 3x * 0x1111.
   assign times_3     = {2'b00, distance_ahead} + {1'b0, distance_ahead, 1'b0};
-  assign times_51    = {4'h0, times_3} + {times_3, 4'h0};
-  assign times_13107 = {8'h00, times_51} + {times_51, 8'h00};
+  assign times_13107 = {12'h000, triple} + {8'h00, triple, 4'h0} + {4'h0, triple, 8'h00} + {triple, 12'h000};
 
   always_comb begin
-    if (distance_behind) begin
+    if (triple_behind) begin
       walk_left_next = '0;
-    end else if (distance_far) begin
+    end else if (triple_far) begin
       walk_left_next = HORIZON_CYCLES;
     end else begin
       walk_left_next = times_13107[31:17];
     end
   end
 
-  // Close times are kept as cycle counts. The walk distance is measured
-  // over two cycles, hence the two cycles taken off. A walk step comes at
-  // least three cycles after the walk position it reads was loaded, so the
-  // distance it uses is that of its own position. A restart can use the
-  // position of one or two steps before, which is nearer, so a bound saved
-  // from it is early and never late.
-  assign close_base = now_cycle + 16'(walk_left) - 16'd2;
+  // Close times are kept as cycles left, counted down every cycle. A load
+  // takes the walk distance less five: the three cycles of its measure, one
+  // for the load and one because the answer is given a cycle later. A walk
+  // step comes at least four cycles after the walk position it reads was
+  // loaded, so the distance it uses is that of its own position. A restart
+  // can use the position of one or two steps before, which is nearer, so a
+  // bound saved from it is early and never late.
+  assign left_load = 16'(walk_left) - 16'd5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      now_cycle       <= '0;
       distance_ahead  <= '0;
       distance_behind <= 1'b0;
       distance_far    <= 1'b0;
+      triple          <= '0;
+      triple_behind   <= 1'b0;
+      triple_far      <= 1'b0;
       walk_left       <= '0;
     end else begin
-      now_cycle       <= now_cycle + 16'd1;
       distance_ahead  <= walk_ahead;
       distance_behind <= walk_behind;
       distance_far    <= walk_far;
+      triple          <= times_3;
+      triple_behind   <= distance_behind;
+      triple_far      <= distance_far;
       walk_left       <= walk_left_next;
     end
   end
 
-  // A class moved beyond the walk takes the saved bound as its close time
+  // A class moved beyond the walk takes the saved bound as its close time.
+  // The report then selects a register and not a difference.
   for (genvar t = 0; t < NUM_TC; t++) begin : g_class
-    logic        close_clock;
-    logic [15:0] close_time;
+    logic [15:0] left;
 
-    clock_gate u_close_gate (
-      .clk         (clk),
-      .enable      (newly_found[t] || newly_bound[t]),
-      .test_enable (scan_en),
-      .gclk        (close_clock)
-    );
-
-    always_ff @(posedge close_clock or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        close_time <= '0;
+        left <= '1;
+      end else if (newly_found[t] || newly_bound[t]) begin
+        left <= left_load;
       end else begin
-        close_time <= close_base;
+        left <= left - 16'd1;
       end
     end
 
-    assign close_cycle[t] = close_time;
+    assign close_left[t] = left;
   end
 
   // ==========================================================================
@@ -823,20 +901,16 @@ module gate_engine
   // ==========================================================================
 
   // Answer of every class, formed before the announcement arrives, so the
-  // announced class only drives the final select. The answer is one cycle
-  // later, so one cycle less than the distance to the close (adding the
-  // inverse subtracts one more).
+  // announced class only drives the final select
   assign boundary = use_change ? change_passed : current_due;
   assign report_ok = started && !boundary;
 
   for (genvar t = 0; t < NUM_TC; t++) begin : g_answer
-    logic [15:0] close_left;
-    logic        bounded;
+    logic bounded;
 
-    assign close_left    = close_cycle[t] + ~now_cycle;
     assign bounded       = found[t] || beyond[t];
-    assign class_open[t] = report_ok && current_gates[t] && (bounded ? !close_left[15] : (run[t] && walk_far));
-    assign class_left[t] = bounded ? close_left : TIME_MAX;
+    assign class_open[t] = report_ok && current_gates[t] && (bounded ? !close_left[t][15] : (run[t] && walk_far_seen && !walk_moved));
+    assign class_left[t] = bounded ? close_left[t] : TIME_MAX;
   end
 
   assign report_tc_ok = (32'(ann_tc) < NUM_TC);

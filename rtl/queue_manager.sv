@@ -121,6 +121,8 @@ module queue_manager
   logic [NUM_PORTS-1:0][1:0]        oversize_timer;
   logic [NUM_PORTS-1:0][TC_MAX-1:0] oversize;
   logic [NUM_PORTS-1:0][TC_MAX-1:0] second_oversize;
+  logic [NUM_PORTS-1:0][TC_MAX-1:0] head_over;
+  logic [NUM_PORTS-1:0][TC_MAX-1:0] second_over;
   logic [NUM_PORTS-1:0][TC_MAX-1:0] drain_ask;
   logic [NUM_PORTS-1:0][TC_MAX-1:0] oversize_ask;
   logic [NUM_PORTS-1:0][1:0]        settle;
@@ -183,12 +185,18 @@ module queue_manager
   logic [NUM_PORTS-1:0]             link_offer;
   logic                             link_pick_any;
   logic [2:0]                       link_pick;
-  logic [2:0]                       link_scan;
+  logic [NUM_PORTS-1:0]             link_upper;
+  logic [NUM_PORTS-1:0]             link_from;
+  logic [NUM_PORTS-1:0]             link_at_below;
+  logic [NUM_PORTS-1:0]             link_grant;
+  logic                             link_start;
+  logic                             link_clock;
   logic [2:0]                       target_port;
   logic [2:0]                       target_tc;
   logic [CELL_W-1:0]                target_first;
   logic [LEN_W-1:0]                 target_size;
   second_state_t                    target_state;
+  logic                             target_popped;
   logic                             target_head;
   link_mode_t                       link_mode;
   logic                             target_drain;
@@ -198,6 +206,7 @@ module queue_manager
   logic                             link_step;
   logic                             link_quick_ack;
   logic [3:0]                       drop_return;
+  logic [NUM_PORTS-1:0][3:0]        drop_count;
   logic [3:0]                       free_return;
   logic [NUM_PORTS-1:0]             reset_held;
 
@@ -269,8 +278,8 @@ module queue_manager
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int t = 0; t < TC_MAX; t++) begin
-        oversize[p][t]        = (t < NUM_TC) && head_held[p][t] && (head_size[p][t] > max_sdu[p][t]);
-        second_oversize[p][t] = (t < NUM_TC) && (second_size[p][t] > max_sdu[p][t]);
+        oversize[p][t]        = head_held[p][t] && head_over[p][t];
+        second_oversize[p][t] = second_over[p][t];
       end
       for (int t = 0; t < TC_MAX; t++) begin
         drain_ask[p][t]    = drain_mode[p] && head_held[p][t] && handoff_free[p];
@@ -367,14 +376,23 @@ module queue_manager
 
   assign link_offer = link_req & ~link_ack;
 
+  // Round robin from link_first_pick up, else from the lowest port, as a
+  // one-hot pick
   always_comb begin
-    link_pick_any = 1'b0;
+    for (int k = 0; k < NUM_PORTS; k++) begin
+      link_upper[k] = link_offer[k] && (3'(k) >= link_first_pick);
+    end
+    link_from     = (link_upper != '0) ? link_upper : link_offer;
+    link_at_below = link_from;
+    for (int span = 1; span < NUM_PORTS; span = span * 2) begin
+      link_at_below = link_at_below | (link_at_below << span);
+    end
+    link_grant    = link_from & ~(link_at_below << 1);
+    link_pick_any = (link_offer != '0);
     link_pick     = '0;
     for (int k = 0; k < NUM_PORTS; k++) begin
-      link_scan = link_first_pick + 3'(k);
-      if (!link_pick_any && link_offer[link_scan]) begin
-        link_pick_any = 1'b1;
-        link_pick     = link_scan;
+      if (link_grant[k]) begin
+        link_pick = link_pick | 3'(k);
       end
     end
   end
@@ -382,11 +400,17 @@ module queue_manager
   // A drop, or a frame left with no egress port, is acknowledged at once
   assign link_quick_ack = !link_busy && link_pick_any && (link_drop[link_pick] || (link_mask[link_pick] == '0));
 
+  // Reservations returned by a drop, counted for every port and selected by
+  // the pick
   always_comb begin
     drop_return = '0;
-    if (link_quick_ack && link_drop[link_pick]) begin
-      for (int e = 0; e < NUM_PORTS; e++) begin
-        drop_return = drop_return + 4'(link_mask[link_pick][e]);
+    for (int e = 0; e < NUM_PORTS; e++) begin
+      drop_count[e] = '0;
+      for (int k = 0; k < NUM_PORTS; k++) begin
+        drop_count[e] = drop_count[e] + 4'(link_mask[e][k]);
+      end
+      if (!link_busy && link_grant[e] && link_drop[e]) begin
+        drop_return = drop_return | drop_count[e];
       end
     end
   end
@@ -401,19 +425,41 @@ module queue_manager
     end
   end
 
-  assign target_tc    = (32'(link_tc[link_source]) >= NUM_TC) ? TC_LAST : link_tc[link_source];
-  assign target_first = link_first[link_source];
-  assign target_size  = link_length[link_source];
+  // The frame's class, first cell and length are held from the pick, since
+  // the request holds them until its acknowledge
+  assign link_start = !link_busy && link_pick_any && !link_quick_ack;
+
+  clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (link_start),
+    .test_enable (scan_en),
+    .gclk        (link_clock)
+  );
+
+  always_ff @(posedge link_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      target_tc    <= '0;
+      target_first <= '0;
+      target_size  <= '0;
+    end else begin
+      target_tc    <= (32'(link_tc[link_pick]) >= NUM_TC) ? TC_LAST : link_tc[link_pick];
+      target_first <= link_first[link_pick];
+      target_size  <= link_length[link_pick];
+    end
+  end
+
   assign target_drain = drain_mode[target_port];
 
-  // Target queue as it stands after this cycle's pop
+  // A link waits while its queue is released from or chosen for a drain or
+  // oversize pop, so that its mode comes from the queue registers alone and
+  // not through this cycle's pop. It goes in a cycle later, which is as if
+  // it had come after the release.
+  assign target_popped = (release_valid && (release_port == target_port) && (release_tc == target_tc))
+                      || (maint_valid && (maint_port == target_port) && (maint_tc == target_tc));
+
   always_comb begin
     target_state = second_state[target_port][target_tc];
     target_head  = head_held[target_port][target_tc];
-    if (pop_valid && (pop_port == target_port) && (pop_tc == target_tc)) begin
-      target_state = after_pop(target_state, more[target_port][target_tc]);
-      target_head  = (second_state[target_port][target_tc] != SECOND_NONE) && (target_state != HEAD_FETCH) && (target_state != HEAD_WAIT);
-    end
     if (target_state != SECOND_NONE) begin
       link_mode = LINK_MEMORY;
     end else if (target_head) begin
@@ -429,6 +475,7 @@ module queue_manager
   assign link_to_drain = link_busy && target_drain && handoff_free[target_port] && !(pop_valid && (pop_port == target_port));
   assign link_to_queue = link_busy
                       && !target_drain
+                      && !target_popped
                       && (!need_desc || (pop_source != POP_NONE))
                       && ((link_mode != LINK_MEMORY) || !op_fetch_first)
                       && ((link_mode == LINK_MEMORY) || !return_fire);
@@ -645,6 +692,15 @@ module queue_manager
         logic [CELL_W-1:0] second_cell;
         logic [LEN_W-1:0]  second_len;
         logic [DESC_W-1:0] tail_link;
+        logic              head_over_now;
+        logic              bus_over;
+        logic              second_over_now;
+        logic              head_loaded;
+        logic              second_loaded;
+        logic              head_over_load;
+        logic              second_over_load;
+        logic              head_over_held;
+        logic              second_over_held;
 
         assign pop_hit          = pop_valid && (pop_port == 3'(p)) && (pop_tc == 3'(t));
         assign link_hit         = link_to_queue && (target_port == 3'(p)) && (target_tc == 3'(t));
@@ -715,26 +771,31 @@ module queue_manager
 
         always_ff @(posedge head_clock or negedge rst_n) begin
           if (!rst_n) begin
-            head_cell <= '0;
-            head_len  <= '0;
+            head_cell      <= '0;
+            head_len       <= '0;
+            head_over_load <= 1'b0;
           end else if (head_from_second) begin
-            head_cell <= second_first[p][t];
-            head_len  <= second_size[p][t];
+            head_cell      <= second_first[p][t];
+            head_len       <= second_size[p][t];
+            head_over_load <= second_over_now;
           end else begin
-            head_cell <= bus_first;
-            head_len  <= bus_len;
+            head_cell      <= bus_first;
+            head_len       <= bus_len;
+            head_over_load <= bus_over;
           end
         end
 
         always_ff @(posedge second_clock or negedge rst_n) begin
           if (!rst_n) begin
-            second_link <= '0;
-            second_cell <= '0;
-            second_len  <= '0;
+            second_link      <= '0;
+            second_cell      <= '0;
+            second_len       <= '0;
+            second_over_load <= 1'b0;
           end else begin
-            second_link <= bus_desc;
-            second_cell <= bus_first;
-            second_len  <= bus_len;
+            second_link      <= bus_desc;
+            second_cell      <= bus_first;
+            second_len       <= bus_len;
+            second_over_load <= bus_over;
           end
         end
 
@@ -746,12 +807,38 @@ module queue_manager
           end
         end
 
+        // Oversize flags, so that the compares with the maximum SDU end at
+        // registers. A load registers the flag of the length it loads, with
+        // the same select as the length, and the flag of a held length is
+        // registered every cycle. A bit that follows the load enable picks
+        // one. A new maximum therefore takes effect one cycle after its
+        // register is written.
+        assign head_over_now   = (head_len > max_sdu[p][t]);
+        assign second_over_now = (second_len > max_sdu[p][t]);
+        assign bus_over        = (bus_len > max_sdu[p][t]);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            head_loaded      <= 1'b0;
+            second_loaded    <= 1'b0;
+            head_over_held   <= 1'b0;
+            second_over_held <= 1'b0;
+          end else begin
+            head_loaded      <= head_from_second || head_from_bus;
+            second_loaded    <= second_from_bus || desc_from_bus;
+            head_over_held   <= head_over_now;
+            second_over_held <= second_over_now;
+          end
+        end
+
         assign head_first[p][t]   = head_cell;
         assign head_size[p][t]    = head_len;
         assign second_desc[p][t]  = second_link;
         assign second_first[p][t] = second_cell;
         assign second_size[p][t]  = second_len;
         assign tail[p][t]         = tail_link;
+        assign head_over[p][t]    = head_loaded ? head_over_load : head_over_held;
+        assign second_over[p][t]  = second_loaded ? second_over_load : second_over_held;
       end else begin : g_none
         assign head_held[p][t]    = 1'b0;
         assign second_state[p][t] = SECOND_NONE;
@@ -762,6 +849,8 @@ module queue_manager
         assign second_first[p][t] = '0;
         assign second_size[p][t]  = '0;
         assign tail[p][t]         = '0;
+        assign head_over[p][t]    = 1'b0;
+        assign second_over[p][t]  = 1'b0;
       end
     end
   end
