@@ -104,8 +104,10 @@ def workload():
 
     # Back-to-back frames on every port. Store and forward keeps each output
     # one frame behind its input, so frames above 512 bytes would make the
-    # tail of the load longer than the load is worth.
-    sizes = [60, 128, 256, 512, 60, 100, 480, 200, 64, 300, 400, 80]
+    # tail of the load longer than the load is worth. Every third length ends
+    # one byte into a new cell, so the last byte waits for its cell after the
+    # rest of the frame is written.
+    sizes = [60, 129, 256, 512, 65, 100, 480, 193, 200, 64, 321, 300, 400, 385, 80]
     start = case.t + 2000
     end = start + 120_000
     busy = 0
@@ -263,6 +265,14 @@ def twins():
 
     case.at(t)
     case.rx_wait()
+
+    # A late copy of sequence 102 is a duplicate at its header and takes no
+    # cell while it arrives
+    late = case.frame(0, case.t, 200, vid=10, pcp=2, seq=102, tag=4)
+    case.at(late.t_start + 8000)
+    check_free(case)
+    case.at(max(case.t, case.port_free(0) + 2000))
+
     check_counters(case, 0, ["rx_good", "rx_bad", "drop_dup"])
     check_counters(case, 1, ["rx_good", "rx_bad", "drop_dup", "drop_rogue", "drop_nobuf"])
     check_counters(case, 2, ["rx_good", "rx_bad", "drop_dup"])
@@ -312,9 +322,10 @@ def gates():
     # their head copies don't fit there, and class 1 must not wait for them.
     # Classes 3 and 2 open alone later, because a class newly opened with
     # another reports closed until its lookahead is done, and the other may
-    # then go first.
-    fit_list = [(0x0E, 16_000), (0x02, 20_000), (0x08, 50_000), (0x04, 50_000),
-                (0x00, 14_000)]
+    # then go first. Class 0 is open in every entry, so its close stays
+    # beyond the lookahead while the other classes open and close.
+    fit_list = [(0x0F, 16_000), (0x03, 20_000), (0x09, 50_000), (0x05, 50_000),
+                (0x01, 14_000)]
     gate_list(case, 2, fit_list, cycle_start)
 
     # Ports 5 and 6: every gate closed for 40 us, then open for 60 us
@@ -372,6 +383,12 @@ def gates():
     case.frame(7, t, 1000, vid=40, pcp=2)
     case.frame(7, base + 214_500, 100, vid=40, pcp=2)
 
+    # A late copy as on port 3, for port 0 long after its last copy, in the
+    # class 2 window that closes at base + 359 us
+    close = base + 13 * (ALLOWANCE_WINDOW_NS + MIN_ENTRY_NS) + ALLOWANCE_WINDOW_NS
+    late = case.frame(7, close - 19_400 - wire_ns(200) - 500, 200, vid=25, pcp=2)
+    late.margin = 1000
+
     # Port 6: two copies wait, the port is disabled over its open window and
     # sends them once enabled again; a frame for it while it is disabled has
     # an empty mask, and a frame it receives then is not counted
@@ -391,6 +408,11 @@ def gates():
     case.frame(4, base + 215_000, 100, vid=28, pcp=1)
     case.frame(6, base + 262_000, 300, vid=26, pcp=3)
     case.frame(4, base + 264_000, 250, vid=27, pcp=2)
+
+    # Class 0 copies for port 2 in several entries of its list
+    for port, offset in ((5, 110_000), (5, 141_000), (5, 175_000), (5, 250_000),
+                         (3, 345_000)):
+        case.frame(port, base + offset, 100, vid=29)
 
     # Around the swap: one copy released before it, one that must wait for
     # the new list, and class 0 opening at the change time
@@ -418,6 +440,7 @@ def gates():
     stream(case, 26, 0x04, 26, 3)
     stream(case, 27, 0x04, 27, 2)
     stream(case, 28, 0x04, 28, 1)
+    stream(case, 29, 0x04, 29, 0)
     stream(case, 30, 0x08, 30, 3)
 
     case.at(base + 118_000 - 2835)
@@ -472,6 +495,10 @@ def multicast():
     for port in range(8):
         gates_on(case, port, 1)
 
+    # A stream with recovery from port 6, whose sequence 7 is already taken
+    stream(case, 46, 0x80, 46, 1, recover=True)
+    history(case, 46, History(recovered=7, window=1, take_any=False))
+
     # Six ports flood seven-way frames, a sixth of a frame apart, past the
     # last descriptor
     t = {port: case.t + 2000 + 1120 * index for index, port in enumerate(flooders)}
@@ -479,10 +506,15 @@ def multicast():
         for port in flooders:
             case.frame(port, t[port], 60, vid=40 + port, pcp=1 + port % 3)
             t[port] = case.port_free(port)
-    case.at(max(t.values()) + 5000)
+
+    # A duplicate with no descriptor free is checked before any reservation,
+    # so it counts as a duplicate and leaves the count as it is
+    case.frame(6, max(t.values()) + 1000, 60, vid=46, pcp=1, seq=7)
+    case.at(case.port_free(6) + 3000)
     case.read(FREE_CELLS, mask=0x03FF03FF)
     for port in flooders:
-        check_counters(case, port, ["rx_good", "drop_nobuf"])
+        check_counters(case, port, ["drop_nobuf"])
+    check_counters(case, 6, ["drop_dup", "drop_nobuf"])
 
     # Gates off on every port: the queued copies leave intact until each
     # port is reset while it sends, which cuts the copy on its wire, and the
@@ -498,17 +530,67 @@ def multicast():
     check_counters(case, 6, ["drop_oversize"])
 
     # The ports work again, with descriptors now taken from the free list
-    # that the drains built. Class 0 is open on every port.
+    # that the drains built. Class 0 is open on every port. Their copies
+    # leave while the cells run out below.
     stream(case, 49, 0xF0, 49, 0)
-    t = {port: case.t + 1120 * index for index, port in enumerate(flooders)}
-    for _ in range(2):
-        for port in flooders:
-            case.frame(port, t[port], 60, vid=49)
-            t[port] = case.port_free(port)
-    case.at(max(t.values()))
-    case.rx_wait()
-    check_free(case)
+    for index, port in enumerate(flooders):
+        case.frame(port, case.t + 1120 * index, 60, vid=49)
+    case.at(max(case.port_free(port) for port in flooders))
+    cells_run_out(case)
     return case
+
+
+def cells_run_out(case):
+    """Cells run out, frames fail to store, and a long queue is drained."""
+
+    # Every port sends 65-byte frames (two cells each) to class 1, closed
+    # again, of port 6 or 7. In the last round port 0 sends a single copy to
+    # class 3 of port 1 instead, and port 1 sends nothing. The rounds leave
+    # two cells free.
+    for port in (1, 6, 7):
+        gates_on(case, port, 1)
+    stream(case, 44, 0x02, 44, 3)
+    stream(case, 45, 0x24, 45, 0)
+    stream(case, 47, 0x80, 47, 1)
+    stream(case, 48, 0x40, 48, 1)
+    fill_vid = {0: 47, 1: 47, 2: 47, 6: 47, 3: 48, 4: 48, 5: 48, 7: 48}
+    t = case.t + 1000
+    for round_index in range(32):
+        for port in range(8):
+            if round_index < 31 or port > 1:
+                case.frame(port, t, 65, vid=fill_vid[port], pcp=1)
+            elif port == 0:
+                case.frame(port, t, 65, vid=44, pcp=3)
+        t = max(case.port_free(port) for port in range(8))
+
+    # A frame for ports 2 and 5 takes the last two cells and fails on its
+    # third. Its cells and descriptors return.
+    case.frame(0, t, 200, vid=45)
+    case.at(case.port_free(0) + 2000)
+    case.read(FREE_CELLS, mask=0x03FF03FF)
+
+    # The last two cells go, and then every port's frame fails on its first
+    # cell
+    case.frame(0, case.t, 65, vid=47, pcp=1)
+    t = case.port_free(0) + 1000
+    for port in range(8):
+        case.frame(port, t, 65, vid=fill_vid[port], pcp=1)
+    case.at(max(case.port_free(port) for port in range(8)) + 2000)
+    case.read(FREE_CELLS, mask=0x03FF03FF)
+    for port in (0, 5, 7):
+        check_counters(case, port, ["drop_nobuf"])
+
+    # Port 6's queue is over its new maximum SDU and drained copy by copy.
+    # Port 7's queue and port 1's single copy are drained by a reset.
+    case.write(max_sdu_reg(6, 1), 64)
+    case.write(port_reg(1, PORT_CTRL), 3)
+    case.write(port_reg(7, PORT_CTRL), 3)
+    case.write(port_reg(1, PORT_CTRL), 1)
+    case.write(port_reg(7, PORT_CTRL), 1)
+    case.poll(FREE_CELLS, 0x03FF03FF, FREE_ALL, 150_000, 60_000)
+    case.poll(CHIP_STATUS, 0x82 << 8, 0, 10_000, 2 * READ_NS)
+    check_counters(case, 6, ["drop_oversize"])
+    check_free(case)
 
 
 # =============================================================================
@@ -570,11 +652,26 @@ def port_reset():
     check_counters(case, 2, ["tx"])
     check_free(case)
 
+    # The frame cut by the reset is not counted bad, and the one sent as the
+    # reset ends may have been received
+    case.read(port_reg(5, CNT_RX_BAD), mask=0xFFFF)
+    case.read_range(port_reg(5, CNT_RX_GOOD), 1, 2, mask=0xFFFF)
+
+    # A reset that commits 1.5 us after the last bit of a good frame on port
+    # 4 leaves the frame whole, and it is forwarded
+    last = case.frame(4, case.t + 1000, 200, vid=54)
+    case.at(last.t_start + last.frame.wire_ns() + 1500 - EDGE56_NS)
+    case.write(port_reg(4, PORT_CTRL), 3)
+    case.write(port_reg(4, PORT_CTRL), 1)
+    case.poll(0x0001, 0x10 << 8, 0, 30_000, READ_NS)
+    case.rx_wait()
+    check_counters(case, 4, ["rx_good", "rx_bad"])
+
     # Ports 2 and 5 hold a buffer of multicast; both reset, released early
     gates_on(case, 2, 1)
     t = case.t + 1000
     for port in (0, 1, 3, 4, 6, 7):
-        case.frame(port, t + 500 * port, 1000, vid=53, pcp=1)
+        case.frame(port, t + 500 * port, 500, vid=53, pcp=1)
     case.at(max(case.port_free(port) for port in range(8)) + 5000)
     case.read(FREE_CELLS, mask=0x03FF03FF)
     case.write(port_reg(2, PORT_CTRL), 3)
@@ -582,9 +679,9 @@ def port_reset():
     case.write(port_reg(2, PORT_CTRL), 1)
     case.write(port_reg(5, PORT_CTRL), 1)
 
-    # Each port holds 96 cells, and 192 cell walks at about 12 cycles each
-    # take about 23 us, so software polls for 35 us at most
-    case.poll(0x0001, 0x2400, 0, 35_000, 4 * READ_NS)
+    # Each port holds 48 cells, and 96 cell walks at about 12 cycles each
+    # take about 12 us, so software polls for 20 us at most
+    case.poll(0x0001, 0x2400, 0, 20_000, 3 * READ_NS)
     check_free(case)
 
     # Both ports work again
@@ -888,6 +985,20 @@ def history_case():
     case.frame(1, case.t, 64, vid=60, seq=5001)
     case.frame(2, case.t + 8000, 64, vid=60, seq=5000)
     case.at(case.t + 20_000)
+
+    # Sequences 600 and 601 of one stream end together on ports 2 and 3, so
+    # their decisions are two cycles apart, and a copy of 600 follows
+    stream(case, 62, 0x10, 62, 1, recover=True)
+    history(case, 62, History(take_any=True))
+    case.clear(PERF_ELIM)
+    t = case.t + 1000
+    case.frame(2, t, 100, vid=62, seq=600, order=("pair", 2))
+    case.frame(3, t, 100, vid=62, seq=601, order=("pair", 3))
+    case.frame(0, case.port_free(2) + 2000, 100, vid=62, seq=600)
+    case.at(case.port_free(0) + 2000)
+    case.read(PERF_ELIM, mask=0xFFFF, value=2)
+    history_read(case, 62)
+    check_counters(case, 0, ["drop_dup"])
 
     # Aging: a far sequence is rogue until the age reaches 15. A sweep of
     # 512 visits takes 15.36 us at a period of 3 cycles, so after 35 us the

@@ -647,6 +647,7 @@ class Chip:
             port, tc = (addr - 0x0180) // 8, (addr - 0x0180) % 8
             if tc < self.num_tc:
                 self.max_sdu[port][tc] = data & 0x7FF
+                self.kick(port, t)
         elif 0x1000 <= addr < 0x1200:
             self.stream_table[addr - 0x1000] = data & 0x3FFFFF
         elif 0x2000 <= addr < 0x2400:
@@ -815,6 +816,24 @@ class Chip:
             self.count(port, "drop_nobuf")
             return
         mask = entry.mask & ~(1 << port) & self.allowed_mask() & 0xFF
+        if mask == 0:
+            record.fate = "empty"
+            self.count(port, "drop_nobuf")
+            return
+
+        # The header check comes before the reservation, so a rejected frame
+        # never holds descriptors, even when none are free
+        if entry.recover and record.frame.rtag:
+            history = self.history.get(entry.handle)
+            if history is None:
+                raise ModelError("stream handle %d history never written" % entry.handle)
+            verdict = recovery_check(history, record.frame.seq)
+            if verdict != "accept":
+                record.fate = "header_" + verdict
+                self.count(port, "drop_dup" if verdict == "dup" else "drop_rogue")
+                return
+
+        # Highest-numbered ports leave the mask until the descriptors fit
         needed = bin(mask).count("1")
         removed = 0
         for candidate in range(NUM_PORTS - 1, -1, -1):
@@ -828,25 +847,21 @@ class Chip:
             self.count(port, "drop_nobuf", removed if self.nodesc_count_per_copy else 1)
         if mask == 0:
             record.fate = "empty"
-            if not removed:
-                self.count(port, "drop_nobuf")
             return
         record.mask = mask
         record.refs = needed
         self.free_desc -= needed
-        if entry.recover and record.frame.rtag:
-            history = self.history.get(entry.handle)
-            if history is None:
-                raise ModelError("stream handle %d history never written" % entry.handle)
-            verdict = recovery_check(history, record.frame.seq)
-            if verdict != "accept":
-                self.free_desc += needed
-                record.fate = "header_" + verdict
-                self.count(port, "drop_dup" if verdict == "dup" else "drop_rogue")
-                return
+
+        # A frame that finds too few cells keeps those it got until its end.
+        # Cells are taken here at once, so a case lets only one frame meet
+        # the last free cells.
         cells = (record.frame.length + CELL_BYTES - 1) // CELL_BYTES
         if cells > self.free_cells:
-            raise ModelError("frame %d runs out of cells; no case relies on that" % record.ident)
+            record.cells = self.free_cells
+            self.free_cells = 0
+            record.fate = "nocell"
+            self.count(port, "drop_nobuf")
+            return
         self.free_cells -= cells
         record.cells = cells
         record.fate = "stored"
@@ -862,12 +877,16 @@ class Chip:
         frame = record.frame
         if not frame.good:
             self.count(port, "rx_bad")
-            if record.fate == "stored":
+            if record.fate in ("stored", "nocell"):
                 self.free_cells += record.cells
                 self.free_desc += record.refs
                 record.fate = "bad"
             return
         self.count(port, "rx_good")
+        if record.fate == "nocell":
+            self.free_cells += record.cells
+            self.free_desc += record.refs
+            return
         if record.fate != "stored":
             return
         entry = record.entry
@@ -893,7 +912,7 @@ class Chip:
         """The frame being received is dropped without counting."""
         record = self.in_flight.get(port)
         if record is not None:
-            if record.fate == "stored":
+            if record.fate in ("stored", "nocell"):
                 self.free_cells += record.cells
                 self.free_desc += record.refs
             record.fate = "reset"
