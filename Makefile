@@ -23,7 +23,8 @@ CONFIG        := signoff/$(TOP).toml
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds report read-path read-path-selftest place-report image early eqcheck check-floorplan check-floorplan-selftest xcheck xcheck-selftest \
+.PHONY: synth floorplan pdn place cts groute route eco final gds report read-path read-path-selftest \
+        current-density current-density-selftest power-sources scan-sim-final signoff-run place-report image early eqcheck check-floorplan check-floorplan-selftest xcheck xcheck-selftest \
         bench ci signoff
 
 # ----------------------------------------------------------------------------
@@ -119,7 +120,7 @@ image: place
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/ci/bench
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/bench
 
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(LAYOUT)/place.def
@@ -164,12 +165,64 @@ read-path-selftest: final
 	    echo "ok   read-path-selftest: $$(grep -m1 'FAIL' $(LAYOUT)/read_path.log)"; \
 	fi
 
+# Current density of the supply grid
+IR_CURRENTS    ?= build/signoff/$(TOP)/ir
+# The sign-off keeps its own copy of the layout that it solved
+DENSITY_DEF    ?= $(dir $(IR_CURRENTS))layout/final.def
+DENSITY_WORK   ?= $(CHIP)/current_density
+DENSITY_VIEWS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+DENSITY_MACROS  = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+                  RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist \
+                  RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# Technology first, then the views that the layout was made from: the
+# platform's copy of a macro where there is one, as the flow takes them
+DENSITY_LEFS    = $(addprefix $(DENSITY_VIEWS)/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef \
+                      bondpad_70x70.lef) \
+                  $(foreach macro,$(DENSITY_MACROS),$(firstword $(wildcard $(DENSITY_VIEWS)/$(macro).lef) \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef))
+density_check   = python3 scripts/check_current_density.py --lef $(DENSITY_LEFS)
+
+# Every wire piece and via of the grid that the sign-off's drop analysis
+# solved, against the technology LEF's limits. Run it after the sign-off and
+# before the layout is made again: currents of another layout match no shape.
+current-density:
+	@mkdir -p $(DENSITY_WORK)
+	$(density_check) --def $(DENSITY_DEF) --currents $(IR_CURRENTS) --report $(DENSITY_WORK)/report.txt
+
+# Each case gives currents on the small grid of current_density_grid.def
+# and names the layers that must fail, as NET/LAYER. The check must fail on
+# exactly those, and pass where none is named.
+current-density-selftest:
+	@mkdir -p $(DENSITY_WORK)
+	@status=0; for case in tests/cases/current_density_*/case.toml; do \
+	    name=$$(basename $$(dirname $$case)); \
+	    currents=$$(sed -n 's/^currents *= *"\(.*\)"/\1/p' $$case); \
+	    scale=$$(sed -n 's/^scale *= *//p' $$case); \
+	    expected=$$(sed -n 's/^fail *= *"\(.*\)"/\1/p' $$case | tr ' ' '\n' | sed '/^$$/d' | sort); \
+	    report=$(DENSITY_WORK)/$$name.txt; \
+	    rm -f $$report; \
+	    $(density_check) --def tests/cases/current_density_grid.def --currents $$currents \
+	        --scale $$scale --report $$report > /dev/null 2>&1; \
+	    result=$$?; \
+	    found=$$(grep -s '^FAIL ' $$report | awk '{sub(":", "", $$3); print $$2 "/" $$3}' | sort -u); \
+	    if [ ! -s $$report ]; then \
+	        echo "FAIL $$name: the check wrote no report"; status=1; \
+	    elif [ "$$found" != "$$expected" ]; then \
+	        echo "FAIL $$name: failed on [$$(echo $$found)], not on [$$(echo $$expected)]"; status=1; \
+	    elif [ $$result -ne $$([ -n "$$expected" ] && echo 1 || echo 0) ]; then \
+	        echo "FAIL $$name: exit status $$result"; status=1; \
+	    else \
+	        echo "ok   $$name: $$(tail -1 $$report | cut -d, -f1), on [$$(echo $$found)]"; \
+	    fi; \
+	done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 CI_STEPS := bench xcheck xcheck-selftest synth floorplan pdn place eqcheck early check-floorplan \
-            check-floorplan-selftest scan-sim scan-sim-selftest
+            check-floorplan-selftest scan-sim scan-sim-selftest current-density-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -188,8 +241,27 @@ ci:
 # The protocol models' own rules
 -include models/model.mk
 
-# The whole chip from a clean checkout to GDS, the project's own checks on
-# the final layout, and the sign-off
+# The whole chip from a clean checkout to GDS, the sign-off run on it, and
+# the project's own checks that the sign-off command does not make. Every
+# step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS := power-sources scan-sim-final read-path read-path-selftest signoff-run \
+                 current-density current-density-selftest
+
 signoff: gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+power-sources:
+	python3 scripts/check_power_sources.py --flow $(LAYOUT)/power_sources.txt --config $(CONFIG)
+
+scan-sim-final:
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(LAYOUT)/final.v
+
+signoff-run:
 	signoff run $(CONFIG) -j $(THREADS)
