@@ -20,6 +20,19 @@ set rules   $platform/rcx_patterns.rules
 # repairing them here stops the router with an internal error.
 repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin \
     -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules] -skip_design
+# Limits last: the timing rounds resize and buffer with the limits left
+# aside, so loads and slews that they pushed over are mended here on the
+# extracted wires, and the changed nets are routed again.
+extract_parasitics -ext_model_file $rules
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+detailed_placement
+filler_placement $filler_cells
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt
+
 set left [finish_route]
 puts "eco: $left routing violations left"
 
