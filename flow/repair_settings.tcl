@@ -62,3 +62,4 @@ set filler_cells          {sg13g2_fill_2 sg13g2_fill_1}
 set eco_rounds            3
 set eco_setup_margin      0.05
 set eco_hold_margin       0.10
+set eco_limit_margin      5

@@ -165,7 +165,8 @@ reason = "mux-D scan flops and the scan output multiplexers are added by the lay
 # ----------------------------------------------------------------------------
 
 # Board and tester figures that the specification leaves open: every pin is
-# driven like a strong buffer, the slow outputs see 0.5 pF (within the pads'
+# driven like a strong buffer (the SDC takes sg13g2_buf_4, and sg13g2_buf_8 on
+# the shared MDIO line), the slow outputs see 0.5 pF (within the pads'
 # own limits, mdio on a 16 mA pad), and the tester shifts with 10 ns of each period at the pins.
 [[timing.port]]
 name    = "rmii*_tx*"
@@ -174,7 +175,7 @@ load_ff = 10000
 
 [[timing.port]]
 name    = "*"
-driver  = "sg13g2_buf_4"
+driver  = "sg13g2_buf_8"
 load_ff = 500
 
 [[timing.port]]
