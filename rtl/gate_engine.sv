@@ -99,13 +99,14 @@ module gate_engine
   endfunction
 
   // Entry end, folded into the second
+  // The wrapped sum is formed beside the plain one, and its sign picks
+  // between them, so that no compare and second carry follow the first add.
   function automatic ns_t ns_add(ns_t base, logic [23:0] interval);
     logic [30:0] sum;
-    sum = {1'b0, base} + {7'd0, interval};
-    if (sum >= SECOND) begin
-      sum = sum - SECOND;
-    end
-    return sum[29:0];
+    logic [31:0] wrapped;
+    sum     = {1'b0, base} + {7'd0, interval};
+    wrapped = {2'b0, base} + {8'd0, interval} - 32'(SECOND);
+    return wrapped[31] ? sum[29:0] : wrapped[29:0];
   endfunction
 
   // Time and configuration, registered at the input
