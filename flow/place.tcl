@@ -11,6 +11,63 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -]
 
 # ----------------------------------------------------------------------------
+# SRAM capture registers
+# ----------------------------------------------------------------------------
+
+# A register whose data input an SRAM output reaches through at most two
+# small gates (a select between the word and another source) stands just
+# outside that output pin, with those gates, on the side that the pin edge
+# faces. The read path then holds no wire to speak of, since the SRAM's own
+# access takes most of the period at the slow corner. Legalisation moves
+# each cell to the nearest free site.
+proc capture_cells {net depth} {
+    set cells {}
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set inst [$sink getInst]
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        if {[[$sink getMTerm] getName] eq "D"} {
+            lappend cells $inst
+            continue
+        }
+        if {$depth == 0 || [[$inst getMaster] findMTerm CLK] ne "NULL"} continue
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
+        }
+        if {[llength $outputs] != 1 || [llength [[lindex $outputs 0] getITerms]] > 5} continue
+        set after [capture_cells [lindex $outputs 0] [expr {$depth - 1}]]
+        if {[llength $after]} { lappend cells $inst {*}$after }
+    }
+    return $cells
+}
+
+proc place_capture_registers {} {
+    set block [ord::get_db_block]
+    set gap   [expr {round(4 * [$block getDbUnitsPerMicron])}]
+    set moved 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+                set y [expr {[$box yMin] - $gap}]
+            } else {
+                set y [expr {[$box yMax] + $gap}]
+            }
+            foreach inst [lsort -unique [capture_cells [$iterm getNet] 2]] {
+                $inst setLocation $x $y
+                incr moved
+            }
+        }
+    }
+    puts "place: $moved SRAM capture registers and select gates moved to their pins"
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -25,6 +82,7 @@ stitch_scan_chains
 # by which the outline and the utilization are defined.
 global_placement -incremental -timing_driven -density $place_density -random_seed 1 \
     -keep_resize_below_overflow 0
+place_capture_registers
 detailed_placement
 check_placement -verbose
 

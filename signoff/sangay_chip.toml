@@ -193,7 +193,5 @@ reason = "the 16 mA output pad's own limit lies below the 10 pF board load, with
 # the power stage writes them again to power_sources.txt.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 3043.00, 2778.99], ["TopMetal2", 3043.00, 2942.99],
-               ["TopMetal2", 280.00, 361.74], ["TopMetal2", 280.00, 1723.99]]
-sources.VSS = [["TopMetal2", 3023.00, 2805.66], ["TopMetal2", 3023.00, 2969.66],
-               ["TopMetal2", 300.00, 380.11], ["TopMetal2", 300.00, 1750.65]]
+sources.VDD = [["TopMetal2", 2880.00, 2615.99], ["TopMetal2", 2880.00, 2779.99], ["TopMetal2", 280.00, 361.74], ["TopMetal2", 280.00, 1641.99]]
+sources.VSS = [["TopMetal2", 2860.00, 2642.66], ["TopMetal2", 2860.00, 2806.66], ["TopMetal2", 300.00, 380.11], ["TopMetal2", 300.00, 1668.65]]
