@@ -35,6 +35,10 @@ set_false_path -from [get_clocks clk_core] -to $rmii_outputs
 # since the functional mode leaves it unchecked.
 set_output_delay -clock clk_core -min -2.0 $slow_outputs
 
+# The tester also drives rst_n, which in test mode reaches every flop past
+# the bypassed synchronisers, so removal is repaired against its window
+set_input_delay -clock clk_core -min 2.0 [get_ports rst_n]
+
 # ----------------------------------------------------------------------------
 # Clock muxes
 # ----------------------------------------------------------------------------

@@ -14,6 +14,10 @@ source constraints/func_timing.sdc
 set_false_path -hold -from $async_inputs
 set_false_path -hold -to $slow_outputs
 
+# rst_n is asynchronous too: it asserts at once and each domain releases it
+# through its synchroniser, so it has no removal check in this mode
+set_false_path -hold -from [get_ports rst_n]
+
 # ----------------------------------------------------------------------------
 # Test inputs
 # ----------------------------------------------------------------------------

@@ -25,10 +25,6 @@ set_timing_derate -late  1.05 -net_delay
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
-# The PHY drives the shared MDIO line, which the 16 mA pad loads with about
-# 1 pF of its own, so its driver is taken as twice as strong
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports mdio]
-
 set_load 10.0 [get_ports {rmii*_txd* rmii*_tx_en}]
 set_load  0.5 [get_ports {spi_miso pps_out mdc mdio irq}]
 
@@ -72,7 +68,6 @@ set_max_delay 10.0 -ignore_clock_latency -from $async_inputs
 
 # rst_n asserts at once and is released through a synchroniser in each domain
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 
 # rst_n also reaches data pins through the clear arcs of the synchronisers,
 # as each domain's reset asserts. Those registers take the reset over many

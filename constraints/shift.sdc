@@ -34,10 +34,6 @@ set_case_analysis 1 [get_ports scan_en]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
-# The PHY drives the shared MDIO line, which the 16 mA pad loads with about
-# 1 pF of its own, so its driver is taken as twice as strong
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports mdio]
-
 set_load 10.0 [get_ports {rmii*_txd* rmii*_tx_en}]
 set_load  0.5 [get_ports {spi_miso pps_out mdc mdio irq}]
 

@@ -951,8 +951,10 @@ Each RMII port has seven pads. The RMII outputs use ``sg13g2_IOPadOut16mA``, ``m
 uses ``sg13g2_IOPadInOut16mA``, and the other signals use ``sg13g2_IOPadIn`` or
 ``sg13g2_IOPadOut4mA``. The output pads' own capacitance limit (2.1 pF at the slow
 corner) lies below the 10 pF board load, so their pad pins are listed as macro pins held
-to their tables' range. The 4 mA in-out pad drives 0.5 pF with a 2.0 ns edge, over its own
-1.2 ns limit, so ``mdio`` takes the 16 mA one. Each port's pads face the core edge where its MAC sits, and the
+to their tables' range. The 4 mA in-out pad's own load limit (0.6 pF) lies below the 0.5 pF
+board load and the pad's own capacitance together, so ``mdio`` takes the 16 mA one. The
+edge at its pad is set by the PHY's driver on the shared line, so that pad pin is listed
+with the RMII outputs. Each port's pads face the core edge where its MAC sits, and the
 supply pads stand in front of macros and the keep-out.
 
 The pad ring sits 140 um inside the die edge (70 um of bond pad and 70 um of seal-ring

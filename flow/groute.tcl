@@ -18,7 +18,10 @@ dict for {layer share} $layer_adjustments {
 # ----------------------------------------------------------------------------
 
 set reports $::env(FLOW_RESULTS)
-global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
+# This first route serves the repair's wire estimate, so a few tracks of
+# overflow may stand here. The routing stage routes again after the repair
+# and accepts none.
+global_route -congestion_report_file $reports/groute_congestion.rpt -verbose -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Repair on routed wires

@@ -59,7 +59,9 @@ set filler_cells          {sg13g2_fill_2 sg13g2_fill_1}
 # Routed repair
 # ----------------------------------------------------------------------------
 
+# The sign-off reads the slow corner with 12% more wire capacitance than the
+# extraction rules give, so setup keeps a margin here too
 set eco_rounds            3
-set eco_setup_margin      0.05
+set eco_setup_margin      0.25
 set eco_hold_margin       0.10
-set eco_limit_margin      5
+set eco_limit_margin      15
