@@ -3,8 +3,6 @@
 # ============================================================================
 
 # Run by laypnr from the project's root as the stage after detailed routing.
-# Each round repairs on extracted wires, routes the changed nets again and
-# is taken back if it made things worse.
 source flow/setup.tcl
 source flow/repair_settings.tcl
 read_stage
@@ -15,23 +13,33 @@ set_routing_layers -signal [join $signal_layers -]
 set reports $::env(FLOW_RESULTS)
 set rules   $platform/rcx_patterns.rules
 
-# The RMII output pads stay over their own slew limit at the 10 pF board
-# load, which no repair can mend, so limits are left to the earlier stages:
-# repairing them here stops the router with an internal error.
+# Slews and loads over their limits are mended on the extracted wires, and
+# the changed nets are routed again
+proc repair_routed_limits {rules drc_report} {
+    extract_parasitics -ext_model_file $rules
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $::eco_limit_margin -cap_margin $::eco_limit_margin
+    detailed_placement
+    filler_placement $::filler_cells
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report
+}
+
+# Limits first, on what routing left
+repair_routed_limits $rules $reports/eco_drc.rpt
+
+# Then setup and hold. Each round repairs on extracted wires, routes the
+# changed nets again and is taken back if it made things worse. Limits stay
+# out of these rounds: the RMII output pads remain over their own slew limit
+# at the 10 pF board load, which no repair can mend, and repairing limits
+# in a round stops the router with an internal error.
 repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin \
     -hold_margin $eco_hold_margin -extract_args [list -ext_model_file $rules] -skip_design
-# Limits last: the timing rounds resize and buffer with the limits left
-# aside, so loads and slews that they pushed over are mended here on the
-# extracted wires, and the changed nets are routed again.
-extract_parasitics -ext_model_file $rules
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
-detailed_placement
-filler_placement $filler_cells
-global_connect
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt
+
+# Limits once more, for the few nets that the rounds' resizing pushed over
+repair_routed_limits $rules $reports/eco_drc_last.rpt
 
 set left [finish_route]
 puts "eco: $left routing violations left"
