@@ -206,5 +206,5 @@ reason = "the shared MDIO line's edge at the pad is set by the PHY's driver and 
 # the power stage writes them again to power_sources.txt.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 2880.00, 2615.99], ["TopMetal2", 2880.00, 2779.99], ["TopMetal2", 280.00, 361.74], ["TopMetal2", 280.00, 1641.99]]
-sources.VSS = [["TopMetal2", 2860.00, 2642.66], ["TopMetal2", 2860.00, 2806.66], ["TopMetal2", 300.00, 380.11], ["TopMetal2", 300.00, 1668.65]]
+sources.VDD = [["TopMetal2", 2861.00, 2596.99], ["TopMetal2", 2861.00, 2760.99], ["TopMetal2", 280.00, 361.74], ["TopMetal2", 280.00, 1632.99]]
+sources.VSS = [["TopMetal2", 2841.00, 2623.66], ["TopMetal2", 2841.00, 2787.66], ["TopMetal2", 300.00, 380.11], ["TopMetal2", 300.00, 1659.65]]
