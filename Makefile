@@ -24,7 +24,7 @@ CONFIG        := signoff/$(TOP).toml
 include tools/tools.mk
 
 .PHONY: synth floorplan pdn place cts groute route eco final gds report read-path read-path-selftest \
-        current-density current-density-selftest power-sources scan-sim-final signoff-run place-report image early eqcheck check-floorplan check-floorplan-selftest xcheck xcheck-selftest \
+        current-density current-density-selftest signal-layers signal-layers-selftest power-sources scan-sim-final signoff-run place-report image early eqcheck check-floorplan check-floorplan-selftest xcheck xcheck-selftest \
         bench ci signoff
 
 # ----------------------------------------------------------------------------
@@ -165,6 +165,21 @@ read-path-selftest: final
 	    echo "ok   read-path-selftest: $$(grep -m1 'FAIL' $(LAYOUT)/read_path.log)"; \
 	fi
 
+# No signal wire above the routing layers. The sign-off's own item also
+# counts the ports' pins on the bond pads, which lie on TopMetal2.
+SIGNAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+signal-layers:
+	python3 scripts/check_signal_layers.py --def $(LAYOUT)/final.def --layers $(SIGNAL_LAYERS)
+
+# A wire on TopMetal1 must fail the same check
+signal-layers-selftest:
+	@mkdir -p $(CHIP); if python3 scripts/check_signal_layers.py --def tests/cases/signal_layers_topmetal.def \
+	        --layers $(SIGNAL_LAYERS) > $(CHIP)/signal_layers_selftest.txt 2>&1; then \
+	    echo "FAIL signal-layers-selftest: the check passed a wire on TopMetal1"; exit 1; \
+	else \
+	    echo "ok   signal-layers-selftest: $$(grep -m1 '^FAIL' $(CHIP)/signal_layers_selftest.txt)"; \
+	fi
+
 # Current density of the supply grid
 IR_CURRENTS    ?= build/signoff/$(TOP)/ir
 # The sign-off keeps its own copy of the layout that it solved
@@ -222,7 +237,7 @@ current-density-selftest:
 # ----------------------------------------------------------------------------
 
 CI_STEPS := bench xcheck xcheck-selftest synth floorplan pdn place eqcheck early check-floorplan \
-            check-floorplan-selftest scan-sim scan-sim-selftest current-density-selftest
+            check-floorplan-selftest scan-sim scan-sim-selftest current-density-selftest signal-layers-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -244,7 +259,7 @@ ci:
 # The whole chip from a clean checkout to GDS, the sign-off run on it, and
 # the project's own checks that the sign-off command does not make. Every
 # step runs, and the target fails if any of them failed.
-SIGNOFF_STEPS := power-sources scan-sim-final read-path read-path-selftest signoff-run \
+SIGNOFF_STEPS := power-sources scan-sim-final read-path read-path-selftest signal-layers signoff-run \
                  current-density current-density-selftest
 
 signoff: gds

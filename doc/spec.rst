@@ -1073,7 +1073,15 @@ pad and 140 um of bond pad and seal-ring offset on each side, 2,100 + 2 x 355 = 
 The synthesized design holds more area than this estimate (section 14), and the flow
 computes the outline from the placed cell area of each run with the formula above. Run
 002 gave a core of 2,411.0 x 2,411.6 um and a die of 3,122 um at 53.0% utilization.
-The outline is fixed at RTL freeze, which has not been declared yet.
+
+11.5 Outline at RTL freeze
+--------------------------
+
+The RTL is frozen at commit 1f4c23b (section 16). Its placed standard-cell area after
+the scan swap is 2,039,304 um2 (run 006), and the formula above gives a side of
+2,428.8 um. Snapped to the rows and sites, the core is 2,429.28 x 2,430.54 um with its
+lower left corner at (355.20, 355.32) um, and the die is 3,141 x 3,141 um, an area of
+9,865,881 um2 (9.87 mm2). This outline is fixed.
 
 12 Power grid and IR budget
 ===========================
@@ -1149,6 +1157,11 @@ Eight MACs with FIFOs                            about 8,400
 Gate engines and time of day                     see run 002
 ===============================================  ===============
 
+The timing pass that followed registered the gate engine's walk step and the queue
+manager's oversize test, which added about 2,500 cells. The frozen RTL gives 87,451
+cells in the synthesized netlist as the sign-off command counts them (run 006), within
+the ceiling of 96,000.
+
 15 Protocol models
 ==================
 
@@ -1161,3 +1174,12 @@ their bypasses and the SPI and aging slots. Both check ownership, data, order an
 deadlock, and each counterexample becomes a testbench case. The models, their runs, what
 they leave out and the decisions that they forced are described in the Sangay-TSN
 protocol models document.
+
+16 RTL freeze
+=============
+
+The RTL is frozen at commit 1f4c23b. The routed chip of run 006, built from it, meets
+setup and hold in both modes at every corner, and its crossings, equivalence and
+structure pass in the sign-off run. From the freeze on, a change to rtl/ needs a
+reason from a sign-off or run report, a design review finding or a failing test, and
+its commit names that reason.

@@ -19,4 +19,6 @@ foreach macro {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
     }
 }
 read_def $::env(IMAGE_DEF)
-save_image -resolution 2.0 $::env(IMAGE_PNG)
+# Microns a pixel: the committed pictures keep to about 800 pixels a side
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2.0}]
+save_image -resolution $resolution $::env(IMAGE_PNG)

@@ -4,7 +4,9 @@ Run record
 
 Each run that decided something is listed below with the stage that it reached. Slack
 is the worst setup slack of func at the slow corner, and hold is the worst hold slack at
-the fast corner. Area is the standard-cell area without fill.
+the fast corner; from run 004 on both are the sign-off command's, over every mode and
+corner. Overflow is in global routing tracks and DRC is the detailed router's count.
+Area is the standard-cell area without fill, from run 004 on after repair.
 
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
 Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2    Record
@@ -12,4 +14,7 @@ Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2
 001    b903b7f   place    -17.44  -27,457   -0.35      0         n/a    2.18        001_trial_placement.rst
 002    5927e26   place    -2.99   -404      -0.42      4         n/a    1.99        002_timing_pass_placement.rst
 003    f536d96   mutants  --      --        --         --        --     --          003_first_mutant_run.rst
+004    04815f1   route    +0.27   0         -0.17      0         0      2.29        004_first_routed_chip.rst
+005    39dfbc8   route    -0.56   -0.56     +0.07      0         0      2.30        004_first_routed_chip.rst
+006    d8be1be   route    +0.85   0         +0.10      2         0      2.36        006_frozen_rtl_routed.rst
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
