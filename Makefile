@@ -92,13 +92,23 @@ $(LAYOUT)/sealring.gds: $(LAYOUT)/final.odb
 	    -rd output=$@ > $(LAYOUT)/sealring.log 2>&1 || { tail $(LAYOUT)/sealring.log; exit 1; }
 
 gds: $(LAYOUT)/final.gds
-$(LAYOUT)/unfilled.gds: $(LAYOUT)/final.odb $(LAYOUT)/sealring.gds $(FLOW_COMMON) tools/gds.tcl
+# The kit's SRAM layouts with sub-cells named per macro, as run-time views
+SRAM_LAYOUTS := $(foreach macro,$(SYNTH_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+$(LAYOUT)/macro_views.stamp: scripts/unique_macro_cells.py
+	@mkdir -p $(LAYOUT)
+	$(PYTHON_EXE) scripts/unique_macro_cells.py --output-dir $(LAYOUT)/macro_views $(SRAM_LAYOUTS)
+	@touch $@
+
+$(LAYOUT)/unfilled.gds: $(LAYOUT)/final.odb $(LAYOUT)/sealring.gds $(LAYOUT)/macro_views.stamp \
+                        $(FLOW_COMMON) tools/gds.tcl
 	$(call when_changed,stream,$(call stream,$<,$(LAYOUT)/sealring.gds,$@),$(TOP))
 
 # Density fill of the kit's fill rules, drawn outside the cells
+fill_layout = $(PYTHON_EXE) scripts/fill.py --input $(1) --output $(2) --report $(LAYOUT)/fill.txt \
+    > $(LAYOUT)/fill.log 2>&1 || { tail $(LAYOUT)/fill.log; exit 1; }
+
 $(LAYOUT)/final.gds: $(LAYOUT)/unfilled.gds scripts/fill.py
-	$(call when_changed,fill,$(PYTHON_EXE) scripts/fill.py --input $< --output $@ \
-	    --report $(LAYOUT)/fill.txt > $(LAYOUT)/fill.log 2>&1 || { tail $(LAYOUT)/fill.log; exit 1; }),$(TOP))
+	$(call when_changed,fill,$(call fill_layout,$<,$@),$(TOP))
 
 # Timing of one mode and stage, and the congestion of a placed one, for reading
 MODE  ?= func

@@ -85,6 +85,35 @@ mutants        open    23 of 30 over all modules (bar 85%), control passes
 The GDS of this run carries the seal ring but no density fill yet, so the density
 rules, which the configuration turns on, cannot pass on it.
 
+The whole run was stopped after two hours in its comparison of the GDS with the
+database. The stream had read the five SRAM layouts, which share 243 sub-cell names (140
+with other contents), and merged those cells: the 512x16 macro came out with over 50
+million Activ shapes against the kit's 131,204. The stream now reads run-time copies of
+the SRAM layouts whose sub-cells carry their macro's name, and the fill script adds the
+density fill to that stream. On the same layout the fill took 209 s and its own count
+gives the densities below. The kit's density deck found 124 violations before fill and
+none after on a copy of the earlier layout with its macros repaired in the same way; it
+was not run on this GDS, and neither were the sign-off's drc and lvs checks.
+
+=========  ======  =====  ==========
+Layer      Before  After  Limit
+=========  ======  =====  ==========
+Activ      32.08   38.97  35 to 55
+GatPoly    10.92   19.14  15 at least
+Metal1     30.85   40.96  35 to 60
+Metal2     17.03   37.80  35 to 60
+Metal3     33.66   48.72  35 to 60
+Metal4     33.76   51.13  35 to 60
+Metal5     27.94   53.80  35 to 60
+TopMetal1  31.27   55.55  25 to 70
+TopMetal2  26.63   52.30  25 to 70
+=========  ======  =====  ==========
+
+Densities are global, in percent. The fill script also holds every 800 um window to
+its limits and writes no layout if one misses. The seal ring's boundary is the die, its
+metal runs 32 to 36 um inside the die edge, and the bond pads' openings stand 36 um
+from it.
+
 4 Project checks
 ================
 
@@ -128,5 +157,5 @@ TopMetal2     0.733   0.774   16
 The frozen RTL meets setup and hold in both modes at every corner once routed, with
 0.85 ns of setup slack in hand, and the drop is a tenth of its budget. The placed
 figure before the clock tree still misses its target of -0.5 ns; the paths behind it are
-closed by repair. The open items are the density fill, the bond pads' pins as counted
-by the routing check, the all-modules mutant draw and the decks' outcome.
+closed by repair. The open items are the decks' outcome on the filled GDS, the bond pads'
+pins as counted by the routing check and the all-modules mutant draw.
