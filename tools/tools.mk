@@ -51,6 +51,7 @@ routed_repair = env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(THREADS) FLOW_TOP=$(TO
 
 # $(1) final database, $(2) seal ring, $(3) GDS
 stream = env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(THREADS) GDS_INPUT_DB=$(1) GDS_SEAL=$(2) \
+        GDS_MACRO_VIEWS=$(LAYOUT)/macro_views \
         GDS_OUTPUT=$(3) laypnr -exit tools/gds.tcl > $(LAYOUT)/gds.log 2>&1 || \
     { tail -30 $(LAYOUT)/gds.log; exit 1; }
 
