@@ -57,7 +57,8 @@ $(LAYOUT)/pdn.odb: $(LAYOUT)/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl
 	$(call when_changed,pdn,$(call layout,pdn,$<),$(TOP))
 
 place: $(LAYOUT)/place.odb
-$(LAYOUT)/place.odb: $(LAYOUT)/pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
+$(LAYOUT)/place.odb: $(LAYOUT)/pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl \
+                      flow/repair_settings.tcl tools/place_opt.tcl
 	$(call when_changed,place,$(call layout,place,$<),$(TOP))
 
 REPAIR_COMMON := $(FLOW_COMMON) flow/repair_settings.tcl
@@ -139,16 +140,16 @@ eqcheck: place
 	@$(call equivalence,$(CHIP)/equivalence,$(LAYOUT)/place.v,$(SYNTH))
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(LAYOUT)/place.def --report $(LAYOUT)/floorplan_check.txt
+	python3 scripts/check_floorplan.py --def $(LAYOUT)/place.def --scan-def $(LAYOUT)/place_scan.def --report $(LAYOUT)/floorplan_check.txt
 
 # Each case spoils one target, and the check must fail on it with a fault
 # that the unspoiled design does not show
 check-floorplan-selftest: place
-	@python3 scripts/check_floorplan.py --def $(LAYOUT)/place.def \
+	@python3 scripts/check_floorplan.py --def $(LAYOUT)/place.def --scan-def $(LAYOUT)/place_scan.def \
 	    --report $(LAYOUT)/selftest_base.txt > /dev/null || true
 	@status=0; for case in tests/cases/floorplan_*.tcl; do \
 	    name=$$(basename $$case .tcl); \
-	    if python3 scripts/check_floorplan.py --def $(LAYOUT)/place.def --case $$case \
+	    if python3 scripts/check_floorplan.py --def $(LAYOUT)/place.def --scan-def $(LAYOUT)/place_scan.def --case $$case \
 	           --report $(LAYOUT)/selftest_$$name.txt > /dev/null; then \
 	        echo "FAIL $$name: the check passed"; status=1; \
 	    elif new=$$(grep '^FAIL ' $(LAYOUT)/selftest_$$name.txt | \

@@ -13,8 +13,8 @@ set_routing_layers -signal [join $signal_layers -]
 # Design repair
 # ----------------------------------------------------------------------------
 
-# Wide nets such as scan_en, resets and the SRAM address buses get their
-# buffer trees here, with slew and fanout held to the libraries' limits.
+# The placement stage buffered the wide nets; the limits are held again
+# here before the tree, for cells that legalisation moved.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement

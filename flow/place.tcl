@@ -5,6 +5,7 @@
 source flow/setup.tcl
 source flow/macros.tcl
 source flow/scan.tcl
+source flow/repair_settings.tcl
 read_stage
 
 set block [ord::get_db_block]
@@ -78,15 +79,38 @@ set place_density 0.58
 global_placement -density $place_density -random_seed 1
 stitch_scan_chains
 
-# Repair waits for its own stage, so the placed netlist is the scan netlist
-# by which the outline and the utilization are defined.
 global_placement -incremental -timing_driven -density $place_density -random_seed 1 \
     -keep_resize_below_overflow 0
 place_capture_registers
 detailed_placement
+
+# The scan netlist as placed, before optimization: the outline and the
+# utilization are defined by it.
+write_def $::env(FLOW_RESULTS)/place_scan.def
+
+# ----------------------------------------------------------------------------
+# Placement optimization
+# ----------------------------------------------------------------------------
+
+# Wide nets such as scan_en, resets and the SRAM address buses get their
+# buffer trees, with slew and fanout held to the libraries' limits, and the
+# cells on late paths are sized and buffered against ideal clocks. The
+# placed timing is read on this netlist. Setup is repaired in the functional
+# mode's case (test_mode and scan_en at 0): with them free, the paths from
+# test_mode into the clock gates, which hold still through a test, take the
+# worst slack and the repair stops on them. The clock-tree stage repairs
+# both modes.
+limit_repair_cells
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+source tools/place_opt.tcl
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin 0
+unset_case_analysis [get_ports {test_mode scan_en}]
+detailed_placement
 check_placement -verbose
 
-# The new scan multiplexers join the supplies
+# The new scan multiplexers and repair cells join the supplies
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -16,14 +16,12 @@ set stage   [file rootname [file tail $::env(FLOW_INPUT_DB)]]
 # Timing, slow corner for setup and fast for hold
 # ----------------------------------------------------------------------------
 
-# The placed design is not yet repaired: buffer the wide nets here, in memory
-# only, so that the paths show logic and wire rather than fanout. Behind the
-# tree the clocks are propagated, and routed stages read their wires.
+# The placed design is read as the placement optimization left it, with
+# ideal clocks. Behind the tree the clocks are propagated, and routed stages
+# read their wires.
 switch $stage {
     place {
-        set wires "ideal clocks, buffered wide nets"
-        estimate_parasitics -placement
-        repair_design
+        set wires "ideal clocks, placement estimate"
         estimate_parasitics -placement
     }
     cts {

@@ -432,7 +432,20 @@ def check_macs(design, settings, masters, report):
                     % (port, len(distances), distances[len(distances) // 2], distances[-1], reach))
 
 
-def check(design, settings, masters, report):
+def cell_area(design, masters):
+    """Area of the standard cells that count towards utilization (um2)"""
+    dbu = design["dbu"]
+    area = 0.0
+    for item in design["components"].values():
+        master = masters.get(item["master"])
+        if master is None or master["class"] != "CORE" or NOT_COUNTED.match(item["master"]):
+            continue
+        box = footprint(item, masters, dbu)
+        area += (box[2] - box[0]) * (box[3] - box[1])
+    return area
+
+
+def check(design, settings, masters, report, scan_area=None):
     dbu = design["dbu"]
     components = design["components"]
     core = core_area(design)
@@ -485,13 +498,18 @@ def check(design, settings, masters, report):
     unplaced = [inst for inst, item, box in cells if item["status"] == "UNPLACED"]
     report.item(not unplaced, "%d standard cells, %d unplaced" % (len(cells), len(unplaced)))
 
-    # Utilization
-    area = sum((box[2] - box[0]) * (box[3] - box[1]) for inst, item, box in cells)
+    # Utilization of the scan netlist, by which the outline is defined, and
+    # of the optimized placement for reading
+    placed_area = sum((box[2] - box[0]) * (box[3] - box[1]) for inst, item, box in cells)
+    area = placed_area if scan_area is None else scan_area
     utilization = 100.0 * area / free
     target = 100.0 * settings["utilization_target"]
     report.item(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                "utilization %.1f%% (%.0f um2 of %.0f um2 free), target %.0f%% +- %.1f"
+                "utilization %.1f%% of the scan netlist (%.0f um2 of %.0f um2 free), target %.0f%% +- %.1f"
                 % (utilization, area, free, target, UTILIZATION_TOLERANCE))
+    if scan_area is not None:
+        report.note("utilization %.1f%% after placement optimization (%.0f um2)"
+                    % (100.0 * placed_area / free, placed_area))
 
     # Regions: three bands across the core, split at the bank rows, and the
     # two flanks beside the bank columns
@@ -677,6 +695,8 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of the placed chip")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--scan-def", help="placed scan netlist before optimization, whose cell area "
+                        "the utilization target holds")
     parser.add_argument("--case", help="Tcl file that spoils one target, for the self-test")
     parser.add_argument("--report", help="file for the report as well")
     arguments = parser.parse_args()
@@ -692,7 +712,8 @@ def main():
         apply_edits(design, edits, masters, core, (core[2] - size, core[3] - size, core[2], core[3]), dbu)
 
     report = Report()
-    check(design, settings, masters, report)
+    scan_area = cell_area(read_def(arguments.scan_def), masters) if arguments.scan_def else None
+    check(design, settings, masters, report, scan_area)
     text = "\n".join(report.lines) + "\n%s: %d failed\n" % ("FAILED" if report.failed else "PASSED", report.failed)
     print(text, end="")
     if arguments.report:
