@@ -106,9 +106,10 @@ $(LAYOUT)/unfilled.gds: $(LAYOUT)/final.odb $(LAYOUT)/sealring.gds $(LAYOUT)/mac
 
 # Density fill of the kit's fill rules, drawn outside the cells
 fill_layout = $(PYTHON_EXE) scripts/fill.py --input $(1) --output $(2) --report $(LAYOUT)/fill.txt \
+    --keepout-def $(LAYOUT)/final.def \
     > $(LAYOUT)/fill.log 2>&1 || { tail $(LAYOUT)/fill.log; exit 1; }
 
-$(LAYOUT)/final.gds: $(LAYOUT)/unfilled.gds scripts/fill.py
+$(LAYOUT)/final.gds: $(LAYOUT)/unfilled.gds $(LAYOUT)/final.def scripts/fill.py
 	$(call when_changed,fill,$(call fill_layout,$<,$@),$(TOP))
 
 # Timing of one mode and stage, and the congestion of a placed one, for reading

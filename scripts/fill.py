@@ -462,6 +462,32 @@ def inner_area(layout, seals, layer_map, chip):
     return db.Region(max(holes, key=lambda polygon: polygon.area()))
 
 
+def read_keepouts(path):
+    # Hard placement blockages of a DEF, in um
+    scale = None
+    boxes = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                scale = float(words[3])
+            elif words[0] == "BLOCKAGES":
+                inside = True
+            elif words[:2] == ["END", "BLOCKAGES"]:
+                break
+            elif inside and words[:2] == ["-", "PLACEMENT"]:
+                if "RECT" not in words or "+" in words:
+                    sys.exit(f"fill: blockage not understood in {path}: {line.strip()}")
+                values = [float(word) for word in words[words.index("RECT") + 1:] if word not in "();"]
+                if scale is None or len(values) != 4:
+                    sys.exit(f"fill: blockage not understood in {path}: {line.strip()}")
+                boxes.append(tuple(value / scale for value in values))
+    return boxes
+
+
 def seal_shapes(seals, layer):
     region = db.Region()
     if layer is not None:
@@ -481,6 +507,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--top", default=None)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--keepout-def", default=None,
+                        help="DEF whose hard placement blockages are kept free of fill")
     options = parser.parse_args()
     start = time.time()
 
@@ -513,6 +541,17 @@ def main():
     seals, pads, outlined, flat = classify(layout, top, layer_map)
     check_blocks(layout, outlined + pads, layer_map)
     inner = inner_area(layout, seals, layer_map, chip)
+
+    # Keep-outs
+    # The process monitor's area stays free of fill, as of cells and
+    # wires; its own layout brings the fill that it needs.
+    if options.keepout_def:
+        keepouts = read_keepouts(options.keepout_def)
+        if not keepouts:
+            sys.exit(f"fill: {options.keepout_def} holds no placement blockage")
+        for box in keepouts:
+            inner -= db.Region(db.DBox(*box).to_itype(dbu))
+            log("kept free of fill: (%.2f, %.2f) to (%.2f, %.2f) um" % box)
 
     # Fill cells
     # Units are placed in a small layout of their own, which the forked
