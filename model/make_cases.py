@@ -414,6 +414,12 @@ def gates():
                          (3, 345_000)):
         case.frame(port, base + offset, 100, vid=29)
 
+    # Class 0 copies for port 4 that arrive in class 1 entries while list D
+    # is armed, so each entry between the arm and the change time must end
+    # on time
+    for offset in (100_000, 180_000, 260_000):
+        case.frame(2, base + offset, 100, vid=35)
+
     # Around the swap: one copy released before it, one that must wait for
     # the new list, and class 0 opening at the change time
     case.frame(4, base + 321_000 - wire_ns(80) - 500, 80, vid=30, pcp=3)
@@ -442,6 +448,18 @@ def gates():
     stream(case, 28, 0x04, 28, 1)
     stream(case, 29, 0x04, 29, 0)
     stream(case, 30, 0x08, 30, 3)
+    stream(case, 35, 0x10, 35, 0)
+
+    # Port 4: classes 0 and 1 in turn from base + 80 us (list C). List D is
+    # armed while these gates run, with its change time on an entry end of
+    # list C.
+    list_c = [(0x01, 20_000), (0x02, 20_000)]
+    gate_list(case, 4, list_c, cycle_start + 80_000)
+    case.at(base + 81_000)
+    gates_on(case, 4, len(list_c))
+    list_d = [(0x01, 30_000), (0x02, 30_000)]
+    gate_list(case, 4, list_d, cycle_start + 400_000, operational_length=len(list_c),
+              enabled=True)
 
     case.at(base + 118_000 - 2835)
     case.write(port_reg(6, PORT_CTRL), 0)
@@ -460,6 +478,7 @@ def gates():
     check_counters(case, 2, ["tx"])
     check_counters(case, 1, ["tx", "drop_oversize"])
     check_counters(case, 3, ["tx"])
+    check_counters(case, 4, ["tx"])
     check_counters(case, 5, ["tx", "drop_oversize"])
     check_counters(case, 6, ["tx", "rx_good"])
     check_counters(case, 4, ["drop_nobuf"])
