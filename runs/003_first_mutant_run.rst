@@ -261,3 +261,62 @@ The all-modules bar cannot be met with this draw by better tests alone. Seven of
 eight survivors sit in synchronizers and reset crossings (17, 22, 24), a clock mux (28),
 clock-gate enables (13, 18) and a forced slot (16) that functional traffic does not
 reach.
+
+7 Later runs
+============
+
+The draw changes with the RTL, so the frozen RTL draws other mutants than the runs
+above. CI's mutant check on commit 7d7102a (8 jobs, 766 s) printed the line below.
+
+.. code-block:: text
+
+   fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+
+Its survivor 7 inverts the gate engine's compare of the walk against the change time
+of an armed list (``gate_engine.sv`` line 452, port 4). The gates case now runs a
+two-class list on port 4 while a new list is armed with its change time on an entry
+end, with class 0 copies in the class 1 entries. The mutant sends one of them about
+10 us before its window opens. ``signoff run --only lock,design,bench,mutants`` (4
+jobs, 1,098 s) on commit 1679920, which holds that case, printed the lines below.
+
+.. code-block:: text
+
+   fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   control:  80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+The six survivors of the all-modules draw are listed below with the reason that no test
+was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Number
+     - Survivor
+     - Reason
+   * - 16
+     - ``seq_recovery`` background issue flag
+     - As survivor 16 in section 6. The forced slot needs nine or more passes in a
+       row, and at most eight queue.
+   * - 17
+     - ``rmii_mac`` ``mac_alive`` stuck at 1, port 1
+     - As in section 6. It differs only in the 20 to 80 ns after the MAC's reset ends,
+       where the specification gives no outcome.
+   * - 18
+     - ``bank_arbiter`` pointer clock enable, bank 0
+     - As in section 6. It changes only the order among equal requesters, which the
+       specification leaves free.
+   * - 22
+     - ``reset_sync`` first stage stuck at 1, port 7 MAC
+     - As in section 6.
+   * - 24
+     - receive FIFO read-pointer synchronizer, port 0
+     - As in section 6. Its overflow path needs the core to leave the FIFO unread for
+       about 2.2 us, which no traffic that the specification allows was found to do.
+   * - 28
+     - scan clock input of port 2's MAC clock mux
+     - As in section 6. Selected only with ``test_mode`` at 1.
+
+Of the control draw's four survivors, 93 (a time-of-day step while port 1's gates run)
+has a test that the specification allows and was not written.
+
