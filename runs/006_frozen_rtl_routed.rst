@@ -159,3 +159,6 @@ The frozen RTL meets setup and hold in both modes at every corner once routed, w
 figure before the clock tree still misses its target of -0.5 ns; the paths behind it are
 closed by repair. The open items are the decks' outcome on the filled GDS, the bond pads'
 pins as counted by the routing check and the all-modules mutant draw.
+
+The whole sign-off command was later run on this run's filled GDS, and its drc, lvs and
+gatesim checks passed (run 007, section 1).

@@ -5,8 +5,11 @@ Run record
 Each run that decided something is listed below with the stage that it reached. Slack
 is the worst setup slack of func at the slow corner, and hold is the worst hold slack at
 the fast corner; from run 004 on both are the sign-off command's, over every mode and
-corner. Overflow is in global routing tracks and DRC is the detailed router's count.
-Area is the standard-cell area without fill, from run 004 on after repair.
+corner. Overflow is in global routing tracks (for run 007, gcell edges short of tracks
+after the last global route) and DRC is the detailed router's count. Area is the
+standard-cell area without fill, from run 004 on after repair. runs/signoff.csv holds
+the main figures of run 007 as the sign-off command wrote them (``--record``); its
+``record`` check compares later whole runs with them.
 
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
 Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2    Record
@@ -17,4 +20,5 @@ Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2
 004    04815f1   route    +0.27   0         -0.17      0         0      2.29        004_first_routed_chip.rst
 005    39dfbc8   route    -0.56   -0.56     +0.07      0         0      2.30        004_first_routed_chip.rst
 006    d8be1be   route    +0.85   0         +0.10      2         0      2.36        006_frozen_rtl_routed.rst
+007    7d7102a   signoff  +0.91   0         +0.11      12 edges  0      2.35        007_placement_optimization.rst
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
