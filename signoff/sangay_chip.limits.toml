@@ -121,3 +121,7 @@ max = 1.0
 [[goal]]
 figure = "bench_buffer_read_max_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 9865881
