@@ -16,7 +16,7 @@ set rules   $platform/rcx_patterns.rules
 # Slews and loads over their limits are mended on the extracted wires, and
 # the changed nets are routed again
 proc repair_routed_limits {rules drc_report} {
-    extract_parasitics -ext_model_file $rules
+    extract_parasitics -for_timing -ext_model_file $rules
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $::eco_limit_margin -cap_margin $::eco_limit_margin
@@ -44,7 +44,7 @@ repair_routed_limits $rules $reports/eco_drc_last.rpt
 set left [finish_route]
 puts "eco: $left routing violations left"
 
-extract_parasitics -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file $rules
 puts [format "eco: setup WNS %.3f ns at the slow corner, hold WNS %.3f ns at the fast corner" \
           [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 

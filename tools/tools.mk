@@ -55,6 +55,17 @@ stream = env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(THREADS) GDS_INPUT_DB=$(1) GD
         GDS_OUTPUT=$(3) laypnr -exit tools/gds.tcl > $(LAYOUT)/gds.log 2>&1 || \
     { tail -30 $(LAYOUT)/gds.log; exit 1; }
 
+# $(1) view script under flow/, $(2) log name under $(HANDOFF)/check, $(3)
+# more settings. The final database is read and the views are written to
+# $(HANDOFF).
+handoff_views = mkdir -p $(HANDOFF)/check && \
+    env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_TOP=$(TOP) \
+        FLOW_INPUT_DB=$(LAYOUT)/final.odb FLOW_MACROS="$(SYNTH_MACROS)" HANDOFF_DIR=$(HANDOFF) $(3) \
+        laypnr -exit flow/$(1).tcl > $(HANDOFF)/check/$(2).log 2>&1 || \
+    { tail -30 $(HANDOFF)/check/$(2).log; exit 1; }; \
+    if grep -E '$(UNMATCHED)' $(HANDOFF)/check/$(2).log; then \
+        echo "$(2): a constraint matches nothing"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -166,3 +177,89 @@ scan-sim-selftest: scan-sim
 	        echo "     simulation: $$(grep -m1 -oE 'chain [0-9]+ shift.*FAIL' $$work.log)"; \
 	    fi; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Buffer read latency
+# ----------------------------------------------------------------------------
+
+READ_LATENCY_WORK    ?= $(CHIP)/read_latency
+READ_LATENCY_THREADS ?= 2
+READ_LATENCY_TIMEOUT ?= 900
+SIGNOFF_RESULTS      ?= build/signoff/$(TOP)
+
+# Farthest bank and port, step timing and the SDF of the final layout, read
+# with the sign-off's parasitics of the same layout
+read_latency_layout = mkdir -p $(READ_LATENCY_WORK) && \
+    env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(READ_LATENCY_THREADS) FLOW_TOP=$(TOP) \
+        FLOW_INPUT_DB=$(LAYOUT)/final.odb READ_LATENCY_RESULTS=$(READ_LATENCY_WORK) \
+        READ_LATENCY_SPEF_SLOW=$(SIGNOFF_RESULTS)/parasitics/slow_1p08V_125C.spef \
+        READ_LATENCY_SPEF_FAST=$(SIGNOFF_RESULTS)/parasitics/fast_1p32V_m40C.spef \
+        laypnr -exit flow/read_latency.tcl > $(READ_LATENCY_WORK)/layout.log 2>&1; \
+    status=$$?; grep '^read_latency:' $(READ_LATENCY_WORK)/layout.log; \
+    [ $$status -eq 0 ] || { tail -20 $(READ_LATENCY_WORK)/layout.log; exit 1; }; \
+    if grep -E '$(UNMATCHED)' $(READ_LATENCY_WORK)/layout.log; then \
+        echo "read_latency: a constraint matches nothing"; exit 1; fi
+
+# $(1) limit in cycles, $(2) path of the log, file list and timing-check
+# report without their suffix, $(3) SDF. The netlist runs on the kit's timed models
+# with the slow corner's late delays. Timing checks are written to a report
+# and their notifiers rest, because the synchronizers of the asynchronous
+# inputs violate them by design and would otherwise turn unknown.
+read_latency_simulate = printf '%s\n' --timescale 1ns/1ps $(KIT_MODELS) $(READ_LATENCY_WORK)/layout_cells.v \
+        $(LAYOUT)/final.v +incdir+$(READ_LATENCY_WORK) tb/spi_master.sv tb/rmii_phy.sv \
+        tb/read_latency_tb.sv > $(2).f && \
+    timeout $(READ_LATENCY_TIMEOUT) poppy sim -f $(2).f --top read_latency_tb --seed 1 \
+        --threads $(READ_LATENCY_THREADS) --build-threads $(READ_LATENCY_THREADS) \
+        -sdf max:read_latency_tb.dut=$(3) \
+        +no_notifier -tchk_report $(2).tchk \
+        +egress=$$(sed -n 's/^port //p' $(READ_LATENCY_WORK)/pair.txt) \
+        +bank=$$(sed -n 's/^bank //p' $(READ_LATENCY_WORK)/pair.txt) +limit=$(1) > $(2).log 2>&1
+
+# $(1) path as above. The simulator's annotation summary and timing-check
+# report as plain tables for scripts/read_latency.py: a name with its total
+# and the part applied, and a violation's time, instance, check and shortfall.
+read_latency_tables = summary=$$(grep '^\[sdf\]' $(1).log); \
+    { echo "\# written by tools/tools.mk from the simulator's SDF summary"; \
+      echo "cells $$(echo "$$summary" | sed -n 's/.* cells \([0-9]*\)\/\([0-9]*\) matched.*/\2 \1/p')"; \
+      echo "cell_arcs $$(echo "$$summary" | sed -n 's/.* IOPATH \([0-9]*\) (\([0-9]*\) applied.*/\1 \2/p')"; \
+      echo "wires $$(echo "$$summary" | sed -n 's/.* INTERCONNECT\/PORT \([0-9]*\) (\([0-9]*\) applied.*/\1 \2/p')"; \
+      echo "parse_errors $$(echo "$$summary" | sed -n 's/.* parse errors \([0-9]*\).*/\1/p')"; \
+      echo "instances $$(echo "$$summary" | sed -n 's/.* coverage: \([0-9]*\) of \([0-9]*\) annotatable.*, \([0-9]*\) not.*/\2 \1 \3/p')"; \
+    } > $(1).annotation; \
+    [ -f $(1).tchk ] && { echo "\# written by tools/tools.mk from the simulator's timing-check report"; \
+      tail -n +2 $(1).tchk | cut -f1,2,4,8; } > $(1).violations
+
+# ----------------------------------------------------------------------------
+# Congestion map
+# ----------------------------------------------------------------------------
+
+CONGESTION_THREADS ?= 2
+
+# $(1) stage database or DEF, $(2) routing settings, $(3) work folder, $(4)
+# the stage's DEF. The route itself, then the tracks that the router holds
+# back, read off a route of one net. A database keeps the global routes of
+# its stage, which the router would count in that second route, so it reads
+# the DEF.
+congestion_route = mkdir -p $(3) && \
+    env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(CONGESTION_THREADS) CONGESTION_INPUT=$(1) \
+        CONGESTION_SETTINGS=$(2) CONGESTION_RESULTS=$(3) \
+        laypnr -exit flow/congestion_image.tcl > $(3)/route.log 2>&1 || \
+    { tail -20 $(3)/route.log; exit 1; }; \
+    env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(CONGESTION_THREADS) CONGESTION_INPUT=$(4) \
+        CONGESTION_SETTINGS=$(2) CONGESTION_RESULTS=$(3) CONGESTION_RESERVE=1 \
+        laypnr -exit flow/congestion_image.tcl > $(3)/reserve.log 2>&1 || \
+    { tail -20 $(3)/reserve.log; exit 1; }
+
+# $(1) work folder. The router's final report (GRT-0096), its final count of
+# edges over the adjusted capacity (GRT-9010, printed only where every such
+# edge has free tracks) and its last count during the route (GRT-9038), as a
+# plain table for scripts/congestion_map.py
+congestion_figures = { echo "\# written by tools/tools.mk from the router's log"; \
+      awk '/GRT-0096/ { final = 1; next } \
+           final && /^(Metal|TopMetal)/ { print "layer", $$1, $$3, $$NF } \
+           final && /^Total/ { print "overflow", $$NF; final = 0 }' $(1)/route.log; \
+      sed -n 's/.*GRT-9010\] \([0-9]*\) gcell edges exceed the adjusted capacity by \([0-9]*\) tracks.*/edges \1 \2/p' \
+          $(1)/route.log | tail -1; \
+      sed -n 's/.*GRT-9038\] Overflow[^:]*: \([0-9]*\) tracks on \([0-9]*\) gcell edges, \([0-9]*\) edges short.*/iteration \1 \2 \3/p' \
+          $(1)/route.log | tail -1; \
+    } > $(1)/router.txt
