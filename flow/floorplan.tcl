@@ -129,10 +129,11 @@ puts [format "floorplan: %.0f um2 of cells, %.0f um2 in no unit" $cell_area $una
 # width W and height H, a south band b between the south macros and banks 2
 # and 3, and a spine s between the bank rows:
 #
-#   flanks          f  = (W - 2 x bank width - channel) / 2, both alike
-#   bank columns    x0 = f,  x1 = W - f - bank width
-#   channels        x1 - (x0 + bank width), the channel width or up to two
-#                   grid steps more
+#   flanks          f  = (W - 2 x bank width - channel) / 2
+#   bank columns    x0 = f,  x1 = W - f - bank width + t, for an east flank
+#                   trimmed by t
+#   channels        x1 - (x0 + bank width), the channel width plus t, or up
+#                   to two grid steps more
 #   south edge      history at (x0, 0), stream table at (x1, 0)
 #   banks 2 and 3   y2 = south macro height + b, at x0 and x1
 #   banks 0 and 1   y0 = y2 + bank height + s, at x0 and x1
@@ -151,7 +152,7 @@ proc macro_layout {W H south spine} {
 
     set f  [expr {floor(($W - 2 * $bank_width - $::channel_width) / 2.0 / $::grid + 1e-6) * $::grid}]
     set x0 $f
-    set x1 [expr {$W - $f - $bank_width}]
+    set x1 [expr {$W - $f - $bank_width + $::east_flank_trim}]
     set y2 [snap [expr {$south_height + $south}]]
     set y0 [snap [expr {$y2 + $bank_height + $spine}]]
     set y1 [snap [expr {$y0 + $bank_height + $halo}]]
@@ -233,10 +234,11 @@ proc region_free {layout W H} {
 }
 
 # ----------------------------------------------------------------------------
-# Outline from the target utilization
+# Frozen outline
 # ----------------------------------------------------------------------------
 
-# Least core that keeps the flanks, channels, bands and spine
+# The outline was derived from the target utilization at the RTL freeze and
+# is fixed since. The least side keeps the flanks, channels, bands and spine.
 set bank_width   [macro_width u_bank0]
 set bank_height  [macro_height u_bank0]
 set south_height [expr {max([macro_height u_history], [macro_height u_stream_table])}]
@@ -244,26 +246,22 @@ set fixed_height [expr {$south_height + 2 * $bank_height + [macro_height u_gate_
 set side_min [expr {max(2 * $bank_width + $channel_width + 2 * $flank_min,
                         $fixed_height + 2 * $band_min + $spine_min)}]
 
-# The blocked area does not change with the bands once each band is wider
-# than two halos, so the least bands serve while the side is found.
-set side [expr {sqrt($cell_area / $utilization_target)}]
-for {set step 0} {$step < 20} {incr step} {
-    set layout  [macro_layout $side $side $band_min $spine_min]
-    set blocked [union_area [blocked_boxes $layout $side $side] [list 0.0 0.0 $side $side]]
-    set side    [expr {sqrt($cell_area / $utilization_target + $blocked)}]
+lassign $core_outline core_x core_y core_width core_height
+set margin [expr {$pad_ring_offset + $pad_depth + $core_to_pads}]
+if {min($core_width, $core_height) < $side_min} {
+    error "floorplan: the frozen core is below the least side of [format %.1f $side_min] um"
 }
-set side_util $side
-set side [expr {max($side, $side_min)}]
+if {$core_x < $margin || $core_y < $margin ||
+    $core_x + $core_width > $die_side - $margin || $core_y + $core_height > $die_side - $margin} {
+    error "floorplan: the frozen core does not leave the pad ring its margin"
+}
 
-set core_width  [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
-set margin      [expr {$pad_ring_offset + $pad_depth + $core_to_pads}]
-set core_x      [expr {ceil($margin / $site_width) * $site_width}]
-set core_y      [expr {ceil($margin / $row_height) * $row_height}]
-set die_side    [expr {ceil(max($core_x + $core_width, $core_y + $core_height) + $margin)}]
-
-puts [format "floorplan: side for %.0f%% %.1f um, least side %.1f um" \
-          [expr {100 * $utilization_target}] $side_util $side_min]
+set layout  [macro_layout $core_width $core_height $band_min $spine_min]
+set blocked [union_area [blocked_boxes $layout $core_width $core_height] \
+                 [list 0.0 0.0 $core_width $core_height]]
+set utilization [expr {$cell_area / ($core_width * $core_height - $blocked)}]
+puts [format "floorplan: utilization %.1f%% of the frozen core, target %.0f%%" \
+          [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
 puts [format "floorplan: core %.2f x %.2f um at (%.2f, %.2f), die %.0f um" \
           $core_width $core_height $core_x $core_y $die_side]
 
@@ -505,11 +503,17 @@ set keepout [lmap value [list [expr {$core_x + $core_width - $keepout_size}] \
                              [expr {$core_y + $core_height - $keepout_size}] \
                              [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
                  { expr {round($value * $dbu)} }]
-odb::dbBlockage_create $block {*}$keepout
 set tech [ord::get_db_tech]
 foreach layer $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
 }
+
+# The global router's cells along the keep-out's west and south edges are
+# partly blocked on every layer and have no track across, so cells keep a
+# margin from it and put no pin into them.
+lassign $keepout x1 y1 x2 y2
+set edge [expr {round($keepout_margin * $dbu)}]
+odb::dbBlockage_create $block [expr {$x1 - $edge}] [expr {$y1 - $edge}] $x2 $y2
 
 # Rows stop at the halos and the keep-out
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

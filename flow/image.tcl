@@ -19,6 +19,27 @@ foreach macro {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
     }
 }
 read_def $::env(IMAGE_DEF)
-# Microns a pixel: the committed pictures keep to about 800 pixels a side
+source flow/settings.tcl
+source flow/macros.tcl
+
+# Each macro is shown under the name of its wrapper, which the full
+# instance name would hide
+foreach {name facing} $macro_facing {
+    [find_macro $name] rename $name
+}
+
+# Microns a pixel: the committed pictures keep to about 800 pixels a side.
+# The supply mesh is hidden, so that the cells, the macros, the MAC regions
+# and the keep-out read.
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2.0}]
-save_image -resolution $resolution $::env(IMAGE_PNG)
+set wires [expr {[info exists ::env(IMAGE_WIRES)] ? $::env(IMAGE_WIRES) : "false"}]
+save_image -resolution $resolution \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
+    -display_option [list {Nets/Signal} $wires] \
+    -display_option [list {Nets/Clock} $wires] \
+    -display_option {{Instances/Physical/*} false} \
+    -display_option {{Misc/Regions} true} \
+    -display_option {{Misc/Instances/Names} true} \
+    -display_option {{Blockages/Placement} true} \
+    $::env(IMAGE_PNG)

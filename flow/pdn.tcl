@@ -38,7 +38,12 @@ add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacing
     -core_offsets 5.0 -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 13.6 \
+# Each TopMetal1 strap takes the Metal1 rails down through via stacks in
+# every row, which close its width to vertical wires on Metal2 to Metal4.
+# The straps stand twice as far apart as the TopMetal2 ones, since the
+# channels and flanks beside the banks need those tracks and the drop has
+# room to spare.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 151.2 -offset 13.6 \
     -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6 \
     -extend_to_core_ring

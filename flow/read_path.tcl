@@ -11,7 +11,10 @@ read_db $::env(FLOW_INPUT_DB)
 read_sdc [expr {[info exists ::env(READ_PATH_SDC)] ? $::env(READ_PATH_SDC) : "constraints/func.sdc"}]
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
+# The extraction reaches the timer only through a SPEF
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_RESULTS)/read_path.spef
+read_spef $::env(FLOW_RESULTS)/read_path.spef
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]

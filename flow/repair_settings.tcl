@@ -45,10 +45,12 @@ set cap_margin            15
 # ----------------------------------------------------------------------------
 
 # Share of each layer's tracks held back in global routing. Metal2 carries
-# the cell pins, so it is held back most.
+# the cell pins, so it is held back most. Half of Metal2 serves the vertical
+# traffic through the channels and flanks beside the banks, where few cells
+# stand.
 set layer_adjustments {
-    Metal2  0.65
-    Metal3  0.50
+    Metal2  0.50
+    Metal3  0.35
     Metal4  0.15
     Metal5  0.15
 }

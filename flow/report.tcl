@@ -33,6 +33,8 @@ switch $stage {
         set wires "propagated clocks, extracted wires"
         set_propagated_clock [all_clocks]
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $::env(FLOW_RESULTS)/report.spef
+        read_spef $::env(FLOW_RESULTS)/report.spef
     }
     default {
         set wires "propagated clocks, global routes"

@@ -10,6 +10,10 @@
 # less macros, halos and the keep-out
 set utilization_target    0.53
 
+# Outline frozen with the RTL: core origin, width and height, and the die
+set core_outline          {355.20 355.32 2429.28 2430.54}
+set die_side              3141.0
+
 # Bond pad (70 um) and seal-ring offset (70 um) outside the pad ring
 set pad_ring_offset       140.0
 set pad_depth             180.0
@@ -42,8 +46,12 @@ set macro_facing {
     u_stream_table  north
 }
 
-# Width of the north and south channels between the bank columns
+# Width of the north and south channels between the bank columns, before
+# the east flank gives them part of its width. The copy descriptors and cell
+# links above bank 1 turn the north-south wires to the north channel and the
+# west flank, and the east flank beside bank 1 carries the fewest.
 set channel_width         131.0
+set east_flank_trim       60.0
 
 # Least heights of the spine and of the logic bands between macro rows
 set spine_min             200.0
@@ -73,6 +81,7 @@ set mac_reach             300.0
 
 # Process monitor and ESD clamp area at the core's north-east corner
 set keepout_size          300.0
+set keepout_margin        10.0
 
 # ----------------------------------------------------------------------------
 # Pad ring

@@ -53,10 +53,13 @@ def read_settings(path, case):
 
     settings = {
         "utilization_target": float(get("utilization_target")),
+        "core_outline": [float(value) for value in words(get("core_outline"))],
+        "die_side": float(get("die_side")),
         "macro_halo": float(get("macro_halo")),
         "keepout_size": float(get("keepout_size")),
         "flank_min": float(get("flank_min")),
         "channel_min": float(get("channel_min")),
+        "east_flank_trim": float(get("east_flank_trim")),
         "macro_facing": words(get("macro_facing")),
         "spine_min": float(get("spine_min")),
         "region_limit": 100.0 * float(get("region_limit")),
@@ -356,9 +359,10 @@ def check_relations(boxes, core, keepout, settings, report):
     west = min(bank0[0], bank2[0])
     east = max(bank1[2], bank3[2])
     flank_west, flank_east = west - core[0], core[2] - east
-    report.item(abs(flank_west - flank_east) < SLACK and min(flank_west, flank_east) >= settings["flank_min"],
-                "flanks %.2f and %.2f um wide, equal, least %.0f um"
-                % (flank_west, flank_east, settings["flank_min"]))
+    trim = settings["east_flank_trim"]
+    report.item(abs(flank_west - flank_east - trim) < SLACK and min(flank_west, flank_east) >= settings["flank_min"],
+                "flanks %.2f and %.2f um wide, the east one %.2f um narrower, least %.0f um"
+                % (flank_west, flank_east, trim, settings["flank_min"]))
     north, south = bank1[0] - bank0[2], bank3[0] - bank2[2]
     report.item(min(north, south) >= settings["channel_min"],
                 "channels %.2f um north and %.2f um south, least %.0f um"
@@ -450,7 +454,15 @@ def check(design, settings, masters, report, scan_area=None):
     components = design["components"]
     core = core_area(design)
     width, height = core[2] - core[0], core[3] - core[1]
-    report.note("core %.2f x %.2f um at (%.2f, %.2f)" % (width, height, core[0], core[1]))
+    # Frozen outline
+    x, y, frozen_width, frozen_height = settings["core_outline"]
+    side = settings["die_side"]
+    die = [value / dbu for value in design["die"]]
+    report.item(all(abs(a - b) < SLACK for a, b in zip(core, (x, y, x + frozen_width, y + frozen_height))),
+                "core %.2f x %.2f um at (%.2f, %.2f), frozen %.2f x %.2f um at (%.2f, %.2f)"
+                % (width, height, core[0], core[1], frozen_width, frozen_height, x, y))
+    report.item(all(abs(a - b) < SLACK for a, b in zip(die, (0.0, 0.0, side, side))),
+                "die %.2f x %.2f um, frozen %.0f um" % (die[2] - die[0], die[3] - die[1], side))
 
     # Macros
     facing = dict(zip(settings["macro_facing"][0::2], settings["macro_facing"][1::2]))
@@ -540,8 +552,10 @@ def check(design, settings, masters, report, scan_area=None):
     inside = [inst for inst, item, box in cells if overlaps(box, keepout)]
     report.item(not inside, "keep-out holds %d cells" % len(inside))
     block = [round(value * dbu) for value in keepout]
-    placement = [b for b in design["blockages"] if b["placement"] and not b["soft"] and b["box"] == block]
-    report.item(bool(placement), "keep-out has a hard placement blockage")
+    placement = [b for b in design["blockages"] if b["placement"] and not b["soft"]
+                 and b["box"][0] <= block[0] and b["box"][1] <= block[1]
+                 and b["box"][2] >= block[2] and b["box"][3] >= block[3]]
+    report.item(bool(placement), "keep-out has a hard placement blockage over it")
     for layer in settings["keepout_layers"]:
         routing = [b for b in design["blockages"] if b["layer"] == layer and b["box"] == block]
         report.item(bool(routing), "keep-out has a routing blockage on %s" % layer)
