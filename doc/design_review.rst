@@ -217,4 +217,5 @@ of the Sangay-TSN specification, section 15.
      - A check that finds its class reported closed is not a failed check, and a lower
        class chosen behind it waits. The Sangay-TSN specification, section 7.3, states
        the rule.
-     - none yet (the gates run opens the two classes in separate entries)
+     - gates (port 6: the entry that opens every class sends a class 3 copy
+       ahead of a class 2 copy queued before it)

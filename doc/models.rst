@@ -466,7 +466,16 @@ against the model, fails on any frame that the model does not expect, and
 compares the counters and registers that it reads with the model's values.
 Ports, lengths and sequence numbers differ from the stimulus above where the
 run's other steps need them. Several cases need two events in one clock
-cycle, which the pins cannot place, and the table says so.
+cycle, which the pins cannot place, and the table says so. Two of them are
+placed instead by a testbench of ``queue_manager`` alone
+(``tb/queue_collision_tb.sv``, run by ``make queue-collision`` outside the
+sign-off bench). It drives the unit's link, reservation and release ports as
+``port_ingress``, ``classifier`` and ``eligibility`` do, keeps a reference
+queue of the copies linked, and fails on a copy that leaves out of order or
+is lost, on a free descriptor count other than 512 at the end, on the unit's
+own assertions, and when the meeting it was written for never took place.
+``make queue-collision-selftest`` runs it on a copy of the unit that lets a
+link into a queue in the cycle of its release, and that copy must fail.
 
 .. list-table:: Testbench coverage of the model cases
    :header-rows: 1
@@ -557,12 +566,13 @@ cycle, which the pins cannot place, and the table says so.
        in each trial. The sequences sent are a prefix, and the word reads
        back as written.
    * - queue_link_with_release
-     - None
-     - Not covered
-     - A link in the cycle of a release needs both in one clock cycle,
-       which the pins cannot place. Related steps: three copies held on
-       port 5 leave back to back in link order (gates run). The pipeline
-       model's queue unit reaches this case.
+     - ``make queue-collision``
+     - Covered in the unit
+     - Queue (2, class 3) holds one, two and three copies, and a link into
+       it starts in each of ten cycles around the release of its head. The link meets the release in one cycle (seen as the
+       link engine on a queue popped in that cycle), waits one cycle, and
+       every copy leaves in link order. In the chip bench three copies held
+       on port 5 leave back to back in link order (gates run).
    * - queue_burst_of_three
      - multicast
      - Partly covered
@@ -572,9 +582,15 @@ cycle, which the pins cannot place, and the table says so.
        valid flag and the order of drained copies are not visible at the
        pins.
    * - descriptor_return_and_pop
-     - None
-     - Not covered
-     - A link waiting for a descriptor that a release returns in the same
-       cycle cannot be placed from the pins. Related steps: the multicast
-       run uses up every descriptor, the drains return them all, and later
-       links take descriptors from the free list that the drains built.
+     - ``make queue-collision``
+     - Covered in the unit
+     - After every descriptor has been taken once, one queue holds all 512
+       reservations. A release lets one more link be reserved, and a second
+       release, placed in each of seven cycles after the first, returns a
+       descriptor while that link waits for one. The links complete, the
+       copies leave in link order and the count returns to 512. The unit
+       hands out a returned descriptor no earlier than the cycle after its
+       return, so the pop itself never falls in the cycle of the return.
+       In the chip bench the multicast run uses up every descriptor, and
+       later links take descriptors from the free list that the drains
+       built.

@@ -409,6 +409,12 @@ def gates():
     case.frame(6, base + 262_000, 300, vid=26, pcp=3)
     case.frame(4, base + 264_000, 250, vid=27, pcp=2)
 
+    # Port 6: the entry from base + 240 us opens every class at once. A class
+    # 2 copy is queued first and a class 3 copy behind it, both while the
+    # gates are closed. Both leave in that entry, class 3 first.
+    case.frame(3, base + 180_000, 250, vid=41, pcp=2, order="opened_together")
+    case.frame(3, case.port_free(3), 300, vid=42, pcp=3, order="opened_together")
+
     # Class 0 copies for port 2 in several entries of its list
     for port, offset in ((5, 110_000), (5, 141_000), (5, 175_000), (5, 250_000),
                          (3, 345_000)):
@@ -460,6 +466,7 @@ def gates():
     list_d = [(0x01, 30_000), (0x02, 30_000)]
     gate_list(case, 4, list_d, cycle_start + 400_000, operational_length=len(list_c),
               enabled=True)
+    stream(case, 42, 0x40, 42, 3)
 
     case.at(base + 118_000 - 2835)
     case.write(port_reg(6, PORT_CTRL), 0)
@@ -473,6 +480,9 @@ def gates():
     case.write(IRQ_STATUS, 0x10)
     case.read(IRQ_STATUS, mask=0x10)
 
+    # No swap is armed from base + 400 us on
+    tod_steps(case, base + 400_000)
+
     case.rx_wait()
     check_counters(case, 0, ["tx"])
     check_counters(case, 2, ["tx"])
@@ -484,6 +494,41 @@ def gates():
     check_counters(case, 4, ["drop_nobuf"])
     check_free(case)
     return case
+
+
+# Port 1's list in the gates case repeats every 100 us, with class 0 open
+# from 0 to 70 us of each turn
+PORT1_CYCLE_NS = 100_000
+TOD_STEP_NS    = 20_000
+
+
+def tod_steps(case, turn):
+    """TOD_ADJUST steps at PPS edges inside port 1's class 0 window.
+
+    A step forward shortens the entry and moves the next opening earlier,
+    and a step back lengthens it. Each copy fits only in the entry as
+    stepped. The turn is a start of port 1's list.
+    """
+    later = turn + PORT1_CYCLE_NS - TOD_STEP_NS
+
+    # Step forward 22 us into the turn. The close comes at 50 us, and a
+    # 413-byte copy (35 us) checked at 25 us waits for the next opening,
+    # which the step has moved to 80 us.
+    case.frame(0, turn + 25_000 - wire_ns(413), 413, vid=20)
+    case.at(turn + 8_000)
+    case.write(TOD_ADJUST, TOD_STEP_NS)
+    case.at(turn + 22_000)
+    pps_edge(case)
+    tod_check(case)
+
+    # Step back 22 us into the next turn. The close moves from 70 to 90 us,
+    # and a 476-byte copy (40 us) checked at 40 us fits before it.
+    case.frame(0, later + 40_000 - wire_ns(476), 476, vid=20)
+    case.at(later + 8_000)
+    case.write(TOD_ADJUST, (-TOD_STEP_NS) & 0xFFFF)
+    case.at(later + 22_000)
+    pps_edge(case)
+    tod_check(case)
 
 
 # =============================================================================
@@ -1049,6 +1094,92 @@ def history_case():
 
 
 # =============================================================================
+# classes8: eight traffic classes, for the chip built with NUM_TC = 8
+# =============================================================================
+
+def classes8():
+    case = Case("classes8", timeout_ns=400_000, num_tc=8)
+    case.wait_ready(FIRST_ACCESS_NS)
+    enable_ports(case, range(4))
+    case.write(TOD_NS, 0)
+    for tc in range(8):
+        stream(case, 80 + tc, 0x08, 80 + tc, tc)
+
+    # Port 3 is closed for 40 us and then opens every class for 60 us
+    change = 80_000
+    gate_list(case, 3, [(0x00, 40_000), (0xFF, 60_000)], change)
+    base = case.chip.sim_time(change)
+
+    # The maximum SDU of classes 4 to 7 has its own register, and class 5's
+    # copy is over it
+    for tc in range(4, 8):
+        case.write(max_sdu_reg(3, tc), 1400 + tc)
+    case.write(max_sdu_reg(3, 5), 50)
+    for tc in range(4, 8):
+        case.read(max_sdu_reg(3, tc))
+    if case.t > base - 2000:
+        raise RuntimeError("classes8: configuration runs past the change time")
+    case.at(base + 1000)
+    gates_on(case, 3, 2)
+
+    # One copy of every class, lowest class first, queued while the gates
+    # are closed. The opening sends them from class 7 down, class 5 aside.
+    t = base + 5000
+    for tc in range(8):
+        port = tc % 3
+        case.frame(port, max(t, case.port_free(port)), 60, vid=80 + tc, pcp=tc,
+                   order="by_class")
+        t += 3000
+    case.at(base + 100_000)
+    case.rx_wait()
+    check_counters(case, 3, ["tx", "drop_oversize"])
+    check_free(case)
+    return case
+
+
+# =============================================================================
+# fifo_hold: links that wait for a drain hold a receive FIFO unread
+# =============================================================================
+
+def fifo_hold():
+    case = Case("fifo_hold", timeout_ns=600_000)
+    case.wait_ready(FIRST_ACCESS_NS)
+    enable_ports(case, range(8))
+    stream(case, 56, 0x20, 56, 1)
+    stream(case, 57, 0x20, 57, 0)
+    stream(case, 58, 0x04, 58, 0)
+
+    # Two 1,500-byte copies held in port 5's closed class 1
+    change = 120_000
+    gate_list(case, 5, [(0xFD, 1_000_000)], change)
+    case.at(case.chip.sim_time(change) + 1000)
+    gates_on(case, 5, 1)
+    for port in (6, 7):
+        case.frame(port, case.t + 1000, 1500, vid=56, pcp=1)
+    reset_at = max(case.port_free(6), case.port_free(7)) + 5000
+
+    # Ports 1, 2 and 0 each have a frame for port 5 classified before its
+    # reset and ending after it, and port 0 sends two more frames behind
+    # its own at the minimum gap. Each link into port 5 waits until port 5's
+    # drain takes its next copy, and port 0's link waits behind the other
+    # two, so port 0's receive FIFO is not read for several microseconds.
+    for index, port in enumerate((1, 2)):
+        case.frame(port, reset_at - wire_ns(300) + 1000 + 100 * index, 300, vid=57)
+    case.frame(0, reset_at - wire_ns(300) + 1800, 300, vid=57)
+    for _ in range(2):
+        case.frame(0, case.port_free(0), 200, vid=58)
+
+    case.at(reset_at - EDGE56_NS)
+    case.write(port_reg(5, PORT_CTRL), 3)
+    case.write(port_reg(5, PORT_CTRL), 1)
+    case.poll(CHIP_STATUS, 0x20 << 8, 0, 60_000, 2 * READ_NS)
+    case.rx_wait()
+    check_counters(case, 0, ["rx_good", "rx_bad"])
+    check_free(case)
+    return case
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -1061,6 +1192,8 @@ CASES = {
     "spi":        spi,
     "resets":     resets,
     "history":    history_case,
+    "classes8":   classes8,
+    "fifo_hold":  fifo_hold,
 }
 
 

@@ -29,6 +29,7 @@ module rmii_phy (
   event         rx_done;
   int           rx_gap_cycles;
   string        rx_problem;
+  logic [1:0]   rx_dibits [$];
 
   // -------------------------------------------------------------------------
   // CRC-32 of Ethernet
@@ -144,8 +145,9 @@ module rmii_phy (
         idle_cycles = 0;
       end else begin
         if (in_frame) begin
-          in_frame = 1'b0;
-          rx_end   = $realtime;
+          in_frame  = 1'b0;
+          rx_end    = $realtime;
+          rx_dibits = dibits;
 
           // Preamble of 31 dibits 01, then the SFD's last dibit 11
           rx_framing_ok = 1'b1;

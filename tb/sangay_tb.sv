@@ -113,6 +113,9 @@ module sangay_tb;
 
   // REF_CLK runs 100 ppm slow with a 3.3 ns offset, so its edges walk across
   // every phase of the core clock during a run.
+  localparam longint REF_OFFSET_PS = 3300;
+  localparam longint REF_HALF_PS   = 10001;
+
   realtime core_half;
   real     period_arg;
 
@@ -130,12 +133,17 @@ module sangay_tb;
 
   initial begin
     ref_clk = 1'b0;
-    #(3.3);
+    #(real'(REF_OFFSET_PS) / 1000.0);
     forever begin
       ref_clk = ~ref_clk;
-      #(10.001);
+      #(real'(REF_HALF_PS) / 1000.0);
     end
   end
+
+  // With test_mode at 1 the MACs run on clk_core, and so do the PHY models
+  logic phy_clock;
+
+  assign phy_clock = (test_mode === 1'b1) ? clk_core : ref_clk;
 
   // ==========================================================================
   // Models at the pins
@@ -167,6 +175,8 @@ module sangay_tb;
   bit           frame_fcs_bad  [MAX_FRAMES];
   int           frame_error_at [MAX_FRAMES];
   int           frame_extra    [MAX_FRAMES];
+  int           frame_limit = 0;
+  int           byte_limit = 0;
   int           schedule       [NUM_PORTS][$];
   int           dynamic        [NUM_PORTS][$];
   bit           loaded = 1'b0;
@@ -280,6 +290,9 @@ module sangay_tb;
       end
       void'($sscanf(line, "%s %d %d %d %d %d %d %d %d", op, ident, port, start,
                     offset, length, fcs_bad, error_at, extra));
+      frame_limit           = (ident >= frame_limit) ? ident + 1 : frame_limit;
+      byte_limit            = (offset + length + extra > byte_limit) ? offset + length + extra
+                                                                     : byte_limit;
       frame_start[ident]    = start;
       frame_offset[ident]   = offset;
       frame_length[ident]   = length;
@@ -472,7 +485,7 @@ module sangay_tb;
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
 
     rmii_phy u_phy (
-      .ref_clk (ref_clk),
+      .ref_clk (phy_clock),
       .rxd     (rmii_rxd[p]),
       .crs_dv  (rmii_crs_dv[p]),
       .rx_er   (rmii_rx_er[p]),
@@ -489,7 +502,7 @@ module sangay_tb;
       forever begin
         while (dynamic[p].size() == 0
                && !(next < schedule[p].size() && $time >= frame_start[schedule[p][next]])) begin
-          @(posedge ref_clk);
+          @(posedge phy_clock);
         end
         if (dynamic[p].size() != 0) begin
           ident = dynamic[p].pop_front();
@@ -515,12 +528,16 @@ module sangay_tb;
 
     // Check every frame the chip sends
     always @(u_phy.rx_done) begin
-      for (int index = 0; index < u_phy.rx_length && index < MAX_BYTES; index++) begin
-        rx_buffer[p][index] = u_phy.rx_data[index];
+      if (test_mode === 1'b1) begin
+        check_test_frame(p, u_phy.rx_dibits);
+      end else begin
+        for (int index = 0; index < u_phy.rx_length && index < MAX_BYTES; index++) begin
+          rx_buffer[p][index] = u_phy.rx_data[index];
+        end
+        check_frame(p, u_phy.rx_length, u_phy.rx_fcs_ok, u_phy.rx_framing_ok,
+                    u_phy.rx_whole_bytes, u_phy.rx_start, u_phy.rx_end, u_phy.rx_gap_cycles,
+                    u_phy.rx_problem);
       end
-      check_frame(p, u_phy.rx_length, u_phy.rx_fcs_ok, u_phy.rx_framing_ok,
-                  u_phy.rx_whole_bytes, u_phy.rx_start, u_phy.rx_end, u_phy.rx_gap_cycles,
-                  u_phy.rx_problem);
     end
 
   end
@@ -880,6 +897,17 @@ module sangay_tb;
         if (number[1] != 0) begin
           fail($sformatf("%0d expected frames never received:%s", number[1], text));
         end
+        if (test_name == "resets") begin
+          directed_reset();
+          forward_to(7, 3);
+          forward_to(3, 7);
+          forward_to(2, 5);
+          forward_to(5, 2);
+          release_steps(7, 3);
+          test_mode_steps(2, 5);
+        end else if (test_name == "multicast") begin
+          read_latency_check();
+        end
         finish_run();
         return;
       end else begin
@@ -888,6 +916,343 @@ module sangay_tb;
     end
     fail("script ended without END");
     finish_run();
+  endtask
+
+  // ==========================================================================
+  // Directed steps
+  // ==========================================================================
+
+  localparam logic [15:0] REG_PORT_CTRL    = 16'h0100;
+  localparam logic [15:0] REG_PORT_DEFAULT = 16'h0101;
+  localparam logic [15:0] REG_CNT_RX_GOOD  = 16'h0104;
+  localparam logic [15:0] REG_CNT_RX_BAD   = 16'h0105;
+  localparam logic [31:0] ENTRY_VALID      = 32'h0020_0000;
+
+  // Release of a port reset, from the interface's section on resets: the port
+  // reset falls at the sixth clk_core edge after the last SCK edge of the
+  // write, and the MAC samples its pins from the third REF_CLK edge after that
+  localparam int WRITE_TO_RESET_EDGES = 6;
+  localparam int FIRST_SAMPLE_EDGE    = 2;
+
+  // A frame's SFD ends on the 32nd dibit. A port's transmit loop takes a
+  // frame at the REF_CLK edge after it is queued and drives its first dibit
+  // after the next edge, so that dibit is sampled two edges after the take.
+  localparam int SFD_DIBITS = 32;
+
+  // Frames expected while test_mode is 1, and those seen
+  int test_expect [NUM_PORTS][$];
+  int test_frames [NUM_PORTS] = '{default: 0};
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic longint edge_after(input longint moment, input longint offset,
+                                        input longint period);
+    if (moment < offset) begin
+      return offset;
+    end
+    return offset + ((moment - offset) / period + 1) * period;
+  endfunction
+
+  task automatic wait_until_ps(input longint moment);
+    if (moment > now_ps()) begin
+      #(real'(moment - now_ps()) / 1000.0);
+    end
+  endtask
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input byte unsigned value);
+    logic [31:0] next;
+    next = crc ^ {24'h0, value};
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      next = next[0] ? ((next >> 1) ^ 32'hEDB88320) : (next >> 1);
+    end
+    return next;
+  endfunction
+
+  function automatic logic [31:0] frame_fcs(input int ident);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    for (int index = 0; index < frame_length[ident]; index++) begin
+      crc = crc_byte(crc, frame_mem[frame_offset[ident] + index]);
+    end
+    return ~crc;
+  endfunction
+
+  // A dibit 01 followed by 11 in the last data byte or the FCS
+  function automatic bit false_start(input int ident);
+    logic [39:0] tail;
+    logic [1:0]  previous;
+    logic [1:0]  current;
+    tail = {frame_fcs(ident), frame_mem[frame_offset[ident] + frame_length[ident] - 1]};
+    for (int dibit = 1; dibit < 20; dibit++) begin
+      previous = tail[2*dibit-2 +: 2];
+      current  = tail[2*dibit +: 2];
+      if (previous == 2'b01 && current == 2'b11) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Byte whose dibits are 00 or 10
+  function automatic byte unsigned without_01(input logic [3:0] choice);
+    return {choice[3], 1'b0, choice[2], 1'b0, choice[1], 1'b0, choice[0], 1'b0};
+  endfunction
+
+  // Untagged frame, so PORT_DEFAULT classifies it. No byte holds the dibit
+  // 01, and the last two bytes are chosen so that the FCS holds no 01 followed
+  // by 11, because a receiver that missed the SFD starts on that pair.
+  function automatic int new_frame(input int length, input int seed);
+    int ident;
+    int offset;
+    ident  = frame_limit;
+    offset = byte_limit;
+    frame_limit++;
+    byte_limit += length;
+    frame_start[ident]    = -1;
+    frame_offset[ident]   = offset;
+    frame_length[ident]   = length;
+    frame_fcs_bad[ident]  = 1'b0;
+    frame_error_at[ident] = -1;
+    frame_extra[ident]    = 0;
+    for (int index = 0; index < length; index++) begin
+      frame_mem[offset + index] = 8'((seed * 37 + index * 11) & 8'hAA);
+    end
+    frame_mem[offset]      = 8'h02;
+    frame_mem[offset + 12] = 8'h08;
+    frame_mem[offset + 13] = 8'h00;
+    for (int choice = 0; choice < 256; choice++) begin
+      frame_mem[offset + length - 2] = without_01(4'(choice >> 4));
+      frame_mem[offset + length - 1] = without_01(4'(choice));
+      if (!false_start(ident)) begin
+        break;
+      end
+    end
+    return ident;
+  endfunction
+
+  // One expected copy in a group of its own
+  function automatic int expect_copy(input int port, input int ident);
+    int group;
+    group = group_count;
+    group_count++;
+    expect_port[expect_count]  = port;
+    expect_frame[expect_count] = ident;
+    expect_group[expect_count] = group;
+    expect_flags[expect_count] = 0;
+    expect_low[expect_count]   = -1;
+    expect_high[expect_count]  = -1;
+    expect_due[expect_count]   = $time;
+    group_first[group] = expect_count;
+    group_size[group]  = 1;
+    group_next[group]  = 0;
+    port_groups[port].push_back(group);
+    expect_count++;
+    return group;
+  endfunction
+
+  task automatic wait_group(input int group, input realtime limit);
+    realtime stamp;
+    stamp = $realtime;
+    while (group_next[group] < group_size[group] && $realtime - stamp < limit) begin
+      #(100.0);
+    end
+    if (group_next[group] < group_size[group]) begin
+      fail($sformatf("port %0d: frame %0d not sent within %0.0f ns",
+                     expect_port[group_first[group]], expect_frame[group_first[group]], limit));
+    end
+  endtask
+
+  // Only rmiiN_tx_en and rmiiN_txd[1] are compared in test mode, because the
+  // layout puts the scan outputs on rmiiN_txd[0]
+  task automatic check_test_frame(input int port, input logic [1:0] dibits [$]);
+    int          ident;
+    int          count;
+    logic [31:0] fcs;
+    logic        expected;
+    byte unsigned value;
+    if (test_expect[port].size() == 0) begin
+      fail($sformatf("port %0d: unexpected frame of %0d dibits in test mode", port, dibits.size()));
+      return;
+    end
+    ident = test_expect[port].pop_front();
+    fcs   = frame_fcs(ident);
+    count = SFD_DIBITS + 4 * (frame_length[ident] + 4);
+    if (dibits.size() != count) begin
+      fail($sformatf("port %0d: frame %0d in test mode has %0d dibits, expected %0d", port, ident,
+                     dibits.size(), count));
+      return;
+    end
+    for (int index = 0; index < count; index++) begin
+      if (index < SFD_DIBITS) begin
+        expected = (index == SFD_DIBITS - 1);
+      end else begin
+        value = ((index - SFD_DIBITS) / 4 < frame_length[ident])
+              ? frame_mem[frame_offset[ident] + (index - SFD_DIBITS) / 4]
+              : fcs[8 * ((index - SFD_DIBITS) / 4 - frame_length[ident]) +: 8];
+        expected = value[2 * ((index - SFD_DIBITS) % 4) + 1];
+      end
+      if (dibits[index][1] !== expected) begin
+        fail($sformatf("port %0d: frame %0d in test mode differs in txd[1] at dibit %0d", port,
+                       ident, index));
+        return;
+      end
+    end
+    test_frames[port]++;
+  endtask
+
+  // Chip reset once every pin is idle, so that no frame is cut
+  task automatic directed_reset();
+    int          quiet;
+    logic [7:0]  status;
+    logic [31:0] data;
+    realtime     stamp;
+    quiet = 0;
+    while (quiet < 100) begin
+      @(posedge ref_clk);
+      quiet++;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (rmii_tx_en[port] !== 1'b0 || rmii_crs_dv[port] !== 1'b0 || dynamic[port].size() != 0) begin
+          quiet = 0;
+        end
+      end
+    end
+    pulse_reset(100.0);
+    stamp = $realtime;
+    forever begin
+      spi_transfer(8'h00, 16'h0, 32'h0, 1'b0, status, data);
+      if (status === STATUS_READY) begin
+        break;
+      end
+      if ($realtime - stamp > 10000.0) begin
+        fail($sformatf("status byte still %02x 10 us after a chip reset", status));
+        break;
+      end
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      gate_open[port].delete();
+      gate_close[port].delete();
+    end
+  endtask
+
+  // Clear the reset of a port with a frame whose SFD ends on the REF_CLK edge
+  // sfd_edge, counted from 0 at the first edge after the port reset falls.
+  // The write starts where its last SCK edge lies 3 ns after a clk_core edge
+  // and the reset's fall at least 4 ns from a REF_CLK edge, so that no two
+  // edges meet.
+  task automatic release_with_frame(input int port, input int ident, input int sfd_edge);
+    longint core_ps;
+    longint ref_ps;
+    longint lag_ps;
+    longint start_ps;
+    longint last_ps;
+    longint fall_ps;
+    longint sfd_ps;
+    longint distance;
+
+    core_ps = longint'(2000.0 * core_half);
+    ref_ps  = 2 * REF_HALF_PS;
+    @(posedge clk_core);
+    lag_ps   = longint'(1000.0 * u_spi.last_edge_lag(25.0));
+    start_ps = now_ps() + ((3000 - lag_ps) % core_ps + core_ps) % core_ps;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      last_ps  = start_ps + lag_ps;
+      fall_ps  = edge_after(last_ps, core_ps / 2, core_ps)
+               + (WRITE_TO_RESET_EDGES - 1) * core_ps;
+      distance = (fall_ps - REF_OFFSET_PS) % ref_ps;
+      if (distance >= 4000 && ref_ps - distance >= 4000) begin
+        break;
+      end
+      start_ps += core_ps;
+    end
+    sfd_ps = edge_after(fall_ps, REF_OFFSET_PS, ref_ps) + sfd_edge * ref_ps;
+
+    wait_until_ps(start_ps);
+    fork
+      reg_write(REG_PORT_CTRL + 16'(16 * port), 32'h1, 1'b0);
+      begin
+        wait_until_ps(sfd_ps - (SFD_DIBITS + 1) * ref_ps - ref_ps / 2);
+        dynamic[port].push_back(ident);
+      end
+    join
+    if (verbose) begin
+      $display("%0d ns port %0d reset falls at %0.3f, SFD ends at %0.3f", $time, port,
+               real'(fall_ps) / 1000.0, real'(sfd_ps) / 1000.0);
+    end
+  endtask
+
+  // Each port forwards its frames to one peer
+  task automatic forward_to(input int port, input int peer);
+    reg_write(REG_PORT_DEFAULT + 16'(16 * port), ENTRY_VALID | (32'h1 << peer), 1'b0);
+    reg_write(REG_PORT_CTRL + 16'(16 * port), 32'h1, 1'b0);
+  endtask
+
+  // A frame whose SFD ends on the first edge that the MAC samples is not
+  // received, and one whose SFD ends an edge later is. The early frame must
+  // end before the port is reset again, or a frame taken by mistake is cut.
+  task automatic release_steps(input int port, input int peer);
+    int early;
+    int late;
+    int group;
+
+    early = new_frame(60, 1);
+    late  = new_frame(60, 2);
+    reg_write(REG_PORT_CTRL + 16'(16 * port), 32'h3, 1'b0);
+    release_with_frame(port, early, FIRST_SAMPLE_EDGE);
+    #(6000.0);
+
+    reg_write(REG_PORT_CTRL + 16'(16 * port), 32'h3, 1'b0);
+    group = expect_copy(peer, late);
+    release_with_frame(port, late, FIRST_SAMPLE_EDGE + 1);
+    wait_group(group, 20000.0);
+
+    reg_request("R", REG_CNT_RX_GOOD + 16'(16 * port), 32'h1, 32'hFFFF, 0, 0, 0);
+    reg_request("R", REG_CNT_RX_BAD + 16'(16 * port), 32'h0, 32'hFFFF, 0, 0, 0);
+    fetch();
+  endtask
+
+  // Test mode with clk_core on the MACs: a frame each way between two ports
+  task automatic test_mode_steps(input int port, input int peer);
+    int      outward;
+    int      inward;
+    realtime stamp;
+
+    outward = new_frame(60, 3);
+    inward  = new_frame(60, 4);
+
+    // The SPI runs on clk_core too in test mode, so it is idle meanwhile
+    test_mode = 1'b1;
+    #(200.0);
+    test_expect[peer].push_back(outward);
+    test_expect[port].push_back(inward);
+    dynamic[port].push_back(outward);
+    dynamic[peer].push_back(inward);
+    stamp = $realtime;
+    while ((test_frames[port] == 0 || test_frames[peer] == 0) && $realtime - stamp < 20000.0) begin
+      #(100.0);
+    end
+    if (test_frames[port] == 0 || test_frames[peer] == 0) begin
+      fail($sformatf("test mode: %0d frames out of port %0d and %0d out of port %0d, expected 1 each",
+                     test_frames[port], port, test_frames[peer], peer));
+    end
+    #(200.0);
+    test_mode = 1'b0;
+    #(200.0);
+  endtask
+
+  // Largest buffer read latency of the run. Reads are always at the high
+  // priority level, and a port has two at most outstanding, so the second
+  // waits out the first's wait and its own, each 15 grants at most.
+  localparam int READ_LATENCY_BOUND = 5 + 2 * 15;
+
+  task automatic read_latency_check();
+    logic [31:0] data;
+    reg_read(16'h000F, data);
+    $display("PERF_READ_MAX %0d cycles, bound %0d", data[7:0], READ_LATENCY_BOUND);
+    if (data[7:0] < 8'd5 || data[7:0] > 8'(READ_LATENCY_BOUND)) begin
+      fail($sformatf("PERF_READ_MAX reads %0d, expected 5 to %0d", data[7:0], READ_LATENCY_BOUND));
+    end
   endtask
 
   // ==========================================================================

@@ -32,6 +32,13 @@ module spi_master (
     transfers = 0;
   end
 
+  // Time from a call of transfer to its last rising edge
+  function automatic realtime last_edge_lag(input realtime lead);
+    realtime phase;
+    phase = (transfers * 1.37) - $floor(transfers * 1.37 / 10.0) * 10.0;
+    return phase + lead + real'(BITS - 1) * 2.0 * HALF_PERIOD;
+  endfunction
+
   // One transfer of 56 bits. The start moves by 1.37 ns from one transfer
   // to the next so that SCK takes every phase against the core clock. With
   // fast_cs, spi_cs_n rises 5 ns after the last rising edge, while SCK is
