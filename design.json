@@ -77,7 +77,7 @@
       "+test=port_reset",
       "+test=spi",
       "+test=resets",
-      "+test=history"
+      "+test=history", "+test=fifo_hold"
     ]
   },
   "spec": "doc/spec.rst",

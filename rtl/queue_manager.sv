@@ -199,9 +199,7 @@ module queue_manager
   logic                             target_popped;
   logic                             target_head;
   link_mode_t                       link_mode;
-  logic                             target_drain;
   logic                             need_desc;
-  logic                             link_to_drain;
   logic                             link_to_queue;
   logic                             link_step;
   logic                             link_quick_ack;
@@ -448,12 +446,12 @@ module queue_manager
     end
   end
 
-  assign target_drain = drain_mode[target_port];
-
   // A link waits while its queue is released from or chosen for a drain or
   // oversize pop, so that its mode comes from the queue registers alone and
   // not through this cycle's pop. It goes in a cycle later, which is as if
-  // it had come after the release.
+  // it had come after the release. A link into a draining port is queued
+  // like any other and the drain takes it from there. Waiting for the
+  // drain's handoff would stall every port's links behind it.
   assign target_popped = (release_valid && (release_port == target_port) && (release_tc == target_tc))
                       || (maint_valid && (maint_port == target_port) && (maint_tc == target_tc));
 
@@ -472,14 +470,12 @@ module queue_manager
   // A link into the registers waits for a cycle without a fetch return,
   // which owns the write bus
   assign need_desc     = (link_mode != LINK_HEAD);
-  assign link_to_drain = link_busy && target_drain && handoff_free[target_port] && !(pop_valid && (pop_port == target_port));
   assign link_to_queue = link_busy
-                      && !target_drain
                       && !target_popped
                       && (!need_desc || (pop_source != POP_NONE))
                       && ((link_mode != LINK_MEMORY) || !op_fetch_first)
                       && ((link_mode == LINK_MEMORY) || !return_fire);
-  assign link_step     = link_to_drain || link_to_queue;
+  assign link_step     = link_to_queue;
   assign link_left_next = link_left & ~(NUM_PORTS'(1) << target_port);
   assign take_desc      = link_to_queue && need_desc;
 
@@ -990,18 +986,16 @@ module queue_manager
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_handoff
     logic              pop_here;
-    logic              link_here;
     logic              handoff_clock;
     logic              drain_flag;
     logic [CELL_W-1:0] first_cell;
     logic [LEN_W-1:0]  length;
 
-    assign pop_here  = pop_valid && (pop_port == 3'(p));
-    assign link_here = link_to_drain && (target_port == 3'(p));
+    assign pop_here = pop_valid && (pop_port == 3'(p));
 
     clock_gate u_handoff_gate (
       .clk         (clk),
-      .enable      (pop_here || link_here),
+      .enable      (pop_here),
       .test_enable (scan_en),
       .gclk        (handoff_clock)
     );
@@ -1011,14 +1005,10 @@ module queue_manager
         drain_flag <= 1'b0;
         first_cell <= '0;
         length     <= '0;
-      end else if (pop_here) begin
+      end else begin
         drain_flag <= pop_drain || pop_oversize;
         first_cell <= pop_first;
         length     <= pop_size;
-      end else begin
-        drain_flag <= 1'b1;
-        first_cell <= target_first;
-        length     <= target_size;
       end
     end
 
@@ -1032,7 +1022,7 @@ module queue_manager
       copy_valid <= '0;
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if ((pop_valid && (pop_port == 3'(p))) || (link_to_drain && (target_port == 3'(p)))) begin
+        if (pop_valid && (pop_port == 3'(p))) begin
           copy_valid[p] <= 1'b1;
         end else if (copy_ready[p]) begin
           copy_valid[p] <= 1'b0;
@@ -1053,7 +1043,7 @@ module queue_manager
       free_return <= '0;
       desc_free   <= DESC_COUNT;
     end else begin
-      free_return <= 4'(drop_return) + 4'(pop_valid) + 4'(link_to_drain);
+      free_return <= 4'(drop_return) + 4'(pop_valid);
       desc_free   <= desc_free
                    - (reserve_valid ? 10'(reserve_count) : 10'd0)
                    + 10'(free_return);
