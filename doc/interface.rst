@@ -737,8 +737,7 @@ release on. The chip is ready within 6 us after ``rst_n`` rises, and a transacti
 starts after that reports ready = 1 from the second transaction after the reset on. Every
 register then holds its reset value, every port is disabled, every queue is empty and all
 512 cells and descriptors are free. A chip reset during an SPI transaction ends it
-without a request. After any reset a MAC ignores its receive pins until ``rmiiN_crs_dv``
-has been low, so a frame in progress when the reset ends is not received.
+without a request. A frame in progress when the reset ends is not received (section 7.4).
 
 7.2 Port reset
 --------------
@@ -770,6 +769,34 @@ After a chip reset software brings the chip up in the order below.
 #. For each port with gates, write the pending list and its length, set GATE_CHANGE and
    arm the swap, wait for the swap and then enable the gates.
 #. Enable the ports.
+
+7.4 End of a reset
+------------------
+
+The outcome of an access in the first cycles after a reset ends is listed below. Edges
+are rising edges of the clock named, counted from 1 at the first edge after the event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Access
+     - Outcome
+   * - Frame on ``rmiiN_rxd`` after the port reset falls
+     - The MAC samples its receive pins from the third ``ref_clk`` edge. The frame is
+       received when the last dibit of its SFD is sampled at the fourth edge or later, and
+       is not received when it is sampled at the third edge or earlier. The rest of a frame
+       not received counts in CNT_RX_BAD only if it holds a dibit 01 followed by a dibit 11.
+   * - Frame on ``rmiiN_rxd`` after ``rst_n`` rises
+     - Dropped without counting, because every port is disabled.
+   * - Transmit on ``rmiiN_txd``
+     - Cannot meet the end of a reset. A copy for a port is classified only once its port
+       reset has fallen and is sent at the earliest 2.5 us later, after its MAC runs.
+   * - SPI transaction after ``rst_n`` rises
+     - Taken whole from the first ``clk_core`` cycle on (section 4.3).
+
+The port reset falls at the sixth ``clk_core`` edge after the 56th SCK edge of the write
+that clears PORT_CTRL bit 1, or later if the drain is still running then.
 
 8 Requests that meet
 ====================
@@ -835,3 +862,27 @@ occur, and the result is always that of the requests applied one after the other
      - Not allowed while any port has its gates enabled. A step of TOD_NS by the PPS
        discipline or by TOD_ADJUST lengthens or shortens the current gate entry of every
        port by the step.
+
+9 Arbitration bounds
+====================
+
+The packet banks and the classifier serve their requesters in round robin, as the
+arbiters of the Fairisle switch fabric in *Practical Approaches to the Automatic
+Verification of an ATM Switch Fabric Using VIS* (section 2) do. Their bounds follow.
+
+Each bank arbiter has sixteen requesters (the eight ports writing and the eight ports
+reading) and two priority levels, each with its own round-robin pointer. A grant moves the
+pointer of its level past the requester granted, and the pointer keeps its place through
+idle cycles. A request that waits at one level is therefore passed by at most 15 grants at
+that level, one for each other requester, and is granted at the 16th at the latest. Grants
+at the higher level are not counted. The latency from grant to staging stays three cycles.
+
+An egress port reads only while its staging holds at most one word, so its read requests
+are always at the high level, and it has at most two reads outstanding. The second waits
+out the wait of the first and then its own, so a read takes at most 5 + 2 x 15 = 35 cycles
+from request to staging, as PERF_READ_MAX shows.
+
+The classifier serves the header requests of the eight ports in round robin from the port
+after the last one served, one header pass at a time. A port's header request is
+therefore served within one round, with at most seven header passes of other ports before
+it.

@@ -357,6 +357,46 @@ most one word every two cycles. A reading port has a spare register behind its r
 register, so that back-to-back reads are taken one cycle apart and keep the latency of
 five cycles.
 
+The count of five cycles is set by the registers alone. A step whose delay exceeded the
+period would not add a cycle but would load a wrong word into the staging register, so
+the latency is shown on the routed layout by a simulation that checks the data as well
+as the count, beside the slack of each step. Both run on the layout of run 007 with
+``make read-latency``. The farthest pair is bank 1 and port 5's egress unit, 1,445 um
+apart along the axes between the SRAM's centre and the unit's centre.
+
+The final netlist is simulated with the kit's timed cell and SRAM models and the late
+delays of the slow corner, written as SDF from the sign-off's extraction. Every cell and
+all but 100 of the 310,118 wires take their delays, the 100 being those that end on a
+bond pad or a pin of the chip. A 240-byte frame from port 1 is stored in the four banks
+in turn and read out by port 5 without contention. The testbench counts clock edges from
+the request register's load to the staging register's load, checks every word against
+the frame, and checks the frame that leaves port 5. The results are listed below.
+
+====================================================  =====================
+Figure (run 007 layout)                               Result
+====================================================  =====================
+Request to staging, bank 1 (farthest), 8 reads        5 cycles each
+Request to staging, banks 0, 2 and 3, 22 reads        5 cycles each
+PERF_READ_MAX after the frame                         5
+Cycles with a second request on bank 1                0
+Timing-check violations on the read path after reset  0
+====================================================  =====================
+
+The worst slack of each step of port 5's reads from bank 1 is listed below in ns, from
+the router's timer with the sign-off's parasitics of both corners and the functional
+mode's constraints. The step into the SRAM counts the address and controls only.
+
+========================  ==========  ==========  =========  =========
+Step (edges)              Setup slow  Setup fast  Hold slow  Hold fast
+========================  ==========  ==========  =========  =========
+Request (0 to 1)          7.407       8.796       0.532      0.177
+Into the SRAM (1 to 2)    1.547       6.617       0.501      0.094
+Grant delay (1 to 2)      3.762       7.335       3.343      1.353
+Out of the SRAM (2 to 3)  1.559       6.670       6.699      2.444
+Return (3 to 4)           4.534       7.666       0.867      0.298
+Staging (4 to 5)          4.122       7.710       0.431      0.134
+========================  ==========  ==========  =========  =========
+
 4.2 History pipeline
 --------------------
 
@@ -421,11 +461,13 @@ and a read and a write for the decrement).
 ----------------------------
 
 The paths below bound the floorplan at the slow corner (1.08 V, 125 C). Each budget is the
-10 ns period less 0.3 ns of setup uncertainty, 0.35 ns of scan-flop setup, 0.05 ns
-allowed for clock skew between launch and capture, and, on the SRAM paths, the access
-time with a 5% derate. The access times are taken at the largest load of the kit's
-Liberty table, so they are above the light-load figures of section 3.1. Each 100 ps of
-clock slew at a macro adds about 0.03 ns to its access.
+10 ns period less 0.3 ns of setup uncertainty, 0.35 ns of scan-flop setup, the clock skew
+allowed between launch and capture, and, on the SRAM paths, the access time with a 5%
+derate. The skew allowance is 0.30 ns on the SRAM paths and 0.50 ns on the register
+paths, the targets that the clock tree is held to (section 8.5). The access times are
+taken at the largest load of the kit's Liberty table, so they are above the light-load
+figures of section 3.1. Each 100 ps of clock slew at a macro adds about 0.03 ns to its
+access.
 
 .. list-table::
    :header-rows: 1
@@ -435,30 +477,37 @@ clock slew at a macro adds about 0.03 ns to its access.
      - Derivation (ns)
      - Budget
    * - Bank output to its capture register
-     - 10 - 0.3 - 7.80 (7.43 x 1.05) - 0.35 - 0.05 = 1.50
-     - 1.50 ns, a bare register within 150 um of the pins
+     - 10 - 0.3 - 7.80 (7.43 x 1.05) - 0.35 - 0.30 = 1.25
+     - 1.25 ns, a bare register within 150 um of the pins
    * - Gate-list output to its capture register
-     - 10 - 0.3 - 7.94 (7.56 x 1.05) - 0.35 - 0.05 = 1.36
-     - 1.36 ns, a bare register
+     - 10 - 0.3 - 7.94 (7.56 x 1.05) - 0.35 - 0.30 = 1.11
+     - 1.11 ns, a bare register
    * - History output through the bypass mux to its register
-     - 10 - 0.3 - 6.89 (6.56 x 1.05) - 0.35 - 0.05 = 2.41
-     - 2.4 ns
+     - 10 - 0.3 - 6.89 (6.56 x 1.05) - 0.35 - 0.30 = 2.16
+     - 2.1 ns
    * - History word through the update to the write register
-     - 10 - 0.3 - 0.35 - 0.05 = 9.3
-     - 9.3 ns
+     - 10 - 0.3 - 0.35 - 0.50 = 8.85
+     - 8.8 ns
    * - Reference-count word through the decrement
-     - 10 - 0.3 - 0.35 - 0.05 = 9.3
-     - 9.3 ns
+     - 10 - 0.3 - 0.35 - 0.50 = 8.85
+     - 8.8 ns
    * - Crossbar request register through the arbiter to the farthest bank pin
-     - 10 - 0.3 - 0.05 - 0.97 (enable pin setup at the largest slew) = 8.68
-     - 8.5 ns, the arbiter and about 1 mm of buffered wire
+     - 10 - 0.3 - 0.30 - 0.97 (enable pin setup at the largest slew) = 8.43
+     - 8.4 ns, the arbiter and about 1 mm of buffered wire
    * - Eligibility check and committed-time update
-     - 9.3 less 0.1 held back
-     - 9.2 ns
+     - 8.85 less 0.1 held back
+     - 8.75 ns
 
 The farthest bank pin lies about 850 um along the spine and 200 um across it from the
 crossbar, which gives the 1 mm of the crossbar budget. The sign-off timing on the routed
 netlist gives the real slack of each path.
+
+An earlier issue of this table allowed 0.05 ns of skew on every path. That figure was
+an ideal-clock estimate that no gated tree of this size holds, and the budgets do not
+need it. The capture registers of the SRAM outputs sit at the pins (under 5 ps of wire
+in run 007), so the bank and gate-list paths keep more than 1.1 ns with 0.30 ns of
+skew, and every register path keeps at least 8.75 ns with 0.50 ns. The read path of
+section 4.1 is unchanged, since each of its steps is a register step with this slack.
 
 4.6 Fast-corner hold
 --------------------
@@ -597,8 +646,12 @@ port leaves every new frame's mask at classification. ``queue_manager`` hands ev
 queued copy of the port to ``port_egress`` with the drain flag, and ``port_egress`` walks
 these and its released copies doing only the next-link reads and the decrements, with no
 crossbar read and nothing sent. A cell is therefore freed only when no other port holds
-it. ``queue_manager`` shows ``drain_busy`` for the port until its queues are empty and
-``port_egress`` is idle.
+it. A copy linked to the port during its reset (a frame classified before the reset
+that ends after it) goes into the port's queue like any other copy, and the drain takes
+it from there. The link never waits for the drain, because ``queue_manager`` links one
+copy at a time for all ports, and a link held behind a drain would leave the receive
+FIFOs of the other ports unread. ``queue_manager`` shows ``drain_busy`` for the port
+until its queues are empty and ``port_egress`` is idle.
 
 The hardware holds the port's internal reset while either the software bit or
 ``drain_busy`` is set, so the port never leaves reset with its drain unfinished. A port
@@ -848,6 +901,97 @@ input pad, its tree and the launch register. The SPI inputs have 10 ns of setup 
 5 ns of hold against ``spi_sck``, and ``spi_miso`` must be valid 20 ns after the falling
 edge that launches it. The sign-off timing gives the margin of each port.
 
+8.5 Clock trees
+---------------
+
+Each clock has one buffered tree from its input pad, built of ``sg13g2_buf_4`` to
+``sg13g2_buf_16`` at a fanout of at most 8. The clock gates form a single level, so no
+register sits behind two gates. In ``func`` (run 007) ``clk_core`` reaches 19,848
+registers, the ten SRAM clock pins and 837 clock gates, ``ref_clk`` reaches 2,240
+registers and 88 gates, and ``spi_sck`` 126 registers and 2 gates. In ``shift`` the
+clock muxes hang the ``ref_clk`` and ``spi_sck`` trees below ``clk_core``, which then
+clocks all 22,214 registers through 927 gates.
+
+The figures are read on the final layout with the sign-off's parasitics, from late
+arrivals (5% derate), and counted from the clock's port, so the input pad is included.
+Insertion delay is the latest arrival at a register or SRAM clock pin. Spread is the
+latest less the earliest of these arrivals. SRAM skew is the largest difference between
+an SRAM clock pin and any register that launches into that SRAM or captures from it.
+Slew is the largest slew at any pin of the tree after the input pad, from the pad's
+output through buffers, gates and muxes to the clock pins. The targets are listed below
+in ns. A limit holds at every corner unless corners are named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 12 28 24
+
+   * - Clock
+     - Mode
+     - Spread
+     - SRAM skew
+     - Insertion delay
+     - Slew
+   * - ``clk_core``
+     - ``func``
+     - 0.50
+     - 0.30
+     - 20 slow and typical, 2.0 fast
+     - 0.23 slow, 0.15 typical, 0.10 fast
+   * - ``clk_core``
+     - ``shift``
+     - 1.20
+     - 0.30
+     - 20 slow and typical, 2.0 fast
+     - as above
+   * - ``ref_clk``
+     - ``func``
+     - 1.00
+     -
+     - 6.0 slow and typical, 2.0 fast
+     - as above
+   * - ``spi_sck``
+     - ``func``
+     - 2.50
+     -
+     - 15 slow and typical, 5.0 fast
+     - as above
+
+The timing of each path reads its own launch and capture arrivals, so these targets do
+not replace the sign-off. They bound the tree so that the budgets of section 4.5 hold
+before a path is timed. The register paths of every clock are budgeted with 5% of the
+period for skew, which the spread covers for any pair of registers. The SRAM paths have
+the least room after the access time, so their skew is held to 0.30 ns, the bound that
+the tree is built with. In ``shift`` every path is a scan link at 40 ns, where skew costs
+only hold delay cells, and the spread is held to 3% of the period, the window that the
+sign-off allows registers on port paths around their mean arrival.
+
+The insertion delay of ``clk_core`` meets no port budget in ``func``, because the
+crossings and asynchronous pins are bounded without clock latency. In ``shift`` the
+tester holds its inputs 2 ns after the edge at the pins, so at the fast corner a
+register on a tester input needs no hold delay while its clock arrives within 2.0 ns.
+The tester samples the outputs 10 ns before the next edge, which leaves 30 ns less the
+4.4 ns of the output pad, and 20 ns of it is given to the tree at the slow corner.
+``ref_clk`` launches the RMII outputs, whose 7.6 ns (section 8.4) hold the input pad,
+the tree and the launch register, so pad and tree get 6.0 ns at the slow corner. Its
+inputs are held 2 ns at the pads, which sets 2.0 ns at the fast corner. ``spi_miso``
+must be valid 20 ns after the falling edge, of which pad and tree get 15 ns at the slow
+corner, and the SPI inputs are held 5 ns, which sets 5.0 ns at the fast corner. The
+slow limits hold at the typical corner too.
+
+The sign-off holds every clock pin to 150 ps of slew at the typical corner. That limit
+applies here to every pin of the tree, because a slow edge inside the tree adds delay
+and variation to everything below it. It is carried to the slow and fast corners by the
+ratio of the tree's delay there to its delay at typical (1.55 and 0.68 in run 007),
+which gives 0.23 ns and 0.10 ns. The tree is built to meet the slow-corner figure.
+
+A clock gate captures its enable at its own clock pin, which sits above its registers
+by the delay of the gate's subtree (up to 1.5 ns at the slow corner in run 007). An
+enable path therefore has that much less of the period than a register path. The
+timer's worst skew between a launch and a capture pin (report_clock_skew) takes these
+enable checks with the uncertainty and derates, and so read 1.64 ns for ``clk_core`` at
+the slow corner in run 007, against a spread of 0.47 ns. The project's clock tree check (``make clock-tree``) measures every figure of
+the table in each mode and corner and fails where one is over its target.
+
 9 Resets
 ========
 
@@ -886,9 +1030,8 @@ while the logic behind it is in reset.
      - Port p sends nothing (a frame being sent is cut) and receives nothing. The frame
        being received is dropped without counting. Other ports run on.
 
-After any reset a MAC ignores its receive pins until ``crs_dv`` has been low, so a frame
-in progress when the reset ends is not taken. A per-port reset does not change the
-port's registers, counters or gate engine. The ``clk_core`` domain leaves reset no later
+A frame in progress when a MAC's reset ends is not taken (section 9.3). A per-port reset
+does not change the port's registers, counters or gate engine. The ``clk_core`` domain leaves reset no later
 than the ``ref_clk`` domain (two edges of 10 ns against two of 20 ns), and each FIFO
 side starts from empty, so neither side sees the other's partial state.
 
@@ -929,6 +1072,68 @@ Each reset's minimum length is derived from what it must clear, as listed below.
 
 Two SPI transactions are at least 2 us apart, so setting and clearing the per-port reset
 bit in two transactions always meets its minimum.
+
+9.3 Release
+-----------
+
+Each domain leaves reset on its own clock, through the synchronizers of section 8.3. The
+edges below are rising edges of the domain's own clock, counted from 1 at the first edge
+after the reset ends. A domain's flops are released at the edge given and load their
+first values at the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - End of reset
+     - Domain
+     - Released at edge
+     - First running edge
+   * - ``rst_n`` rises
+     - ``clk_core``
+     - 2
+     - 3
+   * - ``rst_n`` rises
+     - ``ref_clk``, every MAC
+     - 2
+     - 3
+   * - ``rst_n`` rises
+     - ``spi_sck``
+     - with the pin
+     - 1
+   * - Port reset of port p falls
+     - ``ref_clk``, MAC p
+     - 2
+     - 3
+   * - MAC p running (flag set at its first running edge)
+     - ``clk_core``, core side of MAC p
+     - 2
+     - 3
+
+The port reset is a register in ``csr_block``. It falls at the sixth ``clk_core`` edge
+after the 56th SCK edge of the write that clears PORT_CTRL bit 1 (two synchronizer
+edges, decode, the register write and the port reset register), or at the edge after
+``drain_busy`` falls if the drain is still running then. The core side of a MAC passes
+bytes in either direction only while the MAC's running flag, seen through its
+synchronizer, is set and the port is out of reset.
+
+An access in the cycles of a release has the outcome below.
+
+* RMII receive. A MAC samples its receive pins from its first running edge. The
+  receiver needs one preamble dibit (01) sampled before the SFD's last dibit (11), so a
+  frame whose SFD ends on the fourth ``ref_clk`` edge after the reset ends, or later, is
+  received, and one whose SFD ends on the third edge or earlier is not. The receiver then
+  hunts through the rest of that frame for a dibit 01 followed by 11. If it finds one it
+  takes the rest as a frame, which fails its FCS and counts in CNT_RX_BAD.
+* RMII transmit. A port's copies are classified only after its port reset has fallen in
+  the ``clk_core`` domain, and linked at the frame's end at least 2.5 us later, when the
+  core side of the MAC has long been running. A transmit therefore never meets the
+  release.
+* SPI. The ``spi_sck`` domain is released with the pin, so a transaction that starts in
+  the first ``clk_core`` cycle after ``rst_n`` rises is taken whole. It reports ready = 0,
+  and a write in it is ignored.
+* After ``rst_n`` every port is disabled, so no frame is received or sent until software
+  enables the port.
 
 10 Pads and package
 ===================
@@ -1083,11 +1288,22 @@ the scan swap is 2,039,304 um2 (run 006), and the formula above gives a side of
 lower left corner at (355.20, 355.32) um, and the die is 3,141 x 3,141 um, an area of
 9,865,881 um2 (9.87 mm2). This outline is fixed.
 
+The flow takes these figures as given (``core_outline`` and ``die_side`` in the floorplan
+settings) and no longer derives them from the cell area. The floorplan stage reports the
+utilization of each run against the 53% target, and the floorplan check fails a layout
+whose core or die differs from the frozen outline by more than 0.01 um.
+
 12 Power grid and IR budget
 ===========================
 
 The core ring is on TopMetal1 and TopMetal2, with TopMetal1 vertical straps, TopMetal2
-horizontal straps and Metal1 followpins. A macro grid of horizontal Metal5 straps crosses
+horizontal straps and Metal1 followpins. The straps are 6 um wide. The TopMetal2 straps
+of each net are 75.6 um (20 rows) apart, and the TopMetal1 straps 151.2 um. Each
+TopMetal1 strap joins the Metal1 rails through via stacks in every row, which close its
+width to vertical wires on Metal2 to Metal4, so the wider pitch leaves those tracks to
+the channels and flanks beside the banks, through which every north-south wire passes.
+In run 007, at 75.6 um, a sixth of the vertical tracks lay under the stacks, and the
+drop was a tenth of its budget. A macro grid of horizontal Metal5 straps crosses
 the vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) of every SRAM. These
 straps take Metal5 tracks from the buses over the macros, so they are kept to what the
 macros' supply pins need. One core VDD and VSS pad pair on each side feeds the ring, and
@@ -1098,6 +1314,59 @@ VSS. The chip is flat, so the whole budget belongs to its one level. The drop is
 analysed with the activity of the testbench's sustained workload, and the sign-off run
 record gives the figure. Current density is held to the technology LEF's
 DCCURRENTDENSITY by the project's own script. The chip carries seal ring and fill.
+
+12.1 Metal fill and timing
+--------------------------
+
+The density fill is drawn into the streamed GDS after routing, outside the cells. The
+sign-off extracts its parasitics from the final DEF, which holds no fill, so its slack
+leaves the fill out. The fill cannot reach that extraction through the DEF. A FILLS
+section is read but not extracted. With all 2,708,197 metal fill shapes of the run 007
+layout in it, the parasitics and every slack were unchanged. OpenROAD's own fill command
+writes the same kind of shapes. A special net is extracted only as a supply net, and then
+as grounded metal, while a supply net of loose shapes would fail the grid, routing and LVS
+checks.
+
+The fill is therefore timed by the project's own check (``make fill-timing``). It writes
+the metal fill of the final GDS into a copy of the final DEF as a special ground net,
+extracts it with the kit's OpenRCX rules at their nominal corner, and scales capacitance
+by 1.12 at the slow and 0.88 at the fast corner, as the sign-off does. Both modes are then
+timed at each corner with the committed SDC, and any negative setup or hold slack fails
+the check. Grounded fill loads a wire more than the real floating fill does, so the setup
+figures bound the fill's cost from above. The sign-off's own slack check, run on the same
+ground-net DEF, gave the same figures.
+
+The capacitance that each layer's fill adds to the signal nets of the run 007 layout is
+listed below (``make fill-capacitance``, nominal corner). Fill on one layer also loads the
+wires on the layers above and below it, and the shares do not add up, because fill on one
+layer screens the next. Without fill the signal nets total 1,411 pF.
+
+=============  ==========  =======  ================  ==========================
+Fill layer     Added pF    Share    Nets affected     fF/mm of wire on its layer
+=============  ==========  =======  ================  ==========================
+Metal1         2.2         0.15%    4,321             no signal wire
+Metal2         19.4        1.37%    95,033            12.3
+Metal3         27.7        1.96%    82,396            10.4
+Metal4         36.5        2.59%    98,087            15.9
+Metal5         36.8        2.61%    85,457            16.3
+TopMetal1, 2   22.8        1.62%    105,460           no signal wire
+All            137.6       9.75%    114,897
+=============  ==========  =======  ================  ==========================
+
+The worst slack with the fill is listed below, beside the sign-off's slack without it,
+both on the run 007 layout. The fill costs 0.26 ns of setup at the slow corner and 5 ps of
+hold at the fast one, and every mode keeps positive slack at every corner.
+
+=====  ================  ==========  =========  ===================  ==================
+Mode   Corner            Setup (ns)  Hold (ns)  Setup, no fill (ns)  Hold, no fill (ns)
+=====  ================  ==========  =========  ===================  ==================
+func   slow_1p08V_125C   0.648       0.326      0.908                0.340
+func   typ_1p20V_25C     2.803       0.186      2.718                0.200
+func   fast_1p32V_m40C   3.132       0.106      3.079                0.111
+shift  slow_1p08V_125C   1.436       0.308      1.648                0.328
+shift  typ_1p20V_25C     4.569       0.186      4.700                0.200
+shift  fast_1p32V_m40C   6.210       0.106      6.294                0.111
+=====  ================  ==========  =========  ===================  ==================
 
 13 Test
 =======
@@ -1183,3 +1452,10 @@ setup and hold in both modes at every corner, and its crossings, equivalence and
 structure pass in the sign-off run. From the freeze on, a change to rtl/ needs a
 reason from a sign-off or run report, a design review finding or a failing test, and
 its commit names that reason.
+
+One such change followed. The case fifo_hold resets a port while frames to it still end
+on three other ports. In the frozen RTL a link into the draining port waited for the
+drain's handoff register, which the drain's own pops always won, so the serial link
+engine stood still for microseconds, port 0's receive FIFO overflowed and a good frame
+was lost, against section 2.5. The queue manager now queues such a link like any other,
+and the drain takes it (section 6.5). The outline of section 11.5 is unchanged.
