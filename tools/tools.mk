@@ -5,6 +5,9 @@
 TOOLS          := gatesyn laypnr eqcheck poppy
 EQCHECK_BUDGET ?= 3600
 
+# Synthesis and layout repeat exactly only at a fixed thread count
+STAGE_THREADS := 8
+
 SYNTH_MACROS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
                 RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist \
                 RM_IHPSG13_2P_1024x32_c2_bm_bist
@@ -20,7 +23,7 @@ synthesize = mkdir -p $(2) && rm -rf $(2)/sources && mkdir $(2)/sources && \
     echo $(addprefix $(2)/sources/,$(notdir $(SOURCES))) > $(2)/sources.txt && \
     env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$$(cat $(2)/sources.txt)" SYNTH_NETLIST=$(1) \
         SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2) NUM_TC=$(NUM_TC) \
-        SYNTH_THREADS=$(THREADS) SYNTH_MACROS="$(SYNTH_MACROS)" \
+        SYNTH_THREADS=$(STAGE_THREADS) SYNTH_MACROS="$(SYNTH_MACROS)" \
         gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || \
     { tail -30 $(2)/synth.log; exit 1; }
 
@@ -35,7 +38,7 @@ UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found| does nothing)
 # $(1) stage script under flow/, $(2) input database or empty for the
 # netlist, $(3) sign-off mode for reports
 layout = mkdir -p $(LAYOUT) && \
-    env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(THREADS) FLOW_TOP=$(TOP) \
+    env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(STAGE_THREADS) FLOW_TOP=$(TOP) \
         FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_RESULTS=$(LAYOUT) \
         $(if $(2),FLOW_INPUT_DB=$(2)) $(if $(3),FLOW_MODE=$(3)) \
         laypnr -exit flow/$(1).tcl > $(LAYOUT)/$(1).log 2>&1 || \
@@ -44,13 +47,13 @@ layout = mkdir -p $(LAYOUT) && \
         echo "$(1): a constraint matches nothing"; exit 1; fi
 
 # $(1) routed database
-routed_repair = env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(THREADS) FLOW_TOP=$(TOP) \
+routed_repair = env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(STAGE_THREADS) FLOW_TOP=$(TOP) \
         FLOW_RESULTS=$(LAYOUT) FLOW_INPUT_DB=$(1) \
         laypnr -exit tools/eco.tcl > $(LAYOUT)/eco.log 2>&1 || \
     { tail -30 $(LAYOUT)/eco.log; exit 1; }
 
 # $(1) final database, $(2) seal ring, $(3) GDS
-stream = env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(THREADS) GDS_INPUT_DB=$(1) GDS_SEAL=$(2) \
+stream = env FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(STAGE_THREADS) GDS_INPUT_DB=$(1) GDS_SEAL=$(2) \
         GDS_MACRO_VIEWS=$(LAYOUT)/macro_views \
         GDS_OUTPUT=$(3) laypnr -exit tools/gds.tcl > $(LAYOUT)/gds.log 2>&1 || \
     { tail -30 $(LAYOUT)/gds.log; exit 1; }
