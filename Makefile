@@ -354,8 +354,10 @@ power-sources:
 scan-sim-final:
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(LAYOUT)/final.v
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 # Pad list and bonding

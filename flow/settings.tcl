@@ -47,10 +47,11 @@ set macro_facing {
 }
 
 # Width of the north and south channels between the bank columns, before
-# the east flank gives them part of its width. The copy descriptors and cell
-# links above bank 1 turn the north-south wires to the north channel and the
-# west flank, and the east flank beside bank 1 carries the fewest.
-set channel_width         131.0
+# the east flank gives them part of its width. Most north-south wires take
+# the north channel, which global routing found the most crowded strip at
+# 131 um. The copy descriptors and cell links above bank 1 turn the rest to
+# the west flank, and the east flank beside bank 1 carries the fewest.
+set channel_width         191.0
 set east_flank_trim       60.0
 
 # Least heights of the spine and of the logic bands between macro rows
