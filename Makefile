@@ -166,7 +166,7 @@ check-floorplan-selftest: place
 # routed layout, so the read takes its five cycles from the farthest bank too
 read-path: final
 	@$(call layout,read_path,$(LAYOUT)/final.odb,func)
-	@grep '^read_path:' $(LAYOUT)/read_path.log
+	@grep '^read_path:' $(LAYOUT)/read_path.log | tee $(LAYOUT)/read_path.txt
 
 # The same check with a clock that leaves 1 ns must fail
 read-path-selftest: final

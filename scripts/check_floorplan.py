@@ -628,6 +628,20 @@ def check_chains(design, settings, masters, report):
                 found += follow(design["pin_nets"].get((inst, "X"), design["pin_nets"].get((inst, "Y"))), pin_name)
         return found
 
+    def reaches_pad(net, pad):
+        """A net drives the pad's c2p pin, directly or through buffers that
+        repair may have added"""
+        for depth in range(8):
+            users = [(inst, pin) for inst, pin in loads.get(net, []) if pin not in ("X", "Y", "Q", "Q_N", "p2c")]
+            if (pad, "c2p") in users:
+                return True
+            buffers = [inst for inst, pin in users if pin == "A" and inst in components
+                       and re.match(r"sg13g2_(buf|dlygate)", components[inst]["master"])]
+            if len(users) != 1 or len(buffers) != 1:
+                return False
+            net = design["pin_nets"].get((buffers[0], "X"))
+        return False
+
     enabled = set(follow(scan_en, "SCE"))
     missing = [flop for flop in flops if flop not in enabled]
     report.item(not missing, "SCE of every scan flop on scan_en (%d not)" % len(missing))
@@ -652,7 +666,7 @@ def check_chains(design, settings, masters, report):
             order.append(flop)
             net = design["pin_nets"].get((flop, "Q"))
             muxes = [inst for inst in follow(net, "A1") if components[inst]["master"].startswith("sg13g2_mux2")
-                     and (target, "c2p") in loads.get(design["pin_nets"].get((inst, "X")), [])]
+                     and reaches_pad(design["pin_nets"].get((inst, "X")), target)]
             if muxes:
                 break
         if not problem:

@@ -185,8 +185,8 @@ def compare(gcells, router):
     lines = []
     faults = []
     for layer in sorted(gcells.demand):
-        demand = int(sum(gcells.demand[layer].values()))
-        overflow = int(sum(gcells.overflow[layer].values()))
+        demand = round(sum(gcells.demand[layer].values()))
+        overflow = round(sum(gcells.overflow[layer].values()))
         lines.append(f"{layer:8s} {gcells.directions[layer]:10s} demand {demand:9d}  "
                      f"capacity {int(sum(gcells.capacity[layer].values())):9d}  "
                      f"overflow {overflow:5d} tracks on {len(gcells.overflow[layer]):5d} edges")
