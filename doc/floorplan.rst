@@ -16,22 +16,23 @@ the reasons for each choice and the runs that confirmed or changed it.
 
 The floorplan is built by the floorplan stage of the flow, which finds every macro by
 query, turns it by the side of its pin edge and derives its position from the outline.
-Run 007 reused the synthesis, floorplan and power grid of run 006 unchanged (record of
-run 007, section 1), so the floorplan figures below are those of that stage, and the
-placement, routing and sign-off figures are those of run 007. The main figures are
-listed below.
+Run 009 built the chip from a clean checkout with the channel, grid and routing settings
+that run 008 chose (record of run 008). Its floorplan, placement and routing figures are
+given below. The sign-off figures of run 009 were not yet available when this document
+was written, so the drop, current density, pin timing and read-path figures are those of
+run 007 and are named as such. The main figures are listed below.
 
 =========================================  ===================================  ========
 Figure                                     Value                                Run
 =========================================  ===================================  ========
-Die                                        3,141 x 3,141 um (9.87 mm2)          007
-Core                                       2,429.28 x 2,430.54 um               007
-Core lower-left corner, die coordinates    (355.20, 355.32) um                  007
+Die                                        3,141 x 3,141 um (9.87 mm2)          009
+Core                                       2,429.28 x 2,430.54 um               009
+Core lower-left corner, die coordinates    (355.20, 355.32) um                  009
 Macro area                                 1,674,803 um2                        007
-Core less macros, halos and keep-out       3,853,078 um2                        007
-Standard cells after the scan swap         2,039,449 um2, 52.9%                 007
-Standard cells, placement optimized        2,159,283 um2, 56.0%                 007
-Highest region at placement                58.6% (spine), limit 60%             007
+Core less macros, halos and keep-out       3,853,078 um2                        009
+Standard cells after the scan swap         2,036,011 um2, 52.8%                 009
+Standard cells, placement optimized        2,172,352 um2, 56.4%                 009
+Highest region at placement                57.9% (spine), limit 60%             009
 =========================================  ===================================  ========
 
 Coordinates in this document are relative to the core's lower-left corner unless they
@@ -62,7 +63,7 @@ Four properties of the design fix the arrangement.
 3.1 Positions and pin sides
 ---------------------------
 
-The positions of run 007 are listed below. Each is the macro's lower-left corner. R0
+The positions of run 009 are listed below. Each is the macro's lower-left corner. R0
 keeps the macro as drawn and MX flips it about the x axis. The flow only flips macros,
 so each keeps its long side along the spine, and it reads each master's pin edge from
 its LEF and chooses R0 or MX to turn that edge to the side in the table.
@@ -70,19 +71,21 @@ its LEF and chooses R0 or MX to turn that edge to the side in the table.
 ===================  ====  ======================  ================  ==========================
 Macro                Turn  Lower-left (um)         Size (um)         Pins face
 ===================  ====  ======================  ================  ==========================
-``u_history``        MX    (364.66, 0.00)          784.48 x 191.34   north, sequence recovery
-``u_stream_table``   MX    (1280.14, 0.00)         416.64 x 191.34   north, classifier
-``u_bank2``          MX    (364.66, 291.34)        784.48 x 336.46   north, spine
-``u_bank3``          MX    (1280.14, 291.34)       784.48 x 336.46   north, spine
-``u_bank0``          R0    (364.66, 1149.55)       784.48 x 336.46   south, spine
-``u_bank1``          R0    (1280.14, 1149.55)      784.48 x 336.46   south, spine
-``u_copy_desc``      MX    (1280.14, 1506.01)      416.64 x 191.34   north, queue manager
-``u_cell_link``      MX    (1736.78, 1506.01)      236.80 x 191.34   north, buffer manager
-``u_gate_list``      R0    (364.66, 2045.17)       685.49 x 385.37   south, gate engines
+``u_history``        MX    (334.66, 0.00)          784.48 x 191.34   north, sequence recovery
+``u_stream_table``   MX    (1370.14, 0.00)         416.64 x 191.34   north, classifier
+``u_bank2``          MX    (334.66, 291.34)        784.48 x 336.46   north, spine
+``u_bank3``          MX    (1370.14, 291.34)       784.48 x 336.46   north, spine
+``u_bank0``          R0    (334.66, 1149.37)       784.48 x 336.46   south, spine
+``u_bank1``          R0    (1370.14, 1149.37)      784.48 x 336.46   south, spine
+``u_copy_desc``      MX    (1370.14, 1505.83)      416.64 x 191.34   north, queue manager
+``u_cell_link``      MX    (1826.78, 1505.83)      236.80 x 191.34   north, buffer manager
+``u_gate_list``      R0    (334.66, 2045.17)       685.49 x 385.37   south, gate engines
 ===================  ====  ======================  ================  ==========================
 
 Every macro has a halo of 20 um in which no cell is placed. The floorplan check of run
-007 found every macro fixed at its place, with its pins on the planned side.
+009 found every macro fixed at its place, with its pins on the planned side. Against run
+007 the west bank column moved 30 um west and the east column 90 um east, which widened
+the channels from 131 to 251 um (section 4).
 
 3.2 Banks and the spine
 -----------------------
@@ -94,9 +97,11 @@ the crossbar and the ingress and egress units. Two banks stacked on one side of 
 spine would leave the outer one with its pins a whole bank height (336 um) from it.
 
 The placement stage moves every register that an SRAM output reaches through at most
-two small gates, with those gates, to just outside the output pin. In run 007 it moved
-593 cells. The read-path check of run 007 found every register step of the buffer read
-within the clock at the slow corner, as listed below (slacks in ns).
+two small gates, with those gates, to just outside the output pin. In run 009 it moved
+590 cells (593 in run 007). The read-path check of run 007 found every register step of
+the buffer read within the clock at the slow corner, as listed below (slacks in ns). The
+figures of run 009 were not yet recorded, and its bank columns stand 30 um west and
+90 um east of those of run 007, so the distances to the farthest egress unit differ.
 
 =====  =========  ==========  =======  =======  ====================================
 Bank   Into SRAM  Out of it   Return   Staging  Farthest egress unit (um)
@@ -131,32 +136,33 @@ with its pin edge toward that logic.
 
 The copy descriptors and cell links are kept clear of the keep-out. Should they share
 its columns, the floorplan raises the least height of the north band until they lie
-below it. At this outline the cell links end at x = 1,973.58 um and the keep-out begins
-at x = 2,129.28 um, so the rule does not bind.
+below it. In run 009 the cell links end at x = 2,063.58 um and the keep-out begins at
+x = 2,129.28 um (its placement margin at 2,119.28 um, section 7), so the rule does not
+bind.
 
 Only the MACs are held to regions. The other units are counted in a region when the
 bands are sized, and the placer is then free to move them. Where the central units
-landed in run 007 is listed below, as the median of their named cells (registers and
+landed in run 009 is listed below, as the median of their named cells (registers and
 wrapper cells, since synthesis keeps no other names) in the placed DEF.
 
 ===================  ==============  ======================  ==============================
 Unit                 Counted in      Median position (um)    Where that lies
 ===================  ==============  ======================  ==============================
-``queue_manager``    north           (1884, 1977)            above the copy descriptors
-``eligibility``      north           (1272, 2143)            north band, east of gate lists
-``buffer_manager``   north           (1721, 990)             spine, below bank 1
-``csr_block``        north           (1116, 1750)            spread from y 624 to 2,332
-``spi_target``       north           (298, 367)              west flank, south end
-``tod_clock``        north           (149, 730)              west flank, beside bank 2
-``classifier``       south           (1466, 219)             south band
-``seq_recovery``     south           (832, 223)              south band, above the history
+``queue_manager``    north           (1764, 2041)            above the copy descriptors
+``eligibility``      north           (1178, 2226)            north band, east of gate lists
+``buffer_manager``   north           (1932, 1724)            above the cell links
+``csr_block``        north           (397, 900)              spread from y 227 to 2,397
+``spi_target``       north           (435, 499)              south, west half (y 4 to 741)
+``tod_clock``        north           (305, 937)              west flank, level with spine
+``classifier``       south           (1285, 272)             south channel
+``seq_recovery``     south           (738, 227)              south band, above the history
 ===================  ==============  ======================  ==============================
 
 The SPI target and the time of day did not settle west of the keep-out as the
 specification places them (section 11.1). Their pin paths meet timing with wide margins
-(Sangay-TSN integration notes, section 3), but the register block, which talks to every
-unit, spans most of the core's height, and its per-port words cross the north channel
-(section 9.2).
+in run 007 (Sangay-TSN integration notes, section 3), but the register block, which
+talks to every unit, spans most of the core's height, and its per-port words cross the
+north channel (section 9.2).
 
 4 Flanks, channels and bands
 ============================
@@ -167,49 +173,61 @@ unit, spans most of the core's height, and its per-port words cross the north ch
 North-south wires cross the bank rows only in four open strips: the west and east
 flanks beside the bank columns, the north channel between banks 0 and 1, and the south
 channel between banks 2 and 3. No macro stands in front of a strip's mouth. The widths
-follow from the outline as listed below.
+of run 009 follow from the outline as listed below.
 
 =======================  ============  ========  =============================================
 Strip or band            Width (um)    Least     Derivation
 =======================  ============  ========  =============================================
-West and east flanks     364.66 each   120       (W - 2 x 784.48 - 131) / 2, equal
-North and south channel  131.00        100       fixed setting
+West flank               334.66        120       (W - 2 x 784.48 - 191) / 2
+East flank               274.66        120       west flank less 60
+North and south channel  251.00        100       191 and the 60 um that the east flank gives
 South band               100.00        100       held at its least
-Spine                    521.75        200       equal region utilization
-North band               559.16        100       rest of the height, below the gate lists
+Spine                    521.57        200       equal region utilization
+North band               559.34        100       rest of the height, below the gate lists
 =======================  ============  ========  =============================================
 
-W is the core width (2,429.28 um). The bands are the heights of free rows between the
-macro rows. The south band is held at its least because its two units fill only 28.1%
-of the south region's free area at that height, and the spine and north band share the
-remaining height so that their regions reach the same utilization (58.1% each by the
-floorplan stage's count of each unit's cells on the synthesized netlist).
+W is the core width (2,429.28 um). The channel setting of 191 um and the 60 um taken from
+the east flank are the ``channel_width`` and ``east_flank_trim`` of the flow settings. The
+bands are the heights of free rows between the macro rows. The south band is held at its
+least because its two units fill only 28.1% of the south region's free area at that
+height, and the spine and north band share the remaining height so that their regions
+reach the same utilization (58.0% each by the floorplan stage's count of each unit's
+cells on the synthesized netlist of run 009).
 
 4.2 Vertical capacity
 ---------------------
 
 Metal2 and Metal4 are the vertical layers, both at a 0.48 um pitch, and global routing
-holds back 65% of Metal2 for the cell pins and 15% of Metal4. A strip therefore offers
-(0.35 + 0.85) / 0.48 = 2.5 vertical tracks per um, which gives the capacities below
-between the bank rows.
+holds back 50% of Metal2 for the cell pins and 15% of Metal4, so an open strip offers
+(0.50 + 0.85) / 0.48 = 2.81 vertical tracks per um. Each TopMetal1 strap joins the Metal1
+rails through a via stack in every row, which closes its 6 um to vertical wires on
+Metal2 to Metal4. The straps of VDD and VSS alternate every 75.6 um (section 8), so the
+stacks close 6 / 75.6 = 7.9% of the width. The capacities between the bank rows follow
+below, with the stacks that fall in each strip. Run 007 is given beside them, with its
+channels of 131 um, 65% of Metal2 held back (2.5 tracks per um) and a stack every
+37.8 um.
 
-====================  ============  ===================
-Strip                 Width (um)    Vertical tracks
-====================  ============  ===================
-West flank            364.66        about 910
-North channel         131.00        about 330
-East flank            364.66        about 910
-Together              860.32        about 2,150
-====================  ============  ===================
+====================  ==========  ======  =================  =================
+Strip                 Width (um)  Stacks  Vertical tracks,   Vertical tracks,
+                                          run 009            run 007
+====================  ==========  ======  =================  =================
+West flank            334.66      5       about 860          about 760
+North channel         251.00      3       about 655          about 280
+East flank            274.66      3       about 720          about 780
+Together              860.32      11      about 2,235        about 1,820
+====================  ==========  ======  =================  =================
 
-The channel width of 131 um comes from the plan's 2,100 um core with 200 um flanks, and
-it was kept as a setting when the outline grew, so the flanks took all the width that
-was gained. A narrow channel keeps both bank columns close to the crossbar at the middle
-of the spine, whose path to the farthest bank pin is budgeted at about 1 mm. That path
-met with 3.9 ns or more to spare in run 007 (section 3.2), so timing would allow a wider
-channel. The congestion of run 007 (section 9.2) lies mostly in the north channel, the
-narrowest strip, so the split of the width between channel and flanks is the choice that
-the congestion data questions.
+The channel width of 131 um came from the plan's 2,100 um core with 200 um flanks, and
+the flanks took all the width that the outline gained. The congestion of run 007 lay
+mostly in the north channel, the narrowest strip, and the record of run 008 traces it
+to the via stacks, the Metal2 reserve and the keep-out's edge (section 9.2). Widening
+the channels at the cost of both flanks alike moved the overflow into the west flank,
+while the east flank beside bank 1, behind the copy descriptors and cell links, carried
+the fewest wires. The channels therefore take 30 um from each flank and 60 um more from
+the east one. A wider channel moves each bank column away from the crossbar at the
+middle of the spine, whose path to the farthest bank pin is budgeted at about 1 mm. That
+path met with 3.9 ns or more to spare in run 007 (section 3.2), and the bank columns of
+run 009 stand 30 um (west) and 90 um (east) further out.
 
 5 MAC regions
 =============
@@ -219,31 +237,33 @@ spans the pads of its port along the edge and grows inward one row at a time unt
 free area holds the MAC's cells at 50%. Where two regions would meet at a corner, the
 later one stops at the earlier one. RMII inputs have 4 ns of setup and 2 ns of hold at
 the pads, so their capture registers must stand near the pads, and only the byte
-streams then cross the core. The regions of run 007 are listed below.
+streams then cross the core. The regions of run 009 are listed below.
 
 ====  =====  ====================================  ============  =================
 MAC   Edge   Region (um)                           Cells (um2)   Registers from
                                                                  pads, median and
                                                                  farthest (um)
 ====  =====  ====================================  ============  =================
-0     north  (0.00, 2252.88) to (536.80, 2430.54)  30,193        128, 211
-1     north  (1565.80, 2320.92) to                 30,141        91, 143
+0     north  (0.00, 2237.76) to (536.80, 2430.54)  30,175        139, 226
+1     north  (1565.80, 2320.92) to                 30,201        90, 143
              (2137.80, 2430.54)
-2     east   (2319.66, 1565.68) to                 30,170        96, 138
+2     east   (2319.66, 1565.68) to                 30,173        93, 138
              (2429.28, 2137.68)
-3     east   (2315.88, 0.00) to (2429.28, 536.68)  30,173        93, 141
-4     south  (1893.80, 0.00) to (2315.88, 143.64)  30,159        113, 177
-5     south  (0.00, 0.00) to (536.80, 177.66)      30,168        128, 211
-6     west   (0.00, 177.66) to (170.10, 536.68)    30,159        138, 198
-7     west   (0.00, 1893.68) to (170.10, 2252.88)  30,163        121, 197
+3     east   (2315.88, 0.00) to (2429.28, 536.68)  30,177        91, 142
+4     south  (1893.80, 0.00) to (2315.88, 143.64)  30,173        109, 177
+5     south  (0.00, 0.00) to (536.80, 192.78)      30,141        135, 226
+6     west   (0.00, 192.78) to (177.66, 536.68)    30,130        136, 205
+7     west   (0.00, 1893.68) to (177.66, 2237.76)  30,166        129, 204
 ====  =====  ====================================  ============  =================
 
 The floorplan check holds each MAC's 386 registers within 300 um of the nearest of its
 pads (35 um to the core, about 190 um of region and the ends of the pad span), and every
-MAC met it in run 007. The RMII ports met their pin timing at every corner in the
+MAC met it in run 009. The RMII ports met their pin timing at every corner in the
 sign-off of run 007 (Sangay-TSN integration notes, section 3). MAC 1 lies west of the
 keep-out and MAC 2 below it, so both ports on the keep-out's sides keep their MACs
-outside it.
+outside it. Their regions reach past the edge of the keep-out's placement blockage
+(section 7), by 18.5 um (MAC 1) and 17.1 um (MAC 2), and the blockage keeps their cells
+out of that strip.
 
 6 Pad ring and supply pads
 ==========================
@@ -257,8 +277,8 @@ A supply pad needs no logic behind it, so on the north, east and south sides the
 pads take the places in front of what holds no logic, the keep-out and the history
 macro. Signal pads then face core edges where their MACs can sit (Sangay-TSN design
 review, row 15). On the west side the supply pads stand in the middle of the row,
-between the management pads and port 7. The supply pads of run 007 stand as listed below
-(die coordinates of each group's span along its side).
+between the management pads and port 7. The supply pads of run 009 stand as listed below
+(die coordinates of each group's span along its side). The pad ring is that of run 007.
 
 =====  ==============================  ===========================================
 Side   Pads and span (um)              What they stand in front of
@@ -267,7 +287,7 @@ North  VDD, VSS, IOVDD, IOVSS,         keep-out (2,484.48 to 2,784.48)
        2,495 to 2,821
 East   VDD, VSS, IOVDD, IOVSS,         keep-out (2,485.86 to 2,785.86)
        2,495 to 2,821
-South  VDD, VSS, 894 to 1,056          history (719.86 to 1,504.34)
+South  VDD, VSS, 894 to 1,056          history (689.86 to 1,474.34)
 West   VDD, VSS, IOVDD, IOVSS,         west flank, level with bank 0
        1,531 to 1,857
 =====  ==============================  ===========================================
@@ -277,38 +297,63 @@ West   VDD, VSS, IOVDD, IOVSS,         west flank, level with bank 0
 
 The area of 300 x 300 um at the core's north-east corner is reserved for the test
 group's process monitor and ESD clamp. In die coordinates it spans (2,484.48, 2,485.86)
-to (2,784.48, 2,785.86) um. The floorplan puts a hard placement blockage over it and a
-routing blockage on each signal layer, Metal1 to Metal5, and cuts the rows there, so it
-holds no cell, no Metal1 rail and no signal wire. Only the TopMetal1 and TopMetal2
-straps of the core grid cross it. The density fill reads the placement blockage from
-the final DEF and leaves the area free of fill on every layer, since the monitor's own
-layout brings the fill that it needs.
+to (2,784.48, 2,785.86) um. The floorplan puts a routing blockage on each signal layer,
+Metal1 to Metal5, over it and cuts the rows there, so it holds no cell, no Metal1 rail
+and no signal wire. Only the TopMetal1 and TopMetal2 straps of the core grid cross it.
+
+The hard placement blockage reaches 10 um further west and south than the keep-out
+(``keepout_margin`` of the flow settings), to (2,474.48, 2,475.86) um, so no cell stands
+within 10 um of its west or south edge. The gcells along those edges are partly blocked
+on every signal layer and have no track across, and in run 007, without the margin, the
+cells of MAC 1 reached up to them and left 12 gcell edges short of tracks (record of run
+008, section 2). The margin holds signal wires, but no cells. The floorplan check does
+not test the margin, which the flow draws from ``keepout_margin``.
+
+The density fill reads the hard placement blockage from the final DEF and leaves it free
+of fill on every layer, since the monitor's own layout brings the fill that it needs.
+The fill-free area therefore grew with the margin to 310 x 310 um, (2,474.48, 2,475.86)
+to (2,784.48, 2,785.86) um in run 009, against the 300 x 300 um of the keep-out in run
+007.
 
 The corner is set by the requirements. In this arrangement it lies off the spine and
 off both bank columns, at the north end of the east flank, so it takes no area that the
 macros or the spine need. Its two outer sides face the supply pads of the north and east
-sides (section 6). The floorplan check of run 007 found no cell and no signal wire
-segment in the keep-out, and the fill of run 007 placed none there. The 800 um density window that holds the keep-out is the lowest of the chip
-on Metal1 to Metal5 (Metal2 26.4% against a minimum of 25%, run 007).
+sides (section 6). The floorplan check of run 009 found no cell and no signal wire
+segment in the keep-out, on the placed and on the final DEF, and the fill of run 009
+placed none in the blockage. The 800 um density window that holds the keep-out is the
+lowest of the chip on Metal1 to Metal5 (Metal2 26.0% against a minimum of 25% in run
+009, 26.4% in run 007).
 
 8 Power grid
 ============
 
-The grid is laid out as listed below.
+The grid of run 009 is laid out as listed below.
 
 ==========================  ====================================================
 Part                        Layout
 ==========================  ====================================================
 Core ring                   TopMetal1 and TopMetal2, 10 um wide, 5 um apart,
                             5 um outside the core, joined to the pads
-Straps                      TopMetal1 vertical and TopMetal2 horizontal, 6 um
-                            wide at a 75.6 um pitch (20 rows)
+Straps                      TopMetal1 vertical, 6 um wide at a 151.2 um pitch,
+                            and TopMetal2 horizontal, 6 um wide at a 75.6 um
+                            pitch (20 rows), for each net
 Rails                       Metal1 followpins, 0.44 um, joined to TopMetal1
 SRAM grid                   Metal5 horizontal, 2 um wide at a 32 um pitch, over
                             every macro, joined to its Metal4 supply pins and
                             to TopMetal1
 Decoupling                  none, only plain fillers
 ==========================  ====================================================
+
+Each TopMetal1 strap joins the Metal1 rails through a via stack in every row, and the
+stack closes the strap's 6 um to vertical wires on Metal2 to Metal4. At the 75.6 um pitch
+of run 007 the straps of the two nets stood every 37.8 um and the stacks took a sixth of
+the vertical tracks, and the gcells under them had 2 to 11 tracks where the others had
+19 (record of run 008, section 2). Every north-south wire passes beside a bank row
+through a flank or a channel, so those tracks are the scarce ones. The TopMetal1 pitch
+was therefore doubled to 151.2 um, which gave the largest single fall in global-route
+overflow of run 008, from 116 to 14 tracks at the first global route. The TopMetal2
+straps run horizontally and close no vertical track, so they stay at 75.6 um. The drop of
+run 007, on the denser grid, was a tenth of its budget.
 
 The SRAM grid takes Metal5 tracks from the buses over the macros, so it is kept to what
 the macros' pins need. Each macro's supply pins run upright on Metal4, and its ``VDD!``
@@ -319,15 +364,14 @@ placed.
 
 The drop analysis of run 007 gave 0.247% on VDD (2.96 mV) and 0.274% on VSS (3.28 mV)
 against 3% a rail, and the project's current-density check found every layer within the
-technology LEF's limits (worst TopMetal2 0.726 mA/um on VDD against 16). The core ring
+technology LEF's limits (worst TopMetal2 0.726 mA/um on VDD against 16). The drop of run
+009, on the sparser TopMetal1 straps, was not yet available. The core ring
 meets the pad ring on TopMetal2 only, and so only on the east and west sides. The north
 and south core supply pads reach the core ring through the pad ring's supply rails,
 which the pad cells join by abutment, and the drop analysis places their sources at the
 nearest ring connection, 476 um (north VDD), 347 um (north VSS), 786 um (south VDD) and
-866 um (south VSS) from the pad (run 007). The drop along the pad ring between a pad and
-that connection is not part of the analysis. The strap pitch of 75.6 um is not
-derived in the project, and the drop of run 007 is a tenth of its budget, so a sparser
-grid was not tried.
+866 um (south VSS) from the pad (run 009, as in run 007). The drop along the pad ring
+between a pad and that connection is not part of the analysis.
 
 9 Utilization, regions and congestion
 =====================================
@@ -339,74 +383,91 @@ The outline was derived from the target of 53% at the RTL freeze and is fixed si
 (Sangay-TSN specification, section 11.5). The floorplan check measures the utilization
 on the scan netlist before placement optimization and each region's share on the
 optimized placement. The regions are the three bands across the core, split at the bank
-rows, and the two flanks. The figures of run 007 are listed below, with the floorplan
-stage's estimate.
+rows, and the two flanks. The figures of run 009 are listed below, with the floorplan
+stage's estimate of run 009 and the figures of run 007.
 
-=============  ===================  ==========================  ========
-Region         Estimate at the      Measured, run 007           Limit
+=============  ===================  ==========================  ==========================  ========
+Region         Estimate at the      Measured, run 009           Measured, run 007           Limit
                floorplan stage
-=============  ===================  ==========================  ========
-North          58.1%                56.0%                       60%
-Spine          58.1%                58.6%                       60%
-South          28.1%                51.5%                       60%
-West flank     --                   53.8%                       60%
-East flank     --                   54.3%                       60%
-Whole core     53.0% target         52.9% (56.0% optimized)     53% +- 1
-=============  ===================  ==========================  ========
+=============  ===================  ==========================  ==========================  ========
+North          58.0%                56.5%                       56.0%                       60%
+Spine          58.0%                57.9%                       58.6%                       60%
+South          28.1%                53.2%                       51.5%                       60%
+West flank     --                   54.1%                       53.8%                       60%
+East flank     --                   53.3%                       54.3%                       60%
+Whole core     53.0% target         52.8% (56.4% optimized)     52.9% (56.0% optimized)     53% +- 1
+=============  ===================  ==========================  ==========================  ========
 
 The estimate counts each unit's synthesized cells in the region that the plan gives it.
 The placer spreads cells to one density target of 58% wherever there is room, and units
 counted elsewhere (the SPI target, the time of day and part of the register block,
 section 3.3) settled in the south, which therefore reads about twice its estimate. The
-placement optimization adds 120,000 um2 of buffers and sized cells on top. The spine
-stays the fullest region, 1.4 points below its limit.
+placement optimization adds 136,000 um2 of buffers and sized cells on top. The east
+flank, 90 um narrower than in run 007, reads 1.0 point lower. The spine stays the fullest
+region, 2.1 points below its limit.
+
+The same check fails on the placed DEF of run 009 at one item: it follows each chain from
+its input pad to a multiplexer that drives the output pad directly, and the placement
+repair put a buffer between ``scan_out_mux_7`` and the ``rmii7_txd[0]`` pad, so chain 7
+is reported with no scan input after its 2,777 flops. The scan simulation of the final
+netlist shifted every chain at its expected length (Sangay-TSN integration notes,
+section 6.2), so the fault is the check's.
 
 9.2 Congestion
 --------------
 
-The congestion figures are gathered in the table below. They are those of run 007, and
-are replaced as a whole when the floorplan change that targets the north channel has
-been run.
+The congestion figures of run 009 are listed below beside those of run 007. The settings
+behind the change are those of the record of run 008, whose layouts e5 to e21 led to
+them. The global route at the routing stage is the one that runs ahead of detailed
+routing, after the repair.
 
-.. list-table:: Congestion figures (run 007, to be replaced by the next floorplan run)
+.. list-table:: Congestion figures, runs 009 and 007
    :header-rows: 1
-   :widths: 46 54
+   :widths: 30 35 35
 
    * - Figure
+     - Run 009
      - Run 007
-   * - Global routing before repair, at its end
-     - 384 tracks over on 350 gcell edges, 12 edges short of tracks (run 006: 2,799 on
-       1,480 and 16)
-   * - Global routing after repair
-     - 12 gcell edges with more wires than free tracks
+   * - First global route, at its end
+     - 20 tracks over on 16 gcell edges, none short of tracks
+     - 384 tracks over on 350 gcell edges, 12 edges short of tracks
+   * - Global route after the repair of the global-routing stage
+     - 41 tracks over on 38 gcell edges, none short of tracks
+     - 12 gcell edges short of tracks
+   * - Global route of the routing stage
+     - 20 tracks over on 18 gcell edges, none short of tracks
+     - 1,846 tracks over on 1,226 gcell edges, 12 short of tracks
    * - Layer usage after the first global route
+     - Metal2 27.2%, Metal3 26.1%, Metal4 26.4%, Metal5 20.3%, all 24.1%
      - Metal2 37.6%, Metal3 35.4%, Metal4 29.7%, Metal5 20.4%, all 27.8%
-   * - Tightest area
-     - 106% of what detailed routing can fill, in the channel between the bank columns
-       (run 006: 108%)
-   * - Congested gcells after repair (report of the global-routing stage)
-     - 294, of which 158 in the north channel (die x 1,504 to 1,635 um, y 1,505 to
-       1,841 um), 62 in the west flank, 32 in the spine, 22 at the halos of banks 0 and
-       1, 10 at the keep-out's west edge and 10 elsewhere
+   * - Tightest area after the first global route
+     - 111% of what detailed routing can fill, in the west flank beside the north-west
+       corner of bank 0
+     - 106%, in the north channel
+   * - Congested gcells after the repair of the global-routing stage
+     - 32, of which 20 in the west flank beside the north-west corner of bank 0, 11 in
+       the spine above bank 3 and 1 above the copy descriptors (26 vertical, 6
+       horizontal)
+     - 294, of which 158 in the north channel, 62 in the west flank, 32 in the spine,
+       22 at the halos of banks 0 and 1, 10 at the keep-out's west edge and 10
+       elsewhere
    * - Congested gcells at the routing stage's global route
-     - 916, of which 777 in the north channel and 35 in the spine at its mouth
-   * - Direction of the congestion
-     - vertical in 283 of the 294 gcells, horizontal in the ten at the keep-out's edge
-       and one in the spine
+     - 15, of which 11 in the west flank at the same place, 3 in the spine above bank 3
+       and 1 above the copy descriptors, all vertical
+     - 916, of which 777 in the north channel
    * - Detailed routing
-     - 985 violations after the first pass, 0 at the end, 0 after the routed repair
-   * - Placement estimate (``make report STAGE=place``)
-     - 22 tracks over on 22 gcell edges, in 18 gcells along the keep-out's west edge
+     - 1,089 violations after the first pass, 0 at the end
+     - 985 violations after the first pass, 0 at the end
+   * - Detailed routing after the routed repair
+     - 3,610 violations after the first pass, 0 at the end
+     - 0 at the end
 
-The north channel carries every vertical wire between the north region and the spine
-that does not take a flank. Of the nets named in its congested gcells at the routing
-stage, the largest groups belong to the ingress units, the gate engines, the egress
-units, the register block's per-port words and counters, and the classifier's drop
-events, which run from the south band to the counters in the north region. The gcells
-along the keep-out's west edge lie partly in the keep-out, are blocked on every signal
-layer and have no horizontal track across. The detailed router resolved all of it, but
-the global route did not close on its own, and that is the reason for the floorplan
-change named above.
+The overflow of run 009 matches layout e21 of run 008 (20 tracks on 16 edges and 20 on
+18), from which its settings were taken. None of the remaining congestion lies in the
+north channel or along the keep-out. It gathers where the west flank meets the north
+band at the top of bank 0, and in the spine above bank 3, and the detailed router clears
+it. The usage of run 009 is lower on Metal2 and Metal3 because less of those layers is
+held back, which raises each layer's capacity, and not only because the wires changed.
 
 10 Runs that decided the floorplan
 ==================================
@@ -455,7 +516,21 @@ The runs and changes that confirmed or changed a choice are listed below.
      - Placement optimization moved the worst placed slack from -1.80 to +1.32 ns, the
        spine reached 58.6%, and the congestion gathered in the north channel (section
        9.2).
-     - The channel congestion is the open item.
+     - The channel congestion is the subject of run 008.
+   * - Run 008
+     - Layouts judged at global routing (record of run 008). The TopMetal1 via stacks
+       closed a sixth of the vertical tracks, global routing held back 65% of Metal2
+       and 50% of Metal3, and the keep-out's edge gcells had no track across. On the
+       netlist with the queue-manager fix the 191 um channels overflowed by 958 tracks
+       at the routing stage, and 251 um channels by 20.
+     - TopMetal1 straps at 151.2 um, Metal2 and Metal3 held back 0.50 and 0.35, cells
+       10 um from the keep-out, channels 251 um with flanks of 334.66 um (west) and
+       274.66 um (east).
+   * - Run 009
+     - The release layout from a clean checkout with those settings. The first global
+       route ended at 20 tracks over on 16 edges and the routing stage's at 20 on 18,
+       none short of tracks, and detailed routing ended with no violation (section 9.2).
+     - The settings of run 008 kept.
 
 11 Alternatives dropped
 =======================
@@ -492,3 +567,37 @@ The alternatives that were tried and dropped are listed below.
      - Commit 8c21b9c (before run 006)
      - A few tracks in the bank channel were left to the detailed router, which ended
        with no violation.
+   * - TopMetal1 straps at 75.6 um
+     - Run 008
+     - Their via stacks closed a sixth of the vertical tracks beside the banks. The drop
+       of run 007 was a tenth of its budget, so the pitch was doubled.
+   * - Global routing holding back 65% of Metal2 and 50% of Metal3
+     - Run 008
+     - Meant for crowded cell rows, it cut the flanks and channels, where few cells
+       stand. With the old values on the new straps (e6) the first route overflowed by
+       2,237 tracks, against 14.
+   * - Wider channels at the cost of both flanks alike (e1, e10)
+     - Run 008
+     - The overflow moved into the west flank, while the east flank carried the fewest
+       wires.
+   * - East flank trimmed by 120 um, channels 251 um (e20)
+     - Run 008
+     - 32 tracks over at the routing stage, against 20 when both flanks give 30 um and
+       the east one 60 more.
+   * - Copy descriptors and cell links 131 um further east (e11)
+     - Run 008
+     - Overflow rose from 25 to 48 tracks at the routing stage.
+   * - Partial placement blockages in the channels or beside the bank rows (e7, e8)
+     - Run 008
+     - No gain in the channels (16 tracks against 14), and placement failed with them
+       beside both bank rows.
+   * - Via stacks of at most four columns (e9)
+     - Run 008
+     - 36 tracks over at the first route, against 14.
+   * - Routability-driven placement, and the placer reading the routing adjustments
+       (e12, e4)
+     - Run 008
+     - No gain (14 tracks), and 264 tracks against 116 with the adjustments read.
+   * - 200 congestion iterations of the global router (e16)
+     - Run 008
+     - The router stops at 50 and the overflow did not change.

@@ -10,24 +10,33 @@ Sangay-TSN (``sangay_chip``) is a flat IHP SG13G2 chip of 3,141 x 3,141 um with 
 a 3.3 V IO supply, three clocks from the board and one reset pin, and it has no clock
 generator of its own. Its functional behaviour at the pins is given in the Sangay-TSN
 interface, and its internal design in the Sangay-TSN specification. This document gives
-what the package, the board and the test floor need. Figures come from run 007, the
-frozen RTL built to GDS and run through the whole sign-off command, unless another run
-is named. The chip is not signed off, and the items that remain open are listed in section 9.
+what the package, the board and the test floor need. Figures of the layout (pads,
+keep-out, scan chains, routing) come from run 009, the release layout built from a clean
+checkout with the queue-manager fix and the channel and grid settings of the record of
+run 008. Figures of the sign-off (slack, pin margins, clock trees, power and drop) come
+from run 007, the frozen RTL built to GDS and run through the whole sign-off command,
+because the sign-off of run 009 had not finished when this was written. Every figure
+names its run. The chip is not signed off, and the items that remain open are listed in
+section 9.
 
 The main figures are listed below.
 
 =========================================  ===================================  ========
 Figure                                     Value                                Run
 =========================================  ===================================  ========
-Die                                        3,141 x 3,141 um (9.87 mm2)          007
-Pads                                       84 (70 signal, 14 supply)            007
-Core clock                                 100 MHz, 25 MHz in scan shift        007
+Die                                        3,141 x 3,141 um (9.87 mm2)          009
+Pads                                       84 (70 signal, 14 supply)            009
+Core clock                                 100 MHz, 25 MHz in scan shift        009
 Worst setup slack, every mode and corner   +0.908 ns (func, slow corner)        007
 Worst hold slack, every mode and corner    +0.111 ns (fast corner)              007
 Power, workload run, typical corner        54.4 mW                              007
 Static drop                                0.25% VDD, 0.27% VSS (limit 3%)      007
-Scan chains                                8, of 2,776 to 2,777 flops           007
+Scan chains                                8, of 2,776 to 2,777 flops           009
 =========================================  ===================================  ========
+
+The slack, power and drop above are those of run 007, whose grid had TopMetal1 straps at
+half the pitch of run 009 and whose netlist lacked the queue-manager fix. They stand
+until the sign-off of run 009 replaces them.
 
 2 Package and pin-out
 =====================
@@ -160,8 +169,8 @@ The board must keep the rules below, which follow from the Sangay-TSN specificat
 ========
 
 The chip has three clock inputs and no clock generator. ``mdc`` is a registered output
-at ``clk_core``/40 and no clock inside the chip. The clocks and the trees of run 007 at
-the slow corner are listed below.
+at ``clk_core``/40 and no clock inside the chip. The clock pads of run 009 and the trees
+of run 007 at the slow corner are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +310,7 @@ with the clocks stopped and held through a whole test.
 ----------
 
 Chain N enters on ``rmiiN_rxd[0]`` and leaves on ``rmiiN_txd[0]`` through a multiplexer
-at the output pad, selected by ``test_mode``. The chains of run 007 are listed below.
+at the output pad, selected by ``test_mode``. The chains of run 009 are listed below.
 The shift length is the number of ``clk_core`` cycles from a bit at the input pin to the
 same bit at the output pin, as the project's scan simulation of the final netlist
 measured it.
@@ -315,12 +324,13 @@ Chain  In                   Out                   Flops    Shift (cycles)
 3      ``rmii3_rxd[0]``     ``rmii3_txd[0]``      2,777    2,777
 4      ``rmii4_rxd[0]``     ``rmii4_txd[0]``      2,776    2,776
 5      ``rmii5_rxd[0]``     ``rmii5_txd[0]``      2,777    2,776
-6      ``rmii6_rxd[0]``     ``rmii6_txd[0]``      2,777    2,777
+6      ``rmii6_rxd[0]``     ``rmii6_txd[0]``      2,777    2,776
 7      ``rmii7_rxd[0]``     ``rmii7_txd[0]``      2,777    2,777
 =====  ===================  ====================  =======  ==============
 
-Chain 5 holds five flops that are clocked on the falling edge (in the SPI target), so
-its shift is one cycle shorter than its length. No chain inverts its data. A full load of
+Five flops are clocked on the falling edge (in the SPI target). In run 009 chain 5 holds
+three of them and chain 6 two, so each of these chains shifts one cycle fewer than its
+length. In run 007 all five were in chain 5. No chain inverts its data. A full load of
 2,777 cycles at 25 MHz takes 111.1 us.
 
 6.3 Tester timing
@@ -365,15 +375,16 @@ below, which a tester can follow.
 
 The specification defines no capture step. A capture cycle would be ``scan_en`` = 0 with
 ``test_mode`` = 1, but no such mode is timed by the sign-off, and the project has no
-test patterns or fault coverage figure. The scan simulation of run 007 shows only that
+test patterns or fault coverage figure. The scan simulation of run 009 shows only that
 every chain shifts a 32-bit pattern at the expected length.
 
 7 Process-monitor keep-out
 ==========================
 
 The area of 300 x 300 um at the core's north-east corner is left for the process monitor
-and ESD clamp. The figures below are read from the final DEF of run 007 (die
-coordinates, um).
+and ESD clamp. The figures below are read from the final DEF of run 009 (die
+coordinates, um). The keep-out is where it was in run 007, and only the placement
+blockage grew by a 10 um margin on its west and south sides.
 
 .. list-table::
    :header-rows: 1
@@ -386,26 +397,29 @@ coordinates, um).
    * - Keep-out, core coordinates
      - (2,129.28, 2,130.54) to (2,429.28, 2,430.54)
    * - Placement
-     - hard placement blockage over the whole area, rows cut, no cell (floorplan check
-       of run 007)
+     - hard placement blockage over the whole area and 10 um beyond its west and south
+       edges, from (2,474.48, 2,475.86), rows cut, no cell (floorplan check of run 009)
    * - Metal1 to Metal5
      - routing blockage on each over the whole area, no signal wire and no supply
        shape inside (``keepout_layers`` of the flow settings)
    * - TopMetal1, vertical straps, 6 um wide
-     - VDD at x = 2,485.6 (on the west edge), 2,561.2, 2,636.8, 2,712.4. VSS at
-       x = 2,523.4, 2,599.0, 2,674.6, 2,750.2
+     - VDD at x = 2,485.6 (on the west edge) and 2,636.8. VSS at x = 2,561.2 and
+       2,712.4
    * - TopMetal2, horizontal straps, 6 um wide
      - VDD at y = 2,485.72 (on the south edge), 2,561.32, 2,636.92, 2,712.52. VSS at
        y = 2,523.52, 2,599.12, 2,674.72, 2,750.32
    * - TopVia2
      - at the crossings of straps of one net
    * - Density fill
-     - none on any layer, kept out by the fill script from the DEF's placement blockage
+     - none on any layer within the placement blockage (310 x 310 um), kept out by the
+       fill script from the DEF's blockage
    * - Density, lowest 800 um window after fill, the one at (2,000, 2,000)
-     - Metal1 27.5%, Metal2 26.4%, Metal3 27.8%, Metal4 31.4%, Metal5 34.5% (limits
+     - Metal1 27.3%, Metal2 26.0%, Metal3 28.0%, Metal4 32.9%, Metal5 35.4% (limits
        25% to 75%)
 
 The monitor and clamp can take VDD and VSS from the TopMetal straps that cross the area.
+The 10 um margin outside the keep-out holds no cell and no fill but may hold signal
+wires on Metal1 to Metal5.
 No IO supply, signal route or pad is reserved for them. The nearest pads are the VDD,
 VSS, IOVDD and IOVSS pads of the north and east sides, which stand in front of the
 keep-out. The inserted layout must keep every density window within its limits, and the
@@ -479,8 +493,8 @@ those found in this document are listed below, with their row in signoff/pending
        floorplan, section 8).
      - drop along the pad ring not analysed
      - none
-   * - Global routing ends with 12 gcell edges short of tracks, with most of the
-       congestion in the north channel between the bank columns, and the detailed
-       router resolves it (Sangay-TSN floorplan, section 9.2).
-     - none in the routed GDS of run 007
+   * - The global route of the routing stage ends 20 tracks over on 18 gcell edges,
+       none short of tracks, in the west flank beside bank 0 and the spine above
+       bank 3, and the detailed router resolves it (Sangay-TSN floorplan, section 9.2).
+     - none in the routed layout of run 009
      - none

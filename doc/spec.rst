@@ -1205,25 +1205,34 @@ placed design.
   exceeds about 60% at placement.
 * Signals use Metal1 to Metal5 only.
 
+The placement blockage over the keep-out also reaches 10 um beyond its west and south
+edges, because the gcells along those edges have no routing track across, and cells
+placed against them left gcell edges short of tracks in run 007. The floorplan check
+does not test this margin.
+
 11.3 Macro positions
 --------------------
 
 The macro positions follow from the outline, so that the arrangement of section 11.1
 holds at any core size. W and H are the core's width and height, and every position is
-relative to the core's lower-left corner. The bank columns are centred with equal
-flanks, f = (W - 2 x 784.48 - 131) / 2, and the north and south channels are 131 um wide.
-The rows are stacked from the south edge as follows.
+relative to the core's lower-left corner. The west flank is f = (W - 2 x 784.48 - 191) / 2
+wide and the east flank f - 60, so the north and south channels are 191 + 60 = 251 um
+wide, and the east bank column starts at e = f + 784.48 + 251. With equal flanks and
+131 um channels the north channel was the most crowded strip of the global route, and
+the flank beside bank 1, behind the copy descriptors and cell links, carried the fewest
+wires, so the channels take 30 um from each flank and 60 um more from the east one (the
+record of run 008). The rows are stacked from the south edge as follows.
 
 =====================  ===========  ==========================================  ======================
 Macro                  Orientation  Lower-left (um)                             Pins face
 =====================  ===========  ==========================================  ======================
 ``u_history``          MX           (f, 0)                                      classifier above
-``u_stream_table``     MX           (W - f - 784.48, 0)                         classifier above
+``u_stream_table``     MX           (e, 0)                                      classifier above
 ``u_bank2``            MX           (f, 191.34 + south band)                    spine
-``u_bank3``            MX           (W - f - 784.48, same)                      spine
+``u_bank3``            MX           (e, same)                                   spine
 ``u_bank0``            R0           (f, bank 2 top + spine)                     spine
-``u_bank1``            R0           (W - f - 784.48, same)                      spine
-``u_copy_desc``        MX           (W - f - 784.48, bank 1 top + 20)           queue logic above
+``u_bank1``            R0           (e, same)                                   spine
+``u_copy_desc``        MX           (e, bank 1 top + 20)                        queue logic above
 ``u_cell_link``        MX           (copy descriptors right edge + 40, same)    queue logic above
 ``u_gate_list``        R0           (f, H - 385.37)                             gate engines below
 =====================  ===========  ==========================================  ======================
@@ -1231,10 +1240,11 @@ Macro                  Orientation  Lower-left (um)                             
 The south band is held at 100 um. The spine and the north band take the rest of the
 height in the ratio that gives the north, spine and south bands equal utilization, by a
 count of each unit's cells that the floorplan script makes on the synthesized netlist.
-The keep-out spans the north-east 300 x 300 um of the core, and no macro reaches it. In
-run 002 (core 2,411.04 x 2,411.64 um) this gave flanks of 355.54 um, a spine of 524.66 um
-and a band of 537.35 um between bank 0 and the gate lists. The MACs sit as follows, each
-in a placement region beside its pads.
+The keep-out spans the north-east 300 x 300 um of the core, and no macro reaches it. On
+the frozen core (2,429.28 x 2,430.54 um) run 009 has flanks of 334.66 um (west) and
+274.66 um (east), channels of 251 um, a spine of 521.57 um and a band of 559.34 um
+between bank 0 and the gate lists. The MACs sit as follows, each in a placement region
+beside its pads.
 
 =====  ===========================================================
 MAC    Place
