@@ -320,3 +320,63 @@ was found.
 Of the control draw's four survivors, 93 (a time-of-day step while port 1's gates run)
 has a test that the specification allows and was not written.
 
+
+8 The draw on the fixed RTL
+===========================
+
+The queue-manager fix of commit abfb102 changed the RTL, and with it the draw. The
+testbench gained the tests listed below before that draw was run.
+
+* The resets run releases port 7 from its reset with a frame whose start ends on the
+  ``ref_clk`` edge either side of the stated release (``doc/interface.rst`` section 7.4),
+  and runs ports 2 and 5 with ``test_mode`` at 1, where ``clk_core`` clocks their MACs.
+  These catch survivors 22 and 28 of section 7, run by hand on that draw's mutated
+  netlist.
+* The gates case steps the time of day twice while port 1's gates run. It catches
+  survivor 93 of the control draw, run by hand in the same way.
+* The multicast run bounds the buffer read under contention at 35 cycles, and the
+  bench's fifo_hold run resets a port while frames to it still end on three others.
+
+The mutant check in CI on commit a7cc3f5 (``make ci``, 8 jobs, 743 s) gave the figures
+below.
+
+.. code-block:: text
+
+   all:     26 of 30 caught (86.7%, bar 85%), 1 other proved equivalent
+   control: 17 of 20 caught (85%, bar 70%), 1 other proved equivalent
+
+The survivors of the all-modules draw are listed below with the reason that no test was
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Number
+     - Survivor
+     - Reason
+   * - 16
+     - ``seq_recovery`` background issue flag
+     - As in section 6. The forced slot needs nine or more passes in a row, and at
+       most eight queue.
+   * - 17
+     - ``rmii_mac`` ``mac_alive`` stuck at 1, port 1
+     - The running flag matters only if the core has a byte to send in the 100 ns
+       before the MAC runs. A port's copies are classified only after its reset has
+       ended and are linked at least 2.5 us later, and after a chip reset every port is
+       disabled, so no stimulus at the pins reaches that window.
+   * - 18
+     - ``bank_arbiter`` pointer clock enable, bank 0
+     - It lets the low-priority pointer start again after an idle cycle. Egress reads
+       are always at high priority, so it changes only the order of ingress writes,
+       which nothing at the pins shows. The bound of 15 grants (``doc/interface.rst``
+       section 9) holds for the mutant too.
+   * - 24
+     - receive FIFO read-pointer synchronizer, port 0
+     - The FIFO must reach exactly eight entries without overflowing, a window of about
+       80 ns that cannot be aimed at from the pins. The fifo_hold run passes on the
+       fixed RTL with and without it.
+
+The control draw's survivors 104 (a bit of the oversize state's idle value), 109 (the
+transmit FCS inversion's case match) and 110 (the buffer manager's write phase without
+reset) were not analysed; the control draw meets its bar.

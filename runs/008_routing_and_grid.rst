@@ -157,7 +157,7 @@ The sign-off command's ``slack`` and ``electrical`` checks passed on r8 (e5's se
 through the routed repair, setup +0.530 ns, hold +0.106 ns) and on r9 (setup +0.568 ns,
 hold +0.113 ns). The clock-tree check (specification, section 8.5) on r8 met every skew
 and insertion target and missed the slew target at 12 points, the worst 0.331 ns at the
-input of a ``ref_clk`` root buffer behind a clock mux, against 0.23 ns.
+input of a ``ref_clk`` root buffer, against 0.23 ns.
 
 Two tree rebuilds were tried. A ``sg13g2_buf_4`` root buffer and a skew bound of
 0.25 ns (e14 on r8's placement, e19 on e17's) lowered the worst slew to 0.24 to 0.26 ns
