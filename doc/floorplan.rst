@@ -364,8 +364,9 @@ placed.
 
 The drop analysis of run 007 gave 0.247% on VDD (2.96 mV) and 0.274% on VSS (3.28 mV)
 against 3% a rail, and the project's current-density check found every layer within the
-technology LEF's limits (worst TopMetal2 0.726 mA/um on VDD against 16). The drop of run
-009, on the sparser TopMetal1 straps, was not yet available. The core ring
+technology LEF's limits (worst TopMetal2 0.726 mA/um on VDD against 16). On the sparser
+TopMetal1 straps, run 009 gave 0.32% on VDD (3.86 mV) and 0.34% on VSS (4.09 mV), and
+the worst current density was Metal1 on VSS at 0.27 of its limit. The core ring
 meets the pad ring on TopMetal2 only, and so only on the east and west sides. The north
 and south core supply pads reach the core ring through the pad ring's supply rails,
 which the pad cells join by abutment, and the drop analysis places their sources at the
@@ -406,12 +407,11 @@ placement optimization adds 136,000 um2 of buffers and sized cells on top. The e
 flank, 90 um narrower than in run 007, reads 1.0 point lower. The spine stays the fullest
 region, 2.1 points below its limit.
 
-The same check fails on the placed DEF of run 009 at one item: it follows each chain from
-its input pad to a multiplexer that drives the output pad directly, and the placement
-repair put a buffer between ``scan_out_mux_7`` and the ``rmii7_txd[0]`` pad, so chain 7
-is reported with no scan input after its 2,777 flops. The scan simulation of the final
-netlist shifted every chain at its expected length (Sangay-TSN integration notes,
-section 6.2), so the fault is the check's.
+The placement repair of run 009 put a buffer between ``scan_out_mux_7`` and the
+``rmii7_txd[0]`` pad. The floorplan check first took chain 7 for broken there, and it now
+follows a chain's end through such buffers; it passes on the placed DEF of run 009. The
+scan simulation of the final netlist shifted every chain at its expected length
+(Sangay-TSN integration notes, section 6.2).
 
 9.2 Congestion
 --------------

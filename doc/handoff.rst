@@ -8,7 +8,7 @@ Sangay-TSN hand-off views
 The chip is handed to integration as the views below, all made from the final layout
 database by ``make handoff`` into ``$(CHIP)/handoff`` (``HANDOFF`` names another
 folder). Nothing in the folder is kept in the repository. The figures in this document
-come from the layout of run 007.
+come from the layout of run 009, the release.
 
 The following table lists each view, how it is made and what it leaves out.
 
@@ -87,7 +87,7 @@ longest port path compared (the reset of the SPI shift register from ``spi_cs_n`
 and not in the other fails. The clock pins' own arcs (insertion delay, pulse width and
 period) are not compared.
 
-The following table gives the result on run 007.
+The following table gives the result on run 009.
 
 .. list-table::
    :header-rows: 1
@@ -99,15 +99,15 @@ The following table gives the result on run 007.
      - Result
    * - ``slow_1p08V_125C``
      - 118
-     - 24.2 ps (``spi_cs_n`` hold)
+     - 17.2 ps (``spi_cs_n`` hold)
      - Pass
    * - ``typ_1p20V_25C``
      - 118
-     - 15.5 ps
+     - 9.2 ps
      - Pass
    * - ``fast_1p32V_m40C``
      - 118
-     - 9.1 ps
+     - 3.7 ps
      - Pass
 
 ``scan_en`` and ``test_mode`` are held by case analysis and are timed in neither.
@@ -178,7 +178,7 @@ Every view is read once by a tool that uses it. KLayout reads the GDS. OpenROAD 
 the abstract with the kit's technology LEF, each Liberty model, both netlists (linked
 against the kit's LEF and the slow libraries), each SPEF onto the netlist without
 supplies, and both SDC files. The following table gives what each read must show, and
-the result on run 007.
+the result on run 009.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,7 @@ the result on run 007.
 
    * - View
      - Must show
-     - Run 007
+     - Run 009
    * - GDS
      - One top cell ``sangay_chip`` with the die as bounding box, one seal ring, and
        fill on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2
@@ -200,7 +200,7 @@ the result on run 007.
      - 70 signal pins and 148 timing arc sets at each corner
    * - Netlists
      - Both link. Every supply pin of every instance reaches a supply port.
-     - 537,945 instances, 70 and 74 ports
+     - 530,397 instances, 70 and 74 ports
    * - SPEF
      - Every driver with a load annotated
      - 42 unannotated drivers, none with a load
@@ -215,5 +215,5 @@ whose VSS pins lead to a floating net, and the GDS before fill.
 5 Building
 ==========
 
-``make handoff`` took 6 minutes on run 007 at four threads, about half of it in the
+``make handoff`` took about 6 minutes on run 007 at four threads, about half of it in the
 three flat timing sessions. ``make signoff`` runs it and its self-test after the sign-off.

@@ -13,10 +13,9 @@ interface, and its internal design in the Sangay-TSN specification. This documen
 what the package, the board and the test floor need. Figures of the layout (pads,
 keep-out, scan chains, routing) come from run 009, the release layout built from a clean
 checkout with the queue-manager fix and the channel and grid settings of the record of
-run 008. Figures of the sign-off (slack, pin margins, clock trees, power and drop) come
-from run 007, the frozen RTL built to GDS and run through the whole sign-off command,
-because the sign-off of run 009 had not finished when this was written. Every figure
-names its run. The chip is not signed off, and the items that remain open are listed in
+run 008, and so do the slack, power and drop of its sign-off. The pin margins and the
+clock-tree figures come from run 007, the frozen RTL built to GDS and run through the
+whole sign-off command, where they are so named. Every figure names its run. The chip is not signed off, and the items that remain open are listed in
 section 9.
 
 The main figures are listed below.
@@ -27,16 +26,12 @@ Figure                                     Value                                
 Die                                        3,141 x 3,141 um (9.87 mm2)          009
 Pads                                       84 (70 signal, 14 supply)            009
 Core clock                                 100 MHz, 25 MHz in scan shift        009
-Worst setup slack, every mode and corner   +0.908 ns (func, slow corner)        007
-Worst hold slack, every mode and corner    +0.111 ns (fast corner)              007
-Power, workload run, typical corner        54.4 mW                              007
-Static drop                                0.25% VDD, 0.27% VSS (limit 3%)      007
+Worst setup slack, every mode and corner   +0.630 ns (func, slow corner)        009
+Worst hold slack, every mode and corner    +0.092 ns (fast corner)              009
+Power, workload run, typical corner        54.7 mW                              009
+Static drop                                0.32% VDD, 0.34% VSS (limit 3%)      009
 Scan chains                                8, of 2,776 to 2,777 flops           009
 =========================================  ===================================  ========
-
-The slack, power and drop above are those of run 007, whose grid had TopMetal1 straps at
-half the pitch of run 009 and whose netlist lacked the queue-manager fix. They stand
-until the sign-off of run 009 replaces them.
 
 2 Package and pin-out
 =====================
@@ -218,10 +213,10 @@ IOVDD    3.3 V    3.0 to 3.6 V    north, east and west              pad drivers 
 IOVSS    0 V      --              north, east and west              pad drivers and inputs
 =======  =======  ==============  ================================  ========================
 
-The workload run of run 007 drew 54.4 mW at the typical corner. The analysis split it
-into 38.2 mW internal, 16.2 mW switching and 0.03 mW leakage power, of which 17.9 mW is
-in the clock network and 5.9 mW in the pads. The static drop of run 007 was 2.96 mV on
-VDD and 3.28 mV on VSS. No decoupling cells are placed on the die (Sangay-TSN floorplan,
+The workload run of run 009 drew 54.7 mW at the typical corner. The analysis split it
+into 38.4 mW internal, 16.3 mW switching and 0.04 mW leakage power, of which 18.1 mW is
+in the clock network and 5.9 mW in the pads. The static drop of run 009 was 3.86 mV on
+VDD and 4.09 mV on VSS. No decoupling cells are placed on the die (Sangay-TSN floorplan,
 section 8), so the package and board provide all decoupling.
 
 5.2 Power-up and reset sequence
