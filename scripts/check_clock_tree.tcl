@@ -227,6 +227,39 @@ proc check {clock figure value} {
     }
 }
 
+# Each net of the tree whose slowest load is over the slew target: its
+# driver's cell, its load count and that load's slew, the worst first, so
+# that a miss shows which stage to rebuild
+proc slew_listing {clock tree} {
+    set limit [target $clock slew]
+    if {$limit eq ""} return
+    set worst {}
+    foreach pin $tree {
+        if {$pin in $::board || [get_property $pin direction] eq "output"} continue
+        set slew [expr {[get_property $pin slew_max] + 0.0}]
+        if {$slew <= $limit} continue
+        set net [$pin net]
+        set name [get_full_name $net]
+        if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 0]} {
+            dict set worst $name [list $slew $pin $net]
+        }
+    }
+    set rows [lsort -real -decreasing -index 1 [lmap {name row} $worst { list $name [lindex $row 0] [lindex $row 1] [lindex $row 2] }]]
+    say [format "%s: %d tree nets with a load over the %.3f ns target" $clock [llength $rows] $limit]
+    foreach row [lrange $rows 0 19] {
+        lassign $row name slew pin net
+        set driver ""
+        foreach candidate [get_pins -quiet -of_objects $net] {
+            if {[get_property $candidate direction] eq "output"} {
+                set driver "[get_full_name $candidate] ([get_property [$candidate instance] ref_name])"
+            }
+        }
+        if {$driver eq ""} { set driver "a port" }
+        say [format "%s:   %.3f at %s, net %s of %d loads, driven by %s" $clock $slew \
+                 [get_full_name $pin] $name [expr {[llength [get_pins -quiet -of_objects $net]] - 1}] $driver]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Slew limits of the libraries
 # ----------------------------------------------------------------------------
@@ -407,6 +440,7 @@ foreach clock $clocks {
     }
     say [format "%s: %d tree pins, largest slew %.3f at %s" $clock \
              [llength [lmap pin $tree { if {$pin in $board} continue; set pin }]] $largest $largest_pin]
+    slew_listing $clock $tree
     check $clock slew $largest
 }
 
