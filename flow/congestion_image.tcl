@@ -66,24 +66,52 @@ proc box_microns {box} {
 
 # The router counts blocked and held-back tracks as usage. A route of one net
 # whose pins share a gcell uses no gcell edge, so its usage is the reserve
-# alone: once with the flow's adjustments and once without them.
-# Gcells are 7.2 um (15 Metal2 tracks) on this chip. A probe net that
-# crossed a gcell edge would show in the map's demand check.
+# alone: once with the flow's adjustments and once without them. The gcell
+# of a pin is looked up on the router's own grid lines, and both pins must
+# stand at least 1.5 um inside it, so that no access point falls into the
+# next gcell. A probe net that crossed a gcell edge would show in the map's
+# demand check.
+proc gcell_index {lines value margin} {
+    for {set i 0} {$i < [llength $lines] - 1} {incr i} {
+        set low  [lindex $lines $i]
+        set high [lindex $lines [expr {$i + 1}]]
+        if {$value >= $low + $margin && $value <= $high - $margin} {
+            return $i
+        }
+    }
+    return -1
+}
+
 if {[info exists ::env(CONGESTION_RESERVE)]} {
-    set gcell [ord::microns_to_dbu 7.2]
-    set probe ""
+    set grid   [$block getGCellGrid]
+    set xs     [$grid getGridX]
+    set ys     [$grid getGridY]
+    set margin [ord::microns_to_dbu 1.5]
+    set probe  ""
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
-        lassign [$net getITerms] first second
-        lassign [$first getAvgXY] found x1 y1
-        lassign [$second getAvgXY] found x2 y2
-        if {$x1 / $gcell == $x2 / $gcell && $y1 / $gcell == $y2 / $gcell} {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2
+            || [llength [$net getBTerms]]} continue
+        set cells {}
+        foreach term [$net getITerms] {
+            set box [$term getBBox]
+            set column_low  [gcell_index $xs [$box xMin] $margin]
+            set column_high [gcell_index $xs [$box xMax] $margin]
+            set row_low     [gcell_index $ys [$box yMin] $margin]
+            set row_high    [gcell_index $ys [$box yMax] $margin]
+            if {$column_low < 0 || $column_low != $column_high
+                || $row_low < 0 || $row_low != $row_high} {
+                set cells {}
+                break
+            }
+            lappend cells [list $column_low $row_low]
+        }
+        if {[llength $cells] == 2 && [lindex $cells 0] eq [lindex $cells 1]} {
             set probe [$net getName]
             break
         }
     }
     if {$probe eq ""} {
-        error "congestion: no net with both pins in one gcell"
+        error "congestion: no net with both pins inside one gcell"
     }
     puts "congestion: reserve measured with net $probe"
     set_nets_to_route $probe
