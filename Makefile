@@ -313,7 +313,8 @@ current-density-selftest:
 # ----------------------------------------------------------------------------
 
 CI_STEPS := bench xcheck xcheck-selftest synth floorplan pdn place eqcheck early check-floorplan \
-            check-floorplan-selftest scan-sim scan-sim-selftest current-density-selftest signal-layers-selftest
+            check-floorplan-selftest scan-sim scan-sim-selftest current-density-selftest signal-layers-selftest \
+            antenna-strict-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -466,6 +467,41 @@ fill-capacitance:
 	    --gds $(LAYOUT)/final.gds --rules $(FILL_RULES) --work $(FILL_CAPACITANCE)
 
 SIGNOFF_STEPS += fill-timing fill-timing-selftest
+
+# ----------------------------------------------------------------------------
+# Strict antenna check
+# ----------------------------------------------------------------------------
+
+# The sign-off does not see antennas on nets into the pads and SRAMs, whose
+# views have no antenna area, and the kit's deck passes most of them. This
+# runs a copy of the kit's deck without its diode credit on the final GDS.
+# It takes about two hours at four threads, so it stands outside make
+# signoff.
+ANTENNA_WORK  ?= $(CHIP)/antenna_strict
+ANTENNA_GDS   ?= $(LAYOUT)/final.gds
+ANTENNA_DECK   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+antenna_check  = python3 scripts/check_antenna_strict.py
+
+.PHONY: antenna-strict antenna-strict-selftest
+
+antenna-strict:
+	@mkdir -p $(ANTENNA_WORK)
+	@python3 scripts/strict_antenna_deck.py --deck $(ANTENNA_DECK) --output $(ANTENNA_WORK)/strict.drc
+	@klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(TOP) \
+	    -rd report=$(ANTENNA_WORK)/antenna.lyrdb -rd threads=$(THREADS) > $(ANTENNA_WORK)/run.log 2>&1 || \
+	    { tail -5 $(ANTENNA_WORK)/run.log; echo "FAIL antenna-strict: the deck stopped"; exit 1; }
+	@$(antenna_check) --report $(ANTENNA_WORK)/antenna.lyrdb --summary $(ANTENNA_WORK)/summary.txt
+
+# Each case is a report database that the check must fail on
+antenna-strict-selftest:
+	@mkdir -p $(ANTENNA_WORK); status=0; for case in tests/cases/antenna_strict_*.lyrdb; do \
+	    name=$$(basename $$case .lyrdb); \
+	    if $(antenna_check) --report $$case --summary $(ANTENNA_WORK)/$$name.txt > $(ANTENNA_WORK)/$$name.log 2>&1; then \
+	        echo "FAIL $$name: the check passed"; status=1; \
+	    else \
+	        echo "ok   $$name: $$(tail -1 $(ANTENNA_WORK)/$$name.log)"; \
+	    fi; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Simulations outside the sign-off bench
