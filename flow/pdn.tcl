@@ -43,12 +43,58 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_
 # The straps stand twice as far apart as the TopMetal2 ones, since the
 # channels and flanks beside the banks need those tracks and the drop has
 # room to spare.
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 151.2 -offset 13.6 \
-    -extend_to_core_ring
+#
+# Wires that pass a macro run along the edge of its halo, so a via stack
+# there left 6 of the 20 vertical tracks of that gcell column, and global
+# routing overflowed at bank 0's corner. The straps' offset is the one that
+# keeps every strap furthest from the vertical halo edges and the keep-out.
+set strap_width 6.0
+set strap_pitch 151.2
+proc strap_offset {width pitch} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set left  [expr {[$core xMin] / double($dbu)}]
+    set right [expr {[$core xMax] / double($dbu)}]
+    set edges {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend edges [expr {[$box xMin] / double($dbu) - $::macro_halo}] \
+                      [expr {[$box xMax] / double($dbu) + $::macro_halo}]
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    }
+    set best_offset 0.0
+    set best_gap -1.0
+    for {set step 0} {$step < round($pitch * 5)} {incr step} {
+        set offset [expr {$step / 10.0}]
+        set gap 1e9
+        for {set centre [expr {$left + $offset}]} {$centre < $right} {set centre [expr {$centre + $pitch / 2}]} {
+            foreach edge $edges {
+                set gap [expr {min($gap, abs($centre - $edge) - $width / 2)}]
+            }
+        }
+        if {$gap > $best_gap + 1e-6} {
+            set best_gap $gap
+            set best_offset $offset
+        }
+    }
+    puts [format "pdn: TopMetal1 straps at offset %.1f um, %.1f um or more from every halo edge" \
+              $best_offset $best_gap]
+    return $best_offset
+}
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+    -offset [strap_offset $strap_width $strap_pitch] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 13.6 \
     -extend_to_core_ring
 
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Four cuts across are plenty for a row's current, and the narrower stack
+# leaves two thirds of the strap's width to vertical wires on Metal2 to
+# Metal4
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------

@@ -25,6 +25,12 @@ set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer     sg13g2_buf_16
 set clock_cluster_size    8
 set clock_max_skew        0.30
+set clock_slew            0.13
+
+# A buffer behind a clock gate or a clock pad further from it than this
+# (um) is moved to it after the tree is built
+set clock_root_reach      20
+set clock_pad_buffer_cell sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Repair margins
