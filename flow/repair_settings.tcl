@@ -73,3 +73,6 @@ set eco_rounds            3
 set eco_setup_margin      0.25
 set eco_hold_margin       0.10
 set eco_limit_margin      15
+set eco_antenna_rounds    3
+set eco_antenna_margin    10
+set antenna_diode         sg13g2_antennanp
