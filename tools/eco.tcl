@@ -41,6 +41,28 @@ repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin \
 # Limits once more, for the few nets that the rounds' resizing pushed over
 repair_routed_limits $rules $reports/eco_drc_last.rpt
 
+# Antennas that the diodes of global routing left, or that the rounds'
+# routes made, are mended on the routed wires. A pad's output has no
+# diffusion area in its view, so a long net from an input pad to a single
+# gate counts only that gate; the diode cell is named, since repair never
+# picks it on its own.
+proc repair_routed_antennas {drc_report} {
+    set violations [check_antennas -report_file $::reports/eco_antenna.rpt]
+    for {set round 1} {$violations > 0 && $round <= $::eco_antenna_rounds} {incr round} {
+        puts "eco: antenna round $round, $violations nets"
+        remove_fillers
+        repair_antennas $::antenna_diode -ratio_margin $::eco_antenna_margin
+        detailed_placement
+        filler_placement $::filler_cells
+        global_connect
+        detailed_route -output_drc $drc_report
+        set violations [check_antennas -report_file $::reports/eco_antenna.rpt]
+    }
+    return $violations
+}
+set antennas [repair_routed_antennas $reports/eco_drc_antenna.rpt]
+puts "eco: $antennas antenna violations left"
+
 set left [finish_route]
 puts "eco: $left routing violations left"
 
