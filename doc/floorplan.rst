@@ -17,10 +17,9 @@ the reasons for each choice and the runs that confirmed or changed it.
 The floorplan is built by the floorplan stage of the flow, which finds every macro by
 query, turns it by the side of its pin edge and derives its position from the outline.
 Run 009 built the chip from a clean checkout with the channel, grid and routing settings
-that run 008 chose (record of run 008). Its floorplan, placement and routing figures are
-given below. The sign-off figures of run 009 were not yet available when this document
-was written, so the drop, current density, pin timing and read-path figures are those of
-run 007 and are named as such. The main figures are listed below.
+that run 008 chose (record of run 008), and run 011 rebuilt it with the grid of section 8
+(record of run 010). Each figure below names the run that gave it. The main figures are
+listed below.
 
 =========================================  ===================================  ========
 Figure                                     Value                                Run
@@ -32,7 +31,8 @@ Macro area                                 1,674,803 um2                        
 Core less macros, halos and keep-out       3,853,078 um2                        009
 Standard cells after the scan swap         2,036,011 um2, 52.8%                 009
 Standard cells, placement optimized        2,172,352 um2, 56.4%                 009
-Highest region at placement                57.9% (spine), limit 60%             009
+Standard cells, placement optimized        2,155,081 um2, 55.9%                 011
+Highest region at placement                57.8% (spine), limit 60%             011
 =========================================  ===================================  ========
 
 Coordinates in this document are relative to the core's lower-left corner unless they
@@ -200,22 +200,23 @@ cells on the synthesized netlist of run 009).
 Metal2 and Metal4 are the vertical layers, both at a 0.48 um pitch, and global routing
 holds back 50% of Metal2 for the cell pins and 15% of Metal4, so an open strip offers
 (0.50 + 0.85) / 0.48 = 2.81 vertical tracks per um. Each TopMetal1 strap joins the Metal1
-rails through a via stack in every row, which closes its 6 um to vertical wires on
-Metal2 to Metal4. The straps of VDD and VSS alternate every 75.6 um (section 8), so the
-stacks close 6 / 75.6 = 7.9% of the width. The capacities between the bank rows follow
-below, with the stacks that fall in each strip. Run 007 is given beside them, with its
-channels of 131 um, 65% of Metal2 held back (2.5 tracks per um) and a stack every
-37.8 um.
+rails through a via stack in every row. In run 009 the stack was as wide as the strap
+and closed 6 um to vertical wires on Metal2 to Metal4. From run 010 it is four cuts
+across and closes about 1.5 um (section 8). The straps of VDD and VSS alternate every
+75.6 um, so the stacks now close 1.5 / 75.6 = 2% of the width, against 7.9% before. The
+capacities between the bank rows follow below, with the stacks that fall in each strip.
+Run 007 is given beside them, with its channels of 131 um, 65% of Metal2 held back
+(2.5 tracks per um) and a full-width stack every 37.8 um.
 
-====================  ==========  ======  =================  =================
-Strip                 Width (um)  Stacks  Vertical tracks,   Vertical tracks,
-                                          run 009            run 007
-====================  ==========  ======  =================  =================
-West flank            334.66      5       about 860          about 760
-North channel         251.00      3       about 655          about 280
-East flank            274.66      3       about 720          about 780
-Together              860.32      11      about 2,235        about 1,820
-====================  ==========  ======  =================  =================
+====================  ==========  ======  ===============  ===============  ===============
+Strip                 Width (um)  Stacks  Vertical         Vertical         Vertical
+                                          tracks, run 010  tracks, run 009  tracks, run 007
+====================  ==========  ======  ===============  ===============  ===============
+West flank            334.66      5       about 920        about 860        about 760
+North channel         251.00      3       about 690        about 655        about 280
+East flank            274.66      3       about 760        about 720        about 780
+Together              860.32      11      about 2,370      about 2,235      about 1,820
+====================  ==========  ======  ===============  ===============  ===============
 
 The channel width of 131 um came from the plan's 2,100 um core with 200 um flanks, and
 the flanks took all the width that the outline gained. The congestion of run 007 lay
@@ -338,6 +339,7 @@ Straps                      TopMetal1 vertical, 6 um wide at a 151.2 um pitch,
                             and TopMetal2 horizontal, 6 um wide at a 75.6 um
                             pitch (20 rows), for each net
 Rails                       Metal1 followpins, 0.44 um, joined to TopMetal1
+                            by via stacks at most four cuts wide
 SRAM grid                   Metal5 horizontal, 2 um wide at a 32 um pitch, over
                             every macro, joined to its Metal4 supply pins and
                             to TopMetal1
@@ -355,6 +357,16 @@ overflow of run 008, from 116 to 14 tracks at the first global route. The TopMet
 straps run horizontally and close no vertical track, so they stay at 75.6 um. The drop of
 run 007, on the denser grid, was a tenth of its budget.
 
+The overflow that was left in run 009 lay in gcell columns that a via stack shared with
+the edge of a macro's halo. Wires that pass a macro run along its halo, and at bank 0's
+north-west corner a strap stood 1.3 um from the halo edge, so that column kept 6 of its
+20 vertical tracks. The straps' offset is therefore computed in the power-grid script
+as the one that keeps every strap furthest from the vertical halo edges and the
+keep-out, which is 12.0 um or more at an offset of 27.3 um. The via stacks are also
+held to four cuts across (1.5 um) instead of fourteen, which is ample for the current of
+one row and leaves two thirds of the strap's width to vertical wires (record of
+run 010).
+
 The SRAM grid takes Metal5 tracks from the buses over the macros, so it is kept to what
 the macros' pins need. Each macro's supply pins run upright on Metal4, and its ``VDD!``
 pins only within 39 um of its pin edge. A 32 um pitch puts a strap pair over that band
@@ -366,7 +378,10 @@ The drop analysis of run 007 gave 0.247% on VDD (2.96 mV) and 0.274% on VSS (3.2
 against 3% a rail, and the project's current-density check found every layer within the
 technology LEF's limits (worst TopMetal2 0.726 mA/um on VDD against 16). On the sparser
 TopMetal1 straps, run 009 gave 0.32% on VDD (3.86 mV) and 0.34% on VSS (4.09 mV), and
-the worst current density was Metal1 on VSS at 0.27 of its limit. The core ring
+the worst current density was Metal1 on VSS at 0.27 of its limit. With the via stacks
+four cuts across, run 011 gave 0.38% on VDD (4.52 mV) and 0.40% on VSS (4.79 mV), and
+the worst current density was Metal1 on VDD at 0.19 of its limit, with every via under
+0.2 of its limit. The core ring
 meets the pad ring on TopMetal2 only, and so only on the east and west sides. The north
 and south core supply pads reach the core ring through the pad ring's supply rails,
 which the pad cells join by abutment, and the drop analysis places their sources at the
@@ -469,6 +484,14 @@ band at the top of bank 0, and in the spine above bank 3, and the detailed route
 it. The usage of run 009 is lower on Metal2 and Metal3 because less of those layers is
 held back, which raises each layer's capacity, and not only because the wires changed.
 
+Run 011, with the straps moved off the halo edges and the via stacks four cuts across
+(section 8), ended its first global route 4 tracks over on 4 gcell edges, the route
+after the repair of the global-routing stage 7 on 7, and the routing stage's route 2 on
+2, none short of tracks. The usage after the first route was Metal2 25.2%, Metal3 25.3%,
+Metal4 24.4%, Metal5 19.8% and 23.0% in all, and the tightest area read 110%, in the
+west flank beside bank 0. The two edges left are on Metal2 at bank 0's north-west
+corner (record of run 010).
+
 10 Runs that decided the floorplan
 ==================================
 
@@ -531,6 +554,12 @@ The runs and changes that confirmed or changed a choice are listed below.
        route ended at 20 tracks over on 16 edges and the routing stage's at 20 on 18,
        none short of tracks, and detailed routing ended with no violation (section 9.2).
      - The settings of run 008 kept.
+   * - Run 010
+     - The overflow left in run 009 lay where a TopMetal1 strap's via stacks met a
+       macro halo's edge. Straps moved off the halo edges alone moved it to other strap
+       columns, and narrower via stacks took it from 16 to 5 tracks (record of run 010).
+     - Strap offset computed to keep 12 um from every halo edge, via stacks four cuts
+       across. Run 011 ended with 2 tracks at the routing stage.
 
 11 Alternatives dropped
 =======================

@@ -8,7 +8,7 @@ Sangay-TSN hand-off views
 The chip is handed to integration as the views below, all made from the final layout
 database by ``make handoff`` into ``$(CHIP)/handoff`` (``HANDOFF`` names another
 folder). Nothing in the folder is kept in the repository. The figures in this document
-come from the layout of run 009, the release.
+come from the layout of run 011, the release.
 
 The following table lists each view, how it is made and what it leaves out.
 
@@ -87,7 +87,7 @@ longest port path compared (the reset of the SPI shift register from ``spi_cs_n`
 and not in the other fails. The clock pins' own arcs (insertion delay, pulse width and
 period) are not compared.
 
-The following table gives the result on run 009.
+The following table gives the result on run 011.
 
 .. list-table::
    :header-rows: 1
@@ -99,15 +99,15 @@ The following table gives the result on run 009.
      - Result
    * - ``slow_1p08V_125C``
      - 118
-     - 17.2 ps (``spi_cs_n`` hold)
+     - 18.2 ps (``spi_cs_n`` hold)
      - Pass
    * - ``typ_1p20V_25C``
      - 118
-     - 9.2 ps
+     - 10.6 ps
      - Pass
    * - ``fast_1p32V_m40C``
      - 118
-     - 3.7 ps
+     - 4.7 ps
      - Pass
 
 ``scan_en`` and ``test_mode`` are held by case analysis and are timed in neither.
@@ -178,7 +178,7 @@ Every view is read once by a tool that uses it. KLayout reads the GDS. OpenROAD 
 the abstract with the kit's technology LEF, each Liberty model, both netlists (linked
 against the kit's LEF and the slow libraries), each SPEF onto the netlist without
 supplies, and both SDC files. The following table gives what each read must show, and
-the result on run 009.
+the result on run 011.
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +186,12 @@ the result on run 009.
 
    * - View
      - Must show
-     - Run 009
+     - Run 011
    * - GDS
      - One top cell ``sangay_chip`` with the die as bounding box, one seal ring, and
        fill on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2
-     - 3141 x 3141 um, 58 layers, fill on all nine
+     - Read back. The layer count (58) and the fill on all nine layers were counted
+       in run 009
    * - LEF
      - The die's size, every pin a bond pad on one layer, an obstruction on every
        routing layer and none over a pin
@@ -200,7 +201,7 @@ the result on run 009.
      - 70 signal pins and 148 timing arc sets at each corner
    * - Netlists
      - Both link. Every supply pin of every instance reaches a supply port.
-     - 530,397 instances, 70 and 74 ports
+     - 534,564 instances, 70 and 74 ports
    * - SPEF
      - Every driver with a load annotated
      - 42 unannotated drivers, none with a load

@@ -11,9 +11,10 @@ a 3.3 V IO supply, three clocks from the board and one reset pin, and it has no 
 generator of its own. Its functional behaviour at the pins is given in the Sangay-TSN
 interface, and its internal design in the Sangay-TSN specification. This document gives
 what the package, the board and the test floor need. Figures of the layout (pads,
-keep-out, scan chains, routing) come from run 009, the release layout built from a clean
-checkout with the queue-manager fix and the channel and grid settings of the record of
-run 008, and so do the slack, power and drop of its sign-off. The pin margins and the
+keep-out, scan chains, routing) come from run 009, the release 1.0 layout built from a
+clean checkout with the queue-manager fix and the channel and grid settings of the
+record of run 008. Run 011 (release 1.1) has the same pads, keep-out and netlist, and
+the power and drop below are its own. The pin margins and the
 clock-tree figures come from run 007, the frozen RTL built to GDS and run through the
 whole sign-off command, where they are so named. Every figure names its run. The chip is not signed off, and the items that remain open are listed in
 section 9.
@@ -213,10 +214,10 @@ IOVDD    3.3 V    3.0 to 3.6 V    north, east and west              pad drivers 
 IOVSS    0 V      --              north, east and west              pad drivers and inputs
 =======  =======  ==============  ================================  ========================
 
-The workload run of run 009 drew 54.7 mW at the typical corner. The analysis split it
-into 38.4 mW internal, 16.3 mW switching and 0.04 mW leakage power, of which 18.1 mW is
-in the clock network and 5.9 mW in the pads. The static drop of run 009 was 3.86 mV on
-VDD and 4.09 mV on VSS. No decoupling cells are placed on the die (Sangay-TSN floorplan,
+The workload run of run 011 drew 54.4 mW at the typical corner. The analysis split it
+into 38.4 mW internal, 16.0 mW switching and 0.04 mW leakage power, of which 18.0 mW is
+in the clock network and 5.9 mW in the pads. The static drop of run 011 was 4.52 mV on
+VDD and 4.79 mV on VSS. No decoupling cells are placed on the die (Sangay-TSN floorplan,
 section 8), so the package and board provide all decoupling.
 
 5.2 Power-up and reset sequence
@@ -398,8 +399,7 @@ blockage grew by a 10 um margin on its west and south sides.
      - routing blockage on each over the whole area, no signal wire and no supply
        shape inside (``keepout_layers`` of the flow settings)
    * - TopMetal1, vertical straps, 6 um wide
-     - VDD at x = 2,485.6 (on the west edge) and 2,636.8. VSS at x = 2,561.2 and
-       2,712.4
+     - VDD at x = 2,499.3 and 2,650.5. VSS at x = 2,574.9 and 2,726.1
    * - TopMetal2, horizontal straps, 6 um wide
      - VDD at y = 2,485.72 (on the south edge), 2,561.32, 2,636.92, 2,712.52. VSS at
        y = 2,523.52, 2,599.12, 2,674.72, 2,750.32

@@ -982,15 +982,34 @@ The sign-off holds every clock pin to 150 ps of slew at the typical corner. That
 applies here to every pin of the tree, because a slow edge inside the tree adds delay
 and variation to everything below it. It is carried to the slow and fast corners by the
 ratio of the tree's delay there to its delay at typical (1.55 and 0.68 in run 007),
-which gives 0.23 ns and 0.10 ns. The tree is built to meet the slow-corner figure.
+which gives 0.23 ns and 0.10 ns. Wires set most of a tree's slew, though, and slow the
+edge at the fast corner nearly as much as at the slow one, so the tree is built to
+0.15 ns at the slow corner.
+
+The tree builder balances the tree and sizes its buffers. Three things that it leaves
+are put right after it, before timing repair. The MAC regions are placement groups, and
+the builder places no buffer inside them, so the buffers of a MAC's gated trees stood
+at the region's edge, up to 150 um from their registers. A clock buffer whose loads all
+belong to one group therefore joins that group, at the middle of its loads. The builder
+also puts the first buffer behind a clock gate at the middle of the gate's registers,
+so that the gate, an x1 cell (``sg13g2_slgcp_1``, the kit's only gate with a test
+enable), drove up to 300 um of wire, and those nets had the slowest edges of the tree.
+That buffer is moved to its gate. The first buffer behind a clock input pad goes to the
+nearest rows and is an ``sg13g2_buf_8``, because the pad drives the wire from the ring,
+and the gate list stands between the ``spi_sck`` pad and its nearest rows. Nets between
+tree levels that these moves leave too long are buffered again.
 
 A clock gate captures its enable at its own clock pin, which sits above its registers
 by the delay of the gate's subtree (up to 1.5 ns at the slow corner in run 007). An
 enable path therefore has that much less of the period than a register path. The
 timer's worst skew between a launch and a capture pin (report_clock_skew) takes these
 enable checks with the uncertainty and derates, and so read 1.64 ns for ``clk_core`` at
-the slow corner in run 007, against a spread of 0.47 ns. The project's clock tree check (``make clock-tree``) measures every figure of
-the table in each mode and corner and fails where one is over its target.
+the slow corner in run 007, against a spread of 0.47 ns. The project's clock tree check
+(``make clock-tree``) measures every figure of the table in each mode and corner and
+fails where one is over its target. In run 011 every figure was met. At the slow corner
+of ``func`` the ``clk_core`` spread was 0.385 ns and the worst SRAM skew 0.289 ns, and
+the largest slews were at the clock pads' outputs (0.225 ns for ``spi_sck``). At the
+fast corner the largest slew inside a tree was 0.092 ns.
 
 9 Resets
 ========
