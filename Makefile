@@ -475,10 +475,11 @@ SIGNOFF_STEPS += fill-timing fill-timing-selftest
 # The sign-off does not see antennas on nets into the pads and SRAMs, whose
 # views have no antenna area, and the kit's deck passes most of them. This
 # runs a copy of the kit's deck without its diode credit on the final GDS.
-# It takes about two hours at four threads, so it stands outside make
-# signoff.
+# It takes about two hours, so it stands outside make signoff. KLayout reads
+# a relative report path from the GDS's folder, so both paths are absolute.
 ANTENNA_WORK  ?= $(CHIP)/antenna_strict
 ANTENNA_GDS   ?= $(LAYOUT)/final.gds
+ANTENNA_TOP   ?= $(TOP)
 ANTENNA_DECK   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 antenna_check  = python3 scripts/check_antenna_strict.py
 
@@ -487,9 +488,12 @@ antenna_check  = python3 scripts/check_antenna_strict.py
 antenna-strict:
 	@mkdir -p $(ANTENNA_WORK)
 	@python3 scripts/strict_antenna_deck.py --deck $(ANTENNA_DECK) --output $(ANTENNA_WORK)/strict.drc
-	@klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(TOP) \
-	    -rd report=$(ANTENNA_WORK)/antenna.lyrdb -rd threads=$(THREADS) > $(ANTENNA_WORK)/run.log 2>&1 || \
+	@rm -f $(ANTENNA_WORK)/antenna.lyrdb
+	@klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	    -rd report=$(abspath $(ANTENNA_WORK))/antenna.lyrdb -rd threads=$(THREADS) > $(ANTENNA_WORK)/run.log 2>&1 || \
 	    { tail -5 $(ANTENNA_WORK)/run.log; echo "FAIL antenna-strict: the deck stopped"; exit 1; }
+	@if grep -q '^ERROR' $(ANTENNA_WORK)/run.log; then \
+	    grep -m1 '^ERROR' $(ANTENNA_WORK)/run.log; echo "FAIL antenna-strict: the deck stopped"; exit 1; fi
 	@$(antenna_check) --report $(ANTENNA_WORK)/antenna.lyrdb --summary $(ANTENNA_WORK)/summary.txt
 
 # Each case is a report database that the check must fail on
