@@ -8,11 +8,12 @@ the fast corner; from run 004 on both are the sign-off command's, over every mod
 corner. Overflow is in global routing tracks (for run 007, gcell edges short of tracks
 after the last global route) and DRC is the detailed router's count. Area is the
 standard-cell area without fill, from run 004 on after repair. runs/signoff.csv holds
-the main figures of run 009, the release, as the sign-off command wrote them
-(``--record``); its ``record`` check compares later whole runs with them. For runs 008
-and 009, overflow is the routing stage's global route in tracks over the adjusted
+the main figures of run 011, the release, as the sign-off command wrote them
+(``--record``); its ``record`` check compares later whole runs with them. From run 008
+on, overflow is the routing stage's global route in tracks over the adjusted
 capacity, none of them short of tracks; run 008's figures are those of its kept layout
-(e21, WNS and hold from r9 on the sign-off command's slack check).
+(e21, WNS and hold from r9 on the sign-off command's slack check). Run 010
+failed the sign-off command's antenna check.
 
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
 Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2    Record
@@ -26,4 +27,6 @@ Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2
 007    7d7102a   signoff  +0.91   0         +0.11      12 edges  0      2.35        007_placement_optimization.rst
 008    a7cc3f5   route    +0.57   0         +0.11      20        0      --          008_routing_and_grid.rst
 009    8cbc81e   signoff  +0.63   0         +0.09      20        0      2.39        009_release.rst
+010    370b74a   signoff  +0.82   0         +0.12      2         0      2.37        010_clock_trees_and_straps.rst
+011    ed0b58a   signoff  +0.82   0         +0.12      2         0      2.37        011_release.rst
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
