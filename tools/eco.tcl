@@ -66,8 +66,16 @@ puts "eco: $antennas antenna violations left"
 set left [finish_route]
 puts "eco: $left routing violations left"
 
+# The flow's constraints leave test_mode and scan_en free, so the first
+# figure holds the scan paths at the functional clock, which no sign-off
+# mode times. The functional mode's figure follows it.
 extract_parasitics -for_timing -ext_model_file $rules
 puts [format "eco: setup WNS %.3f ns at the slow corner, hold WNS %.3f ns at the fast corner" \
           [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+puts [format "eco: functional mode: setup WNS %.3f ns at the slow corner, hold WNS %.3f ns at the fast corner" \
+          [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+report_checks -path_delay max -corner slow -group_path_count 1 -format end
+unset_case_analysis [get_ports {test_mode scan_en}]
 
 write_stage eco
