@@ -492,6 +492,25 @@ Metal4 24.4%, Metal5 19.8% and 23.0% in all, and the tightest area read 110%, in
 west flank beside bank 0. The two edges left are on Metal2 at bank 0's north-west
 corner (record of run 010).
 
+The congestion map of run 011's routing stage shows why the last tracks stay. Across the
+row of banks 0 and 1 the vertical layers carry 70% of their adjusted capacity in the
+west flank, 51% in the north channel and 56% in the east flank, and across the row of
+banks 2 and 3 they carry 25%, 70% and 43%. The wires that pass a bank run beside it, so
+the 20 um halo strips read 90% to 100% of their adjusted Metal2, and in the gcell row
+just below bank 0's top edge every Metal2 and Metal4 gcell from about 90 um west of the
+bank to its edge is full, while the west half of the flank carries little. Of the 413 nets
+that cross that row in the 165 um beside the bank, 198 join the north band to cells in
+the flank, 134 pass from the north band to the spine or further south and 81 stay in
+the flank. The router's rounds bring the overflow down steadily and stop once it has
+not fallen for three rounds, at 4 tracks in the first route and 2 at the routing stage.
+The detailed router laid up to 11 Metal2 wires across gcell edges of that row where
+global routing allowed 7, and left no violation.
+
+Each of the changes below was tried on run 011's netlist and judged by the routing
+stage's global route (section 10). None brought the overflow below run 011's 2 tracks,
+and most moved it to another bank edge, so the overflow is kept as an open item with
+that figure and this cause.
+
 10 Runs that decided the floorplan
 ==================================
 
@@ -630,3 +649,34 @@ The alternatives that were tried and dropped are listed below.
    * - 200 congestion iterations of the global router (e16)
      - Run 008
      - The router stops at 50 and the overflow did not change.
+   * - Cells beside bank 0's west side held to 45% by a partial placement blockage
+       (e34)
+     - Run 011's netlist
+     - The first route overflowed by 30 tracks, most of them in the spine above bank 3,
+       where the cells went.
+   * - Synthesis buffers taken out before placement, and a tie cell for each of the
+       8,195 reset pins that share one tie cell (e35)
+     - Run 011's netlist
+     - The placed wire length fell 13% and the global-route wire length 2%, but the
+       routing stage's route overflowed by 61 tracks at the top edges of banks 2 and 3.
+   * - Routability-driven placement aiming at 90% of the router's capacity (e36)
+     - Run 011's netlist
+     - The placer swelled no cell, and the routing stage's route overflowed by 6 tracks.
+   * - Bank 0 and the gate lists 57.6 um east, bank 2 and the history 57.6 um west, so
+       that each row's widest strip carries its heaviest traffic (e37)
+     - Run 011's netlist
+     - 8 tracks over, still in the west flank beside bank 0, which drew more cells as it
+       widened.
+   * - 40% of Metal2 held back in global routing instead of 50% (e38)
+     - Run 011's netlist
+     - 3 tracks over. The router fills the added tracks beside the banks.
+   * - No Metal2 held back in the macro halos, which hold no cell pins
+     - Run 011's database after global routing
+     - 23 tracks over, at the edges of the halos.
+   * - 100 or 200 congestion iterations of the global router
+     - Run 011's database after global routing
+     - 4 tracks over, as with the default of 50 in the same session. The router stops
+       when three rounds gain nothing.
+   * - Global routing without timing weights on the nets
+     - Run 011's database after global routing
+     - 4 tracks over, against 2 with the routing stage's call.
