@@ -13,10 +13,8 @@ module rmii_phy (
   input  logic       tx_en
 );
 
-  // Drive delay after REF_CLK, inside the pad's setup and hold window
-  localparam realtime DRIVE_DELAY = 6.0;
-  localparam int      MAX_BYTES   = 2048;
-  localparam int      IPG_CYCLES  = 48;
+  localparam int MAX_BYTES  = 2048;
+  localparam int IPG_CYCLES = 48;
 
   // Receive results, read by the testbench at each rx_done
   byte unsigned rx_data [MAX_BYTES];
@@ -58,10 +56,13 @@ module rmii_phy (
     rx_er   = 1'b0;
   end
 
+  // Inputs change on the falling edge of REF_CLK, half a period from the
+  // edge that samples them. A delay after the rising edge would give the
+  // simulator a time step of its own for every dibit.
   task automatic drive_byte(input byte unsigned value, input bit error);
     for (int dibit = 0; dibit < 4; dibit++) begin
       @(posedge ref_clk);
-      #(DRIVE_DELAY);
+      @(negedge ref_clk);
       rxd    = value[2*dibit +: 2];
       crs_dv = 1'b1;
       rx_er  = error;
@@ -105,7 +106,7 @@ module rmii_phy (
 
     // End of carrier and inter-packet gap
     @(posedge ref_clk);
-    #(DRIVE_DELAY);
+    @(negedge ref_clk);
     rxd    = 2'b00;
     crs_dv = 1'b0;
     rx_er  = 1'b0;
