@@ -8,7 +8,7 @@ the fast corner; from run 004 on both are the sign-off command's, over every mod
 corner. Overflow is in global routing tracks (for run 007, gcell edges short of tracks
 after the last global route) and DRC is the detailed router's count. Area is the
 standard-cell area without fill, from run 004 on after repair. runs/signoff.csv holds
-the main figures of run 011, the release, as the sign-off command wrote them
+the main figures of run 012, the release, as the sign-off command wrote them
 (``--record``); its ``record`` check compares later whole runs with them. From run 008
 on, overflow is the routing stage's global route in tracks over the adjusted
 capacity, none of them short of tracks; run 008's figures are those of its kept layout
@@ -29,4 +29,5 @@ Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2
 009    8cbc81e   signoff  +0.63   0         +0.09      20        0      2.39        009_release.rst
 010    370b74a   signoff  +0.82   0         +0.12      2         0      2.37        010_clock_trees_and_straps.rst
 011    ed0b58a   signoff  +0.82   0         +0.12      2         0      2.37        011_release.rst
+012    9261ba1   signoff  +0.82   0         +0.12      2         0      2.37        012_release.rst
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
