@@ -1,34 +1,32 @@
 ==============================
-Sangay-TSN release 1.1 notes
+Sangay-TSN release 1.2 notes
 ==============================
 
 1 Release
 =========
 
-Release 1.1 is the chip of commit ed0b58a, built from a clean checkout by ``make signoff``
-in run 011. The sign-off command ended SIGNOFF OPEN, with 28 checks passed and the routing
+Release 1.2 is the chip of commit 9261ba1, built from a clean checkout by ``make signoff``
+in run 012. The sign-off command ended SIGNOFF OPEN, with 28 checks passed and the routing
 item open as a fault of the command itself, so the chip is not signed off by the
 command. The hand-off views are built by ``make handoff`` (Sangay-TSN hand-off views) and
-are not committed. The RTL and the synthesized netlist are those of release 1.0.
+are not committed. The RTL, the synthesized netlist and the layout are those of release
+1.1, and every figure that the sign-off command records is unchanged.
 
-2 Changes since release 1.0
+2 Changes since release 1.1
 ===========================
 
-The changes below were made after run 009 and are in this release.
+The changes below were made after run 011 and are in this release.
 
-* The clock trees meet every target of the specification (section 8.5). Clock buffers
-  whose loads lie in a MAC region are placed inside it, the first buffer behind each
-  clock gate stands at the gate, the buffer behind each clock pad is an x8 in the
-  nearest rows, and the trees are built to 0.13 ns of slew at the slow corner.
-* The TopMetal1 straps keep 12 um or more from every macro halo's edge, and their via
-  stacks are four cuts across. Global-route overflow at the routing stage fell from 20
-  tracks to 2.
-* The routed repair mends antennas on the routed wires, which cleared a net from the
-  ``pps_in`` pad that global routing's repair had left.
-* ``make antenna-strict`` runs the kit's antenna deck without its diode credit on the
-  final GDS. It found no violation on the GDS of run 009. Its run on this release's GDS
-  lost its report to a path fault, since fixed, and was not repeated.
-* The congestion map's own check agrees with the router on every layer.
+* The testbench's PHY model drives its receive pins on the falling edge of REF_CLK, which
+  cut the simulator's time steps by 5.6% with the same values at every sampling edge.
+* The ECO stage also reports the functional mode's slack. Its first figure holds the
+  scan-enable paths at the functional clock with the test inputs free, which explains
+  the 2 ns between it and the sign-off's setup slack, together with the bond pads' metal
+  that the router's extraction counts on each port net.
+* ``make antenna-strict`` ran on the release layout and found no violation of its 31
+  rules.
+* The floorplan document gives the measured load of each north-south passage and the
+  changes tried against the last 2 tracks of global-route overflow.
 
 3 Known limitations
 ===================
