@@ -108,7 +108,8 @@ Global routing without timing weights                      4 on 4 edges
 =====================
 
 ``make antenna-strict`` ran the kit's antenna deck without its diode credit on the GDS
-of run 011 (100 minutes at four threads) and found no violation of its 31 rules.
+of run 011 (100 minutes at four threads) and on that of this run (91 minutes at four
+threads, beside the sign-off), and found no violation of its 31 rules on either.
 
 .. code-block:: text
 
@@ -143,6 +144,5 @@ paths through the pads.
 8 Not checked
 =============
 
-The strict antenna deck was run on the GDS of run 011, whose cells hold the same
-elements as this run's. The mutant check ran with the changed PHY model through the
-sign-off command only.
+The mutant check ran with the changed PHY model through the sign-off command only. A
+clean-clone CI run on commit 6856f41 passed all 16 steps in 16 minutes.
