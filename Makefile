@@ -681,6 +681,19 @@ congestion-image-selftest:
 	    fi; \
 	done; exit $$status
 
+# Routed nets that cross a line, by the units that drive them and those that
+# they reach. The default line is the gcell row below bank 0's top edge in
+# the west flank, where global routing is tightest.
+CROSSING_DEF ?= $(LAYOUT)/route.def
+CROSSING_Y   ?= 1832
+CROSSING_X   ?= 475 690
+
+.PHONY: crossing-nets
+
+crossing-nets:
+	python3 scripts/crossing_nets.py --def $(CROSSING_DEF) --lef $(DENSITY_LEFS) \
+	    --y $(CROSSING_Y) --x $(CROSSING_X)
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
