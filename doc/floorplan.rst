@@ -511,6 +511,18 @@ stage's global route (section 10). None brought the overflow below run 011's 2 t
 and most moved it to another bank edge, so the overflow is kept as an open item with
 that figure and this cause.
 
+The nets across that row were traced to their units on run 012's routed DEF (record of
+run 013, ``make crossing-nets``). Of the 513 nets that cross it within 215 um of the
+bank, the register block drives 167, the gate engines 106 and the time of day 95, and
+286 reach a gate engine, while the packet data path uses fewer than 50. The register
+block and the time of day sit at the spine's west end, so their traffic to the gate
+engines below the gate lists passes bank 0's west side, where the gate engines of ports
+2, 4 and 6 also spread into the flank. Holding those units to their specified places, a
+blockage at the bank's corner and bank columns shifted by the flanks' loads all raised
+the overflow (section 11). With four seeds of the placer the same settings gave 2, 4, 16
+and 8 tracks, always at bank corners and at the south channel's mouth, none short of
+tracks.
+
 10 Runs that decided the floorplan
 ==================================
 
@@ -579,6 +591,12 @@ The runs and changes that confirmed or changed a choice are listed below.
        columns, and narrower via stacks took it from 16 to 5 tracks (record of run 010).
      - Strap offset computed to keep 12 um from every halo edge, via stacks four cuts
        across. Run 011 ended with 2 tracks at the routing stage.
+   * - Run 013
+     - The congestion beside bank 0 is the register block's and the time of day's
+       traffic to the gate engines. Four placement seeds gave 2 to 16 tracks, four
+       further changes 7 tracks or more, and a higher router effort 2 (record of run
+       013).
+     - Floorplan, settings and seed of run 012 kept, with the overflow open at 2 tracks.
 
 11 Alternatives dropped
 =======================
@@ -680,3 +698,23 @@ The alternatives that were tried and dropped are listed below.
    * - Global routing without timing weights on the nets
      - Run 011's database after global routing
      - 4 tracks over, against 2 with the routing stage's call.
+   * - Placement blockage of 60 x 80 um at bank 0's north-west corner
+     - Run 013
+     - 7 tracks over, at the corners of bank 0's halo.
+   * - SPI target and time of day held to the north edge west of the keep-out, as the
+       specification places them
+     - Run 013
+     - 37 tracks over, at the south channel's mouth, where the register block's traffic
+       to them crossed the spine.
+   * - Gate engines held to the band below the gate lists
+     - Run 013
+     - The placer fences every other cell out of a region, so 426,000 um2 of gate
+       engines pushed the rest out of the band. 1,659 tracks over and -8.74 ns of setup
+       slack at global routing.
+   * - Bank columns 30 um east, flanks of 364.66 and 244.66 um by their measured loads
+     - Run 013
+     - 17, 20, 6 and 9 tracks over with four placement seeds, against 2, 4, 16 and 8
+       with the columns of run 012 (run 008's e20 also gave more).
+   * - A higher effort setting for the routing stage's global route
+     - Run 013
+     - 2 tracks over, unchanged.

@@ -12,8 +12,9 @@ the main figures of run 012, the release, as the sign-off command wrote them
 (``--record``); its ``record`` check compares later whole runs with them. From run 008
 on, overflow is the routing stage's global route in tracks over the adjusted
 capacity, none of them short of tracks; run 008's figures are those of its kept layout
-(e21, WNS and hold from r9 on the sign-off command's slack check). Run 010
-failed the sign-off command's antenna check.
+(e21, WNS and hold from r9 on the sign-off command's slack check). Run 010 failed the
+sign-off command's antenna check. Run 013 holds layouts of run 012's netlist judged at
+the routing stage alone, and its figures are those of the unchanged copy.
 
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
 Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2    Record
@@ -30,4 +31,5 @@ Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2
 010    370b74a   signoff  +0.82   0         +0.12      2         0      2.37        010_clock_trees_and_straps.rst
 011    ed0b58a   signoff  +0.82   0         +0.12      2         0      2.37        011_release.rst
 012    9261ba1   signoff  +0.82   0         +0.12      2         0      2.37        012_release.rst
+013    b330195   route    --      --        --         2         0      --          013_congestion_trials.rst
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
