@@ -132,8 +132,9 @@ found, 2 tracks. The overflow stays an open item with that figure. Its cause is 
 control logic's traffic from the spine's west end to the gate engines, which passes bank
 0's west side, together with the wires that turn at the banks' corners and pin edges.
 Lowering that traffic takes an RTL change in how the register block and the time of day
-reach the gate engines, for example registered copies of the time and of the gate
-settings in the band below the gate lists, which was not made.
+reach the gate engines, with fewer parallel wires between them, which was not made.
+Registered copies near the gate engines alone would not do, since the same buses would
+still cross the row.
 
 6 Not checked
 =============
