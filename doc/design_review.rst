@@ -99,7 +99,8 @@ of the Sangay-TSN specification, section 15.
      - Serious
      - The class is announced a cycle ahead and each engine returns one registered
        {open, time left}, about 200 wires in all.
-     - first placement run record
+     - first placement run record, and run 013, where no eligibility net crosses the
+       tightest row
    * - 10
      - The history update row ended at the SRAM input, so it wrote at edge e+2, the edge
        of the next read.

@@ -39,13 +39,15 @@ Several of the above, or other units        26
 ==========================================  =====
 
 286 of the 513 nets reach a gate engine and 172 reach the register block. The data path
-to and from the MACs and the crossbar uses fewer than 50 of them. The row thus carries
-the register block and the time of day on their way to the gate engines below the gate
-lists, and the gate engines of ports 2, 4 and 6, whose cells spread from that band down
-into the flank beside bank 0 (369 of their registers lie there in run 012's placement).
-The time of day's registers lie in the spine's west end, level with the banks' west
-edges (their centre at x = 668 um, y = 1,273 um), since the register block, which reads
-and sets the time, is there too.
+to and from the MACs and the crossbar uses fewer than 50 of them, and none runs to or
+from the eligibility check, whose interface to the gate engines was narrowed for this
+passage (Sangay-TSN design review, row 9). The row thus carries the register block and
+the time of day on their way to the gate engines below the gate lists, and the gate
+engines of ports 2, 4 and 6, whose cells spread from that band down into the flank
+beside bank 0 (369 of their registers lie there in run 012's placement). The time of
+day's registers lie in the spine's west end, level with the banks' west edges (their
+centre at x = 668 um, y = 1,273 um), since the register block, which reads and sets the
+time, is there too.
 
 3 Trials
 ========
