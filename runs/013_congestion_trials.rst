@@ -136,7 +136,11 @@ control logic's traffic from the spine's west end to the gate engines, which pas
 Lowering that traffic takes an RTL change in how the register block and the time of day
 reach the gate engines, with fewer parallel wires between them, which was not made.
 Registered copies near the gate engines alone would not do, since the same buses would
-still cross the row.
+still cross the row. Moving the register block, the time of day and the SPI target into
+the north region whole is no way round it either. Their cells take 235,589 um2 at the
+floorplan stage, and 172,234 um2 of them lay outside the north region in run 012's
+placement. Moving those in would raise the region from 55.9% to about 65%, against the
+limit of 60%.
 
 6 Not checked
 =============
