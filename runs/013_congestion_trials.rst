@@ -146,8 +146,8 @@ limit of 60%.
 =============
 
 No trial ran the ECO stage, the GDS or the sign-off command, and their timing was read
-only at the global-routing stage's estimate (+0.28 to +0.51 ns of setup slack, and
--8.74 ns with the gate engines' region). The unit count of section 2 relies on register names, which synthesis
-keeps, and follows unnamed gates five cells deep at most. The units' area outside the north region was
-summed once from run 012's placed scan netlist by a script that is not kept, with the
-cells that the floorplan stage counts to each unit.
+only at the global-routing stage's estimate (+0.28 to +0.51 ns of setup slack, and -8.74
+ns with the gate engines' region). The unit count of section 2 relies on register names,
+which synthesis keeps, and follows unnamed gates five cells deep at most. The units'
+area outside the north region was summed once from run 012's placed scan netlist by a
+script that is not kept, with the cells that the floorplan stage counts to each unit.
