@@ -377,6 +377,36 @@ found.
        80 ns that cannot be aimed at from the pins. The fifo_hold run passes on the
        fixed RTL with and without it.
 
-The control draw's survivors 104 (a bit of the oversize state's idle value), 109 (the
-transmit FCS inversion's case match) and 110 (the buffer manager's write phase without
-reset) were not analysed; the control draw meets its bar.
+The control draw, which meets its bar, left the three survivors below. Each was run by
+hand through all nine testbench runs on the sign-off command's build of this draw (run
+012's folder, with the mutant chosen by its number), and survivor 110 once more in four
+runs with other seeds and random start values. None of these runs failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Number
+     - Survivor
+     - Reason
+   * - 104
+     - ``queue_manager``, a port in reset is put in the oversize ready state instead
+       of idle
+     - The oversize pop is barred while a port is in reset, and the reset lasts until
+       the port's queues are drained, so when it ends the ready state finds no
+       oversize head and returns to idle in the next cycle. An oversize copy linked
+       in that cycle would be dropped three cycles sooner and counted the same.
+   * - 109
+     - ``rmii_tx``, the FCS inversion is updated outside the data state instead of in
+       it, port 2
+     - It changes only a frame whose next byte is missing at a byte boundary (an
+       underrun), whose FCS is sent inverted. Under contention a 64-bit word reaches
+       the egress unit's staging register within 35 cycles (350 ns), while the
+       transmit FIFO alone holds 8 bytes (640 ns at the line rate), and a port reset
+       resets the MAC with the core side, so no stimulus at the pins makes an
+       underrun. The specification states no FCS for it.
+   * - 110
+     - ``buffer_manager``, the slot phase register has no reset
+     - The phase only picks which of two alternating cycles is the write cycle of the
+       cell-link memory. Every operation waits for its own slot, so the other phase
+       moves each by at most one cycle, which nothing at the pins resolves.
