@@ -24,7 +24,7 @@ CONFIG        := signoff/$(TOP).toml
 include tools/tools.mk
 
 .PHONY: synth floorplan pdn place cts groute route eco final gds report read-path read-path-selftest \
-        current-density current-density-selftest signal-layers signal-layers-selftest power-sources scan-sim-final signoff-run place-report image early eqcheck check-floorplan check-floorplan-selftest xcheck xcheck-selftest \
+        current-density current-density-selftest signal-layers signal-layers-selftest power-sources scan-sim-final signoff-run place-report image early equivalence check-floorplan check-floorplan-selftest xcheck xcheck-selftest \
         bench ci signoff
 
 # ----------------------------------------------------------------------------
@@ -137,7 +137,7 @@ bench:
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(LAYOUT)/place.def
 
-eqcheck: place
+equivalence: place
 	@$(call equivalence,$(CHIP)/equivalence,$(LAYOUT)/place.v,$(SYNTH))
 
 check-floorplan: place
@@ -312,7 +312,7 @@ current-density-selftest:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench xcheck xcheck-selftest synth floorplan pdn place eqcheck early check-floorplan \
+CI_STEPS := bench xcheck xcheck-selftest synth floorplan pdn place equivalence early check-floorplan \
             check-floorplan-selftest scan-sim scan-sim-selftest current-density-selftest signal-layers-selftest \
             antenna-strict-selftest
 
