@@ -523,6 +523,12 @@ the overflow (section 11). With four seeds of the placer the same settings gave 
 and 8 tracks, always at bank corners and at the south channel's mouth, none short of
 tracks.
 
+Moving the gate control registers into the gate engines (an RTL trial) cut the register
+block's nets across that row from 167 to 45, and moving the banks onto the routing grid
+took the overflow out of the gcells that bank edges cut. Over four seeds neither went
+below 5 tracks, and the overflow went to other bank corners and to the spine where the
+crossbar's buses reach the banks' pins (record of run 014).
+
 10 Runs that decided the floorplan
 ==================================
 
@@ -597,6 +603,12 @@ The runs and changes that confirmed or changed a choice are listed below.
        further changes 7 tracks or more, and a higher router effort 2 (record of run
        013).
      - Floorplan, settings and seed of run 012 kept, with the overflow open at 2 tracks.
+   * - Run 014
+     - With the gate control registers in the gate engines the register block drove 45
+       nets across the row beside bank 0 instead of 167, and the overflow moved to
+       other bank corners (10, 5, 7 and 53 tracks over four seeds). Banks on the
+       routing grid gave 8, 7, 10 and 17 (record of run 014).
+     - RTL and floorplan of run 012 kept.
 
 11 Alternatives dropped
 =======================
@@ -718,3 +730,13 @@ The alternatives that were tried and dropped are listed below.
    * - A higher effort setting for the routing stage's global route
      - Run 013
      - 2 tracks over, unchanged.
+   * - GATE_CTRL and GATE_CHANGE held in each gate engine, written over a shared bus
+       and read back by an OR of the engines' words
+     - Run 014
+     - 10, 5, 7 and 53 tracks over with four placement seeds, at the corners of banks 2
+       and 3 and in the spine.
+   * - Bank columns and rows moved by less than half a gcell, so that no bank edge
+       leaves a gcell half covered
+     - Run 014
+     - 8, 7, 10 and 17 tracks over with four placement seeds, in the spine above bank
+       3 and at bank 0's north-west corner.

@@ -142,6 +142,9 @@ floorplan stage, and 172,234 um2 of them lay outside the north region in run 012
 placement. Moving those in would raise the region from 55.9% to about 65%, against the
 limit of 60%.
 
+Run 014 later tried such an RTL change. It cut the register block's nets across the row
+from 167 to 45, but the overflow moved to other bank corners and did not fall.
+
 6 Not checked
 =============
 

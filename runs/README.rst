@@ -14,7 +14,9 @@ on, overflow is the routing stage's global route in tracks over the adjusted
 capacity, none of them short of tracks; run 008's figures are those of its kept layout
 (e21, WNS and hold from r9 on the sign-off command's slack check). Run 010 failed the
 sign-off command's antenna check. Run 013 holds layouts of run 012's netlist judged at
-the routing stage alone, and its figures are those of the unchanged copy.
+the routing stage alone, and its figures are those of the unchanged copy. Run 014 holds
+two trials judged the same way, and its figures are those of its RTL trial with the
+first placement seed.
 
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
 Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2    Record
@@ -32,4 +34,5 @@ Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2
 011    ed0b58a   signoff  +0.82   0         +0.12      2         0      2.37        011_release.rst
 012    9261ba1   signoff  +0.82   0         +0.12      2         0      2.37        012_release.rst
 013    b330195   route    --      --        --         2         0      --          013_congestion_trials.rst
+014    66dfea6   route    --      --        --         10        0      --          014_interface_and_gcell_trials.rst
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
