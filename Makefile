@@ -309,10 +309,50 @@ current-density-selftest:
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# A mutant of the sign-off command's draw that changes no output, proved so on
+# the unit that holds it (scripts/mutant_proof.py). The command's own proof of
+# all-modules mutant 13 runs under fixed CPU limits and can end undecided on a
+# slow host (signoff/pending), so this one stands in for it. The self-test
+# cases change the same logic so that an output differs, and the proof must
+# fail on each of them.
+MUTANT_PROOF_WORK    := build/mutant_proof
+MUTANT_PROOF_SECONDS ?= 600
+
+.PHONY: mutant-proof mutant-proof-selftest
+mutant-proof:
+	@mkdir -p $(MUTANT_PROOF_WORK)
+	@status=0; found=0; for case in tests/cases/mutant_proof_*.txt; do \
+	    case $$case in *_selftest_*) continue;; esac; \
+	    found=1; \
+	    python3 scripts/mutant_proof.py --case $$case --work $(MUTANT_PROOF_WORK) \
+	        --seconds $(MUTANT_PROOF_SECONDS) || status=1; \
+	done; \
+	if [ $$found -eq 0 ]; then echo "FAIL mutant-proof: no case"; exit 1; fi; exit $$status
+
+mutant-proof-selftest:
+	@mkdir -p $(MUTANT_PROOF_WORK)
+	@status=0; found=0; for case in tests/cases/mutant_proof_selftest_*.txt; do \
+	    found=1; name=$$(basename $${case%.txt}); \
+	    output=$$(python3 scripts/mutant_proof.py --case $$case --work $(MUTANT_PROOF_WORK) \
+	                  --seconds $(MUTANT_PROOF_SECONDS)); result=$$?; \
+	    if [ $$result -eq 0 ]; then \
+	        echo "FAIL $$name: the proof passed"; status=1; \
+	    elif ! echo "$$output" | grep -q '^FAIL .*: different; an output differs'; then \
+	        echo "FAIL $$name: no difference found: $$output"; status=1; \
+	    else \
+	        echo "ok   $$name: $$output"; \
+	    fi; \
+	done; \
+	if [ $$found -eq 0 ]; then echo "FAIL mutant-proof-selftest: no case"; exit 1; fi; exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench xcheck xcheck-selftest synth floorplan pdn place equivalence early check-floorplan \
+CI_STEPS := bench mutant-proof mutant-proof-selftest xcheck xcheck-selftest synth floorplan pdn place equivalence early check-floorplan \
             check-floorplan-selftest scan-sim scan-sim-selftest current-density-selftest signal-layers-selftest \
             antenna-strict-selftest
 
@@ -337,6 +377,7 @@ ci:
 # the project's own checks that the sign-off command does not make. Every
 # step runs, and the target fails if any of them failed.
 SIGNOFF_STEPS := power-sources scan-sim-final read-path read-path-selftest signal-layers signoff-run \
+                 mutant-proof mutant-proof-selftest \
                  clock-tree clock-tree-selftest read-latency read-latency-selftest current-density current-density-selftest
 
 signoff: gds
