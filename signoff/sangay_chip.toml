@@ -5,13 +5,6 @@
 include = "signoff/sangay_chip.limits.toml"
 design  = "design.json"
 
-# Every time-out of the command, three times over, for a design of 87,000
-# cells. At the default, the mutant check's proof that the receive CRC's
-# clock-gate reset term changes no output ended within its time-out on one
-# host and undecided on a slower one (a 2.0 GHz Xeon), where the mutant then
-# counted as a survivor.
-patience = 3
-
 # Give the layout as DEF: the router's own database format is not OpenROAD's
 [files]
 synth = "build/chip/synth/sangay_chip.v"
