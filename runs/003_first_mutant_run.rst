@@ -410,3 +410,44 @@ runs with other seeds and random start values. None of these runs failed.
      - The phase only picks which of two alternating cycles is the write cycle of the
        cell-link memory. Every operation waits for its own slot, so the other phase
        moves each by at most one cycle, which nothing at the pins resolves.
+
+9 The same draw on a slower host
+================================
+
+The clean-clone CI run of commit 22b7ab1, on a 15-core host at 2.0 GHz that replaced
+the earlier one, printed the line below for the same RTL and the same draw.
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Its fifth survivor is mutant 13, which inverts the reset term of port 5's receive CRC
+clock-gate enable (``rtl/crc32.sv`` line 31). All nine testbench runs pass with it,
+and the draws of the earlier host counted it as proved to change no output ("1 other
+proved equivalent" above). The command's logged command lines run that proof under
+fixed CPU limits of 20 and 46 s. A run with ``patience = 3`` in the configuration
+(``signoff run --only lock,design,bench,mutants``, 6 jobs, 951 s) logged the same
+limits and gave the same line, so the setting was taken out again. Run once on this
+host from its logged command line without the limit, outside the command, the step
+with the 46 s limit ended "Property proved" after 52.8 s of CPU time, and the one with
+the 20 s limit ended after 194 s with its miter's output asserted in frame 0. The item
+stands as a tool row in signoff/pending.
+
+``make mutant-proof`` (scripts/mutant_proof.py, with the case
+tests/cases/mutant_proof_crc_gate_reset.txt) stands in for the command's proof. It
+builds a miter of the receive unit (``rmii_rx`` with its ``crc32``) as written and with
+the mutant, with each clock gate modelled as a latch that takes the enable while the
+clock is low, a clock that changes at every step, the reset low until the first rising
+edge and free inputs after it. Every register of the unit has a reset, so a later reset
+brings both copies back to that same state. It compares every output at every step and
+proves, together with three invariants that the case states (the two CRC registers
+agree while a frame is received and in the cycle after each byte, and the FCS flags
+agree), that no output can differ: a bounded search of 120 steps found no difference
+and the proof ended in 57 s. Its self-test drops the data term of the same enable, and
+the search finds the received frame's status different at step 51, so the check fails
+as it must. Both run in ``make ci`` and ``make signoff``.
+
+The stand-in proves one mutant on one unit; it does not draw the replacement mutant
+that the command would draw for a proved one. While the item is open, the command's
+mutant step ends OPEN rather than FAIL, so a lower draw would not fail CI by itself;
+its line with the count is in every CI log.
