@@ -1,32 +1,36 @@
 ==============================
-Sangay-TSN release 1.2 notes
+Sangay-TSN release 1.3 notes
 ==============================
 
 1 Release
 =========
 
-Release 1.2 is the chip of commit 9261ba1, built from a clean checkout by ``make signoff``
-in run 012. The sign-off command ended SIGNOFF OPEN, with 28 checks passed and the routing
-item open as a fault of the command itself, so the chip is not signed off by the
-command. The hand-off views are built by ``make handoff`` (Sangay-TSN hand-off views) and
-are not committed. The RTL, the synthesized netlist and the layout are those of release
-1.1, and every figure that the sign-off command records is unchanged.
+Release 1.3 is the chip of commit d360cf0, built from a clean checkout by ``make
+signoff`` in run 015 on a new 2.0 GHz host. The sign-off command ended SIGNOFF OPEN,
+with 27 checks passed and two items open as faults of the command itself: the routing
+item and the all-modules mutant draw. The chip is therefore not signed off by the
+command. The hand-off views are built by ``make handoff`` (Sangay-TSN hand-off views)
+and are not committed. The RTL, the synthesized netlist and the layout are those of
+release 1.2, and every figure that the sign-off command records is unchanged.
 
-2 Changes since release 1.1
+2 Changes since release 1.2
 ===========================
 
-The changes below were made after run 011 and are in this release.
+The changes below were made after run 012 and are in this release.
 
-* The testbench's PHY model drives its receive pins on the falling edge of REF_CLK, which
-  cut the simulator's time steps by 5.6% with the same values at every sampling edge.
-* The ECO stage also reports the functional mode's slack. Its first figure holds the
-  scan-enable paths at the functional clock with the test inputs free, which explains
-  the 2 ns between it and the sign-off's setup slack, together with the bond pads' metal
-  that the router's extraction counts on each port net.
-* ``make antenna-strict`` ran on the release layout and found no violation of its 31
-  rules.
-* The floorplan document gives the measured load of each north-south passage and the
-  changes tried against the last 2 tracks of global-route overflow.
+* ``make mutant-proof`` proves that mutant 13 of the sign-off command's all-modules
+  draw, the reset term of port 5's receive CRC clock-gate enable inverted, changes no
+  output of the receive unit, with a self-test. It runs in ``make ci`` and ``make
+  signoff``. On the new host the command's own proof of that mutant ends undecided
+  under its fixed CPU limits, and the draw stands as a tool row in signoff/pending.
+* The control draw's survivors 104, 109 and 110 were run by hand through all nine
+  testbench runs and given their reasons (record of run 003, section 8).
+* ``make crossing-nets`` counts the routed nets across a line by the units that they
+  join. The congestion beside bank 0 was traced with it to the register block's and
+  the time of day's traffic to the gate engines, and seven changes were judged at the
+  routing stage and not kept, among them the gate control registers held in the gate
+  engines and the banks on the routing grid (records of runs 013 and 014).
+* The equivalence step's make target is named ``equivalence``.
 
 3 Known limitations
 ===================
@@ -36,11 +40,13 @@ The limitations below stand in this release.
 * The sign-off's routing check counts the signal pins on the TopMetal2 bond pads as
   nets above Metal5. No signal wire runs above Metal5, and the row stands in
   signoff/pending.
+* The all-modules mutant draw reads 25 of 30 on the new host, against 26, since the
+  command's proof of mutant 13 ends undecided there. Four further survivors stand, each
+  with its reason in the record of run 003.
 * Global routing ends 2 tracks over the adjusted capacity before detailed routing, at
   bank 0's north-west corner, none of them short of tracks.
-* The testbench's runs take 61 s together against the 40 s aimed at.
-* Four mutants of the all-modules draw survive, each with its reason in the record of
-  run 003.
+* The testbench's runs take 75 s together on the new host (61 s on the earlier one)
+  against the 40 s aimed at.
 * The per-class maximum SDU is set by software, and the SRAM BIST ports are tied
   inactive.
 * The sign-off command does not see the metal fill in its parasitics. ``make

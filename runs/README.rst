@@ -8,8 +8,9 @@ the fast corner; from run 004 on both are the sign-off command's, over every mod
 corner. Overflow is in global routing tracks (for run 007, gcell edges short of tracks
 after the last global route) and DRC is the detailed router's count. Area is the
 standard-cell area without fill, from run 004 on after repair. runs/signoff.csv holds
-the main figures of run 012, the release, as the sign-off command wrote them
-(``--record``); its ``record`` check compares later whole runs with them. From run 008
+the main figures of run 012, the release 1.2, as the sign-off command wrote them
+(``--record``); its ``record`` check compares later whole runs with them. Run 015,
+release 1.3 on a new host, wrote the same figures. From run 008
 on, overflow is the routing stage's global route in tracks over the adjusted
 capacity, none of them short of tracks; run 008's figures are those of its kept layout
 (e21, WNS and hold from r9 on the sign-off command's slack check). Run 010 failed the
@@ -35,4 +36,5 @@ Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2
 012    9261ba1   signoff  +0.82   0         +0.12      2         0      2.37        012_release.rst
 013    b330195   route    --      --        --         2         0      --          013_congestion_trials.rst
 014    66dfea6   route    --      --        --         10        0      --          014_interface_and_gcell_trials.rst
+015    d360cf0   signoff  +0.82   0         +0.12      2         0      2.37        015_release.rst
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
