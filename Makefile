@@ -352,16 +352,38 @@ mutant-proof-selftest:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS := bench mutant-proof mutant-proof-selftest xcheck xcheck-selftest synth floorplan pdn place equivalence early check-floorplan \
-            check-floorplan-selftest scan-sim scan-sim-selftest current-density-selftest signal-layers-selftest \
-            antenna-strict-selftest
+# The bench runs beside the other steps, since its mutant draw takes most of
+# the time. Each group logs to its own file, shown when both have ended.
+CI_BENCH_STEPS := bench
+CI_FLOW_STEPS  := mutant-proof mutant-proof-selftest xcheck xcheck-selftest synth floorplan pdn place \
+                  equivalence early check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
+                  current-density-selftest signal-layers-selftest antenna-strict-selftest
+CI_WORK        := build/ci
+
+define ci_group
+passed=0; failed=0; \
+for step in $(1); do \
+    echo "=== $$step"; \
+    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+done; \
+echo "$$passed $$failed" > $(CI_WORK)/$(2).count
+endef
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	@mkdir -p $(CI_WORK); rm -f $(CI_WORK)/group_bench.* $(CI_WORK)/group_flow.*
+	@($(call ci_group,$(CI_BENCH_STEPS),group_bench)) > $(CI_WORK)/group_bench.log 2>&1 & \
+	($(call ci_group,$(CI_FLOW_STEPS),group_flow)) > $(CI_WORK)/group_flow.log 2>&1; \
+	wait; \
+	passed=0; failed=0; \
+	for group in bench flow; do \
+	    cat $(CI_WORK)/group_$$group.log; \
+	    if [ -s $(CI_WORK)/group_$$group.count ]; then \
+	        read group_passed group_failed < $(CI_WORK)/group_$$group.count; \
+	        passed=$$((passed + group_passed)); failed=$$((failed + group_failed)); \
+	    else \
+	        echo "=== $$group steps ended without a count"; failed=$$((failed + 1)); \
+	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
