@@ -361,28 +361,29 @@ CI_FLOW_STEPS  := mutant-proof mutant-proof-selftest xcheck xcheck-selftest synt
 CI_WORK        := build/ci
 
 define ci_group
-passed=0; failed=0; \
+passed=0; failed=0; start=$$SECONDS; \
 for step in $(1); do \
     echo "=== $$step"; \
     if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
     else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 done; \
+echo "=== $(2): $$passed passed, $$failed failed, $$((SECONDS - start)) s"; \
 echo "$$passed $$failed" > $(CI_WORK)/$(2).count
 endef
 
 ci:
-	@mkdir -p $(CI_WORK); rm -f $(CI_WORK)/group_bench.* $(CI_WORK)/group_flow.*
-	@($(call ci_group,$(CI_BENCH_STEPS),group_bench)) > $(CI_WORK)/group_bench.log 2>&1 & \
-	($(call ci_group,$(CI_FLOW_STEPS),group_flow)) > $(CI_WORK)/group_flow.log 2>&1; \
+	@mkdir -p $(CI_WORK); rm -f $(CI_WORK)/bench_steps.* $(CI_WORK)/flow_steps.*
+	@($(call ci_group,$(CI_BENCH_STEPS),bench_steps)) > $(CI_WORK)/bench_steps.log 2>&1 & \
+	($(call ci_group,$(CI_FLOW_STEPS),flow_steps)) > $(CI_WORK)/flow_steps.log 2>&1; \
 	wait; \
 	passed=0; failed=0; \
-	for group in bench flow; do \
-	    cat $(CI_WORK)/group_$$group.log; \
-	    if [ -s $(CI_WORK)/group_$$group.count ]; then \
-	        read group_passed group_failed < $(CI_WORK)/group_$$group.count; \
+	for group in bench_steps flow_steps; do \
+	    cat $(CI_WORK)/$$group.log; \
+	    if [ -s $(CI_WORK)/$$group.count ]; then \
+	        read group_passed group_failed < $(CI_WORK)/$$group.count; \
 	        passed=$$((passed + group_passed)); failed=$$((failed + group_failed)); \
 	    else \
-	        echo "=== $$group steps ended without a count"; failed=$$((failed + 1)); \
+	        echo "=== $$group ended without a count"; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
