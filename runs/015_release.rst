@@ -102,12 +102,70 @@ passed with 52.8% utilization of the scan netlist and the spine region at 57.8%.
 
 The nine testbench runs took 67 s together in the clean-clone CI run of commit 22b7ab1
 on this host with nothing else running, and 75 s in this run's sign-off bench, against
-the 40 s aimed at; run 012's sign-off bench on the earlier host took 61 s. The clean-clone CI run of commit d360cf0 passed 18 of 18 steps in
-28 minutes at six threads, beside this run.
+the 40 s aimed at; run 012's sign-off bench on the earlier host took 61 s. The
+clean-clone CI run of commit d360cf0 passed 18 of 18 steps in 28 minutes at six
+threads, beside this run, and the CI run of commit 7b1f567, which changes documents
+only, passed them in 1,526 s (25 minutes) at the default eight threads.
 
 6 Not run
 =========
 
-``make antenna-strict`` was not run on this run's GDS. The strict deck last ran on the
-GDS of run 012, whose layout figures this run repeats; the final DEF of run 012 was not
-kept, so the two DEFs were not compared file to file.
+The final DEF of run 012 was not kept, so the final DEFs of runs 012 and 015 were not
+compared file to file.
+
+7 Checks repeated after the release
+===================================
+
+The first three checks below were run afterwards on this run's build folder, with no
+file of the clone changed. The last is the CI of a later commit.
+
+* ``make antenna-strict THREADS=4`` ran the kit's antenna deck without its diode credit
+  on this run's GDS from 16:42 to 19:16 UTC (2 hours 34 minutes, against about 100
+  minutes on the earlier host), with the CI run of commit 0655ab3 beside it for its
+  first 31 minutes. Its last line is below, and each of the 31 rules in its summary
+  counts 0, as on the GDS of run 012.
+
+  .. code-block:: text
+
+     PASS antenna-strict: no violation of the 31 rules
+
+* ``signoff run signoff/sangay_chip.toml --only routing`` with its own ``--out`` took
+  18 minutes with nothing else running and gave the routing item's count of this run
+  again, with version 1.6d of the command.
+
+  .. code-block:: text
+
+     OPEN  routing      5 of 6 items passed, 1101 s
+             fail top_layer: 70 nets above Metal5: clk_core on TopMetal2 at 1489.000 105.000 um, ...
+             pass top_supply_layer: 0 nets above TopMetal2
+
+* The step of the command's proof of mutant 13 with the 46 s CPU limit was run once
+  more from its logged command line, with nothing else running, on a copy of its input kept from a run of the
+  same draw on this host, since the command removes it after the proof. The limit
+  stopped it after 45.6 s of user time, while the property-directed search was at its
+  ninth frame, 32.9 s into its own run, so the proof ended undecided again. Without
+  the limit the same step had needed 52.8 s (record of run 003, section 9).
+
+* ``make ci`` now runs the sign-off bench and mutant step beside the other steps (commit
+  0655ab3). Its clean-clone CI run at three jobs for the bench, beside the antenna deck,
+  passed 18 of 18 steps in 30 minutes. The clean-clone CI run of commit 5962bf0, alone
+  on the machine with seven jobs for the bench, passed 18 of 18 steps in 836 s (14
+  minutes). Its groups ended as below.
+
+  .. code-block:: text
+
+     === bench_steps: 1 passed, 0 failed, 831 s
+     === flow_steps: 17 passed, 0 failed, 666 s
+     18 passed, 0 failed
+
+  The nine testbench runs took 68 s together in that run. Its mutant step proved
+  mutant 13 in the step with the 46 s limit, whose search ended after 36.7 s, and passed
+  with 26 of 30 in the all-modules draw and 17 of 20 in the control draw, with the
+  survivors of run 012. The command noted that nothing failed under the pending row of
+  the draw. The row stays, since the same step ended undecided in this run, in the CI
+  runs of commits 22b7ab1 and 0655ab3 and in the lone run above.
+
+  .. code-block:: text
+
+     PASS  mutants      2 of 2 items passed, 829 s
+             note: nothing fails under the pending row sangay_chip:mutants:all in signoff 1.6d: remove the row if its fault is mended
