@@ -116,8 +116,8 @@ compared file to file.
 7 Checks repeated after the release
 ===================================
 
-The first three checks below were run afterwards on this run's build folder, with no
-file of the clone changed. The last is the CI of a later commit.
+The first four checks below were run afterwards on this run's build folder, with no
+file of the clone changed. The last is the CI of later commits.
 
 * ``make antenna-strict THREADS=4`` ran the kit's antenna deck without its diode credit
   on this run's GDS from 16:42 to 19:16 UTC (2 hours 34 minutes, against about 100
@@ -146,6 +146,16 @@ file of the clone changed. The last is the CI of a later commit.
   ninth frame, 32.9 s into its own run, so the proof ended undecided again. Without
   the limit the same step had needed 52.8 s (record of run 003, section 9).
 
+* The whole sign-off command ran again on this build with eight jobs and its own
+  ``--out``, with nothing else running, from 19:51 UTC. Its mutant step left mutant 13
+  undecided again (the log of the 46 s step is empty) and read 25 of 30, and every
+  group that had ended by 21:00 UTC passed as in this run, with the routing item open.
+
+  .. code-block:: text
+
+     OPEN  mutants      1 of 2 items passed, 4107 s
+             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); ...
+
 * ``make ci`` now runs the sign-off bench and mutant step beside the other steps (commit
   0655ab3). Its clean-clone CI run at three jobs for the bench, beside the antenna deck,
   passed 18 of 18 steps in 30 minutes. The clean-clone CI run of commit 5962bf0, alone
@@ -162,8 +172,10 @@ file of the clone changed. The last is the CI of a later commit.
   mutant 13 in the step with the 46 s limit, whose search ended after 36.7 s, and passed
   with 26 of 30 in the all-modules draw and 17 of 20 in the control draw, with the
   survivors of run 012. The command noted that nothing failed under the pending row of
-  the draw. The row stays, since the same step ended undecided in this run, in the CI
-  runs of commits 22b7ab1 and 0655ab3 and in the lone run above.
+  the draw. The clean-clone CI run of commit b221c9b passed 18 of 18 in 907 s and
+  proved mutant 13 again, its search ending after 37.7 s. The row stays, since the
+  same step ended undecided in this run, in the sign-off command's second run above,
+  in the CI runs of commits 22b7ab1 and 0655ab3 and in the lone run above.
 
   .. code-block:: text
 
