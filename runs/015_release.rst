@@ -147,14 +147,18 @@ file of the clone changed. The last is the CI of later commits.
   the limit the same step had needed 52.8 s (record of run 003, section 9).
 
 * The whole sign-off command ran again on this build with eight jobs and its own
-  ``--out``, with nothing else running, from 19:51 UTC. Its mutant step left mutant 13
-  undecided again (the log of the 46 s step is empty) and read 25 of 30, and every
-  group that had ended by 21:00 UTC passed as in this run, with the routing item open.
+  ``--out``, with nothing else running, from 19:51 UTC (6,861 s). Its mutant step left
+  mutant 13 undecided again (the log of the 46 s step is empty) and read 25 of 30. It
+  ended OPEN on the same two tool rows, and its record check, which compares the
+  figures with runs/signoff.csv, passed all 19 items.
 
   .. code-block:: text
 
      OPEN  mutants      1 of 2 items passed, 4107 s
              fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); ...
+     PASS  record       19 of 19 items passed, 0 s
+     SIGNOFF OPEN sangay_chip (not signed off): 28 passed; open: mutants, routing; not
+             applicable: frozen, rebuilt, levels, faults
 
 * ``make ci`` now runs the sign-off bench and mutant step beside the other steps (commit
   0655ab3). Its clean-clone CI run at three jobs for the bench, beside the antenna deck,
