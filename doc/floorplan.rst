@@ -529,6 +529,11 @@ took the overflow out of the gcells that bank edges cut. Over four seeds neither
 below 5 tracks, and the overflow went to other bank corners and to the spine where the
 crossbar's buses reach the banks' pins (record of run 014).
 
+The two edges take 20 tracks where Metal2 and Metal4 together give 19. On run 015's
+database, the routing stage's route with Metal2 held back only 15% in the halos (50% in
+the cell rows, as before) overflowed by 41 tracks where the wires leave the halos, and
+a route without regard to slack by 4 (record of run 016).
+
 10 Runs that decided the floorplan
 ==================================
 

@@ -17,7 +17,8 @@ capacity, none of them short of tracks; run 008's figures are those of its kept 
 sign-off command's antenna check. Run 013 holds layouts of run 012's netlist judged at
 the routing stage alone, and its figures are those of the unchanged copy. Run 014 holds
 two trials judged the same way, and its figures are those of its RTL trial with the
-first placement seed.
+first placement seed. Run 016 holds routing-stage global routes on run 015's database,
+and its figure is that of the unchanged route.
 
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
 Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2    Record
@@ -37,4 +38,5 @@ Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2
 013    b330195   route    --      --        --         2         0      --          013_congestion_trials.rst
 014    66dfea6   route    --      --        --         10        0      --          014_interface_and_gcell_trials.rst
 015    d360cf0   signoff  +0.82   0         +0.12      2         0      2.37        015_release.rst
+016    d360cf0   groute   --      --        --         2         --     --          016_routing_stage_trials.rst
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
