@@ -70,7 +70,19 @@ Neither change lowered the overflow, and neither is kept. Run 015's route and it
 rows of banks, and more room at one place moves the overflow to where the wires leave
 it.
 
-4 Not checked
+4 Tool row tried again
+======================
+
+``signoff run signoff/sangay_chip.toml --only routing`` with its own ``--out`` on run
+015's build, with nothing else running, took 854 s and gave the routing item's count
+of run 015 again, with version 1.6d of the command.
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 854 s
+           fail top_layer: 70 nets above Metal5: clk_core on TopMetal2 at 1489.000 105.000 um, ...
+
+5 Not checked
 =============
 
 No trial went through detailed routing, timing or the sign-off command.
