@@ -70,8 +70,20 @@ Neither change lowered the overflow, and neither is kept. Run 015's route and it
 rows of banks, and more room at one place moves the overflow to where the wires leave
 it.
 
-4 Tool row tried again
-======================
+4 Tool rows tried again
+=======================
+
+The clean-clone CI run of commit 1d99e42 passed 18 of 18 steps in 835 s. Its mutant
+step proved mutant 13 this time, so the all-modules draw read 26 of 30 with the four
+survivors of run 015 (16, 17, 18 and 24), and the command noted that nothing failed
+under the pending row. The bench's nine runs took 62 s in all.
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 87 s
+           note: the runs took 62 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 829 s
+           note: nothing fails under the pending row sangay_chip:mutants:all in signoff 1.6d: ...
 
 ``signoff run signoff/sangay_chip.toml --only routing`` with its own ``--out`` on run
 015's build, with nothing else running, took 854 s and gave the routing item's count
