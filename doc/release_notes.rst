@@ -11,7 +11,11 @@ with 27 checks passed and two items open as faults of the command itself: the ro
 item and the all-modules mutant draw. The chip is therefore not signed off by the
 command. The hand-off views are built by ``make handoff`` (Sangay-TSN hand-off views)
 and are not committed. The RTL, the synthesized netlist and the layout are those of
-release 1.2, and every figure that the sign-off command records is unchanged.
+release 1.2, and every figure that the sign-off command records is unchanged. A later
+clean-checkout ``make signoff`` of commit 1d99e42 (run 017), which changes no RTL,
+constraint or flow script, built the same layout byte for byte and ended SIGNOFF OPEN
+with 29 checks passed and only the routing item open, since the command's proof of
+mutant 13 ended within its limit that time.
 
 2 Changes since release 1.2
 ===========================
@@ -40,13 +44,13 @@ The limitations below stand in this release.
 * The sign-off's routing check counts the signal pins on the TopMetal2 bond pads as
   nets above Metal5. No signal wire runs above Metal5, and the row stands in
   signoff/pending.
-* The all-modules mutant draw reads 25 of 30 on the new host, against 26, since the
-  command's proof of mutant 13 ends undecided there. Four further survivors stand, each
-  with its reason in the record of run 003.
+* The all-modules mutant draw reads 25 of 30 on the new host in some runs, against 26,
+  since the command's proof of mutant 13 lies at its CPU limit there (26 of 30 in run
+  017). Four further survivors stand, each with its reason in the record of run 003.
 * Global routing ends 2 tracks over the adjusted capacity before detailed routing, at
   bank 0's north-west corner, none of them short of tracks.
-* The testbench's runs take 75 s together on the new host (61 s on the earlier one)
-  against the 40 s aimed at.
+* The testbench's runs take 49 to 75 s together on the new host (61 s on the earlier
+  one) against the 40 s aimed at.
 * The per-class maximum SDU is set by software, and the SRAM BIST ports are tied
   inactive.
 * The sign-off command does not see the metal fill in its parasitics. ``make

@@ -18,7 +18,8 @@ sign-off command's antenna check. Run 013 holds layouts of run 012's netlist jud
 the routing stage alone, and its figures are those of the unchanged copy. Run 014 holds
 two trials judged the same way, and its figures are those of its RTL trial with the
 first placement seed. Run 016 holds routing-stage global routes on run 015's database,
-and its figure is that of the unchanged route.
+and its figure is that of the unchanged route. Run 017 rebuilt run 015's layout byte for
+byte from a clean checkout, and its record check matched runs/signoff.csv.
 
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
 Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2    Record
@@ -39,4 +40,5 @@ Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2
 014    66dfea6   route    --      --        --         10        0      --          014_interface_and_gcell_trials.rst
 015    d360cf0   signoff  +0.82   0         +0.12      2         0      2.37        015_release.rst
 016    d360cf0   groute   --      --        --         2         --     --          016_routing_stage_trials.rst
+017    1d99e42   signoff  +0.82   0         +0.12      2         0      2.37        017_clean_checkout_signoff.rst
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
