@@ -86,7 +86,21 @@ host the proof of mutant 13 lies at the command's fixed CPU limit and ended unde
 in run 015 and in a second whole run on run 015's build (record of run 015, section 7).
 The design and the layout are those of release 1.3.
 
-5 Not run
+5 CI after the run
+==================
+
+The clean-clone CI run of commit d3e4b14, which adds this record, passed 18 of 18
+steps in 998 s (17 minutes). Its mutant step left mutant 13 undecided, so the draw read
+25 of 30 and the step ended open under the pending row, which does not fail CI. Its
+bench's nine runs took 88 s and its other steps 893 s, against 62 s and 659 s in the CI
+run of commit 1d99e42 two hours earlier, so the host ran slower during that run.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 992 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); ...
+
+6 Not run
 =========
 
 The strict antenna deck was not run on this GDS, which has the same digest as run
