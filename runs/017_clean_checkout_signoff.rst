@@ -100,9 +100,11 @@ run of commit 1d99e42 two hours earlier, so the host ran slower during that run.
    OPEN  mutants      1 of 2 items passed, 992 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); ...
 
+``make check-floorplan`` on this run's placed DEF, run by hand after the CI, passed
+with 52.8% utilization of the scan netlist and the spine region at 57.8%.
+
 6 Not run
 =========
 
 The strict antenna deck was not run on this GDS, which has the same digest as run
-015's, on which it found no violation. ``make check-floorplan`` was not run on this
-run's placed DEF.
+015's, on which it found no violation.
