@@ -88,9 +88,11 @@ module reset_xcheck_tb;
   initial ref_clk = 1'b0;
   always #10.1 ref_clk = !ref_clk;
 
-  // Control outputs that must never be unknown once reset has acted
-  logic [26:0] outputs;
-  assign outputs = {txd, tx_en, pps_out, mdc, irq};
+  // Control outputs that must never be unknown once reset has acted; mdio is
+  // the level on the management line, with the pull-up above, so that an
+  // unknown output enable or output bit of its pad shows
+  logic [27:0] outputs;
+  assign outputs = {txd, tx_en, pps_out, mdc, mdio, irq};
 
   int errors;
   bit checking;
@@ -99,8 +101,8 @@ module reset_xcheck_tb;
     if (checking && $isunknown(outputs)) begin
       errors++;
       if (errors <= 10) begin
-        $display("unknown control output at %0t ns: txd %b tx_en %b pps_out %b mdc %b irq %b",
-                 $time, txd, tx_en, pps_out, mdc, irq);
+        $display("unknown control output at %0t ns: txd %b tx_en %b pps_out %b mdc %b mdio %b irq %b",
+                 $time, txd, tx_en, pps_out, mdc, mdio, irq);
       end
     end
     if (checking && !spi_cs_n && $isunknown(spi_miso)) begin
