@@ -107,15 +107,39 @@ xcheck:
 	@poppy sim -f build/xcheck/files.f --top reset_xcheck_tb --seed 1 > build/xcheck/run.log 2>&1; \
 	status=$$?; grep -E 'unknown|BENCH|ERROR' build/xcheck/run.log | head -20; exit $$status
 
-# The same check on a chip that never sees its reset must fail
+# The same check must fail on a chip that never sees its reset, and on one
+# whose MDIO output enable has lost its reset (tests/cases), where only the
+# mdio pin goes unknown; each failure must be the check's own report
+XCHECK_MDIO_EDIT := tests/cases/xcheck_mdio_oe_reset_removed.sed
+
 xcheck-selftest:
 	@mkdir -p build/xcheck
 	@printf '%s\n' -DFUNCTIONAL --timescale 1ns/1ps $(KIT_MODELS) $(SOURCES) tb/reset_xcheck_tb.sv > build/xcheck/files.f
 	@if poppy sim -f build/xcheck/files.f --top reset_xcheck_tb --seed 1 +no_reset \
 	        > build/xcheck/selftest.log 2>&1; then \
 	    echo "FAIL xcheck-selftest: the check passed on a chip without reset"; exit 1; \
+	elif ! grep -q 'BENCH FAIL' build/xcheck/selftest.log; then \
+	    echo "FAIL xcheck-selftest: the run without reset stopped without the check's report"; \
+	    tail -5 build/xcheck/selftest.log; exit 1; \
 	else \
 	    echo "ok   xcheck-selftest: $$(grep -m1 -E 'unknown' build/xcheck/selftest.log)"; \
+	fi
+	@sed -f $(XCHECK_MDIO_EDIT) rtl/mdio_master.sv > build/xcheck/mdio_master.sv
+	@changed=$$(diff rtl/mdio_master.sv build/xcheck/mdio_master.sv | grep -c '^<'); \
+	if [ "$$changed" -ne 1 ]; then \
+	    echo "FAIL xcheck-selftest: $(XCHECK_MDIO_EDIT) removed $$changed lines, not the one reset line"; exit 1; \
+	fi
+	@printf '%s\n' -DFUNCTIONAL --timescale 1ns/1ps $(KIT_MODELS) \
+	    $(subst rtl/mdio_master.sv,build/xcheck/mdio_master.sv,$(SOURCES)) tb/reset_xcheck_tb.sv \
+	    > build/xcheck/files_mdio.f
+	@if poppy sim -f build/xcheck/files_mdio.f --top reset_xcheck_tb --seed 1 \
+	        > build/xcheck/selftest_mdio.log 2>&1; then \
+	    echo "FAIL xcheck-selftest: the check passed with the MDIO output enable unreset"; exit 1; \
+	elif ! grep -q 'unknown control output.* mdio x' build/xcheck/selftest_mdio.log; then \
+	    echo "FAIL xcheck-selftest: the run with the MDIO output enable unreset did not report mdio unknown"; \
+	    tail -5 build/xcheck/selftest_mdio.log; exit 1; \
+	else \
+	    echo "ok   xcheck-selftest: $$(grep -m1 -E 'unknown' build/xcheck/selftest_mdio.log)"; \
 	fi
 
 # ----------------------------------------------------------------------------
