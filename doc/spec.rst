@@ -759,9 +759,9 @@ or two frames of clock difference, which is 2.5 cycles over two maximum frames a
 START_ALLOWANCE covers the time from the copy-done report to the end of that copy's gap
 at the pins, and the next copy's tx_time counts its preamble, bytes, FCS and gap from
 there. ``port_egress`` reports a copy done when its last byte enters the transmit FIFO.
-Behind it the port still sends at most 8 bytes from the FIFO, about 5 bytes from the FCS
-delay line, the 4-byte FCS and the 12-byte gap, which is 29 byte times or 232 cycles, so
-256 cycles bound it with margin. Only transmitted copies are reported done, because a
+Behind it the port still sends at most 8 bytes from the FIFO, the last among them, the
+byte that the transmitter is sending, the 4-byte FCS and the 12-byte gap, which is 25
+byte times or 200 cycles, so 256 cycles bound it with margin. Only transmitted copies are reported done, because a
 drained copy never held a release slot. On a port that was idle for
 at least one gap, the 96 cycles of gap in tx_time cover the release latency instead, so
 the first preamble bit of a copy released to an idle port must reach the pins within

@@ -19,8 +19,9 @@ dict for {layer share} $layer_adjustments {
 
 set reports $::env(FLOW_RESULTS)
 # This first route serves the repair's wire estimate, so a few tracks of
-# overflow may stand here. The routing stage routes again after the repair
-# and accepts none.
+# overflow may stand here. The routing stage routes again after the repair,
+# also with -allow_congestion, and leaves what overflow remains to the
+# detailed router (the README lists it).
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose -allow_congestion
 
 # ----------------------------------------------------------------------------

@@ -18,9 +18,8 @@ dict for {layer share} $layer_adjustments {
 # ----------------------------------------------------------------------------
 
 set reports $::env(FLOW_RESULTS)
-# A few tracks of overflow in one spot of the channel between the bank
-# columns are left to the detailed router, whose result the final stage
-# checks for violations.
+# A few tracks of overflow at bank 0's north-west corner are left to the
+# detailed router, whose result the final stage checks for violations.
 global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/route_antenna.rpt

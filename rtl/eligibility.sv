@@ -34,8 +34,8 @@ module eligibility
   output logic                                         pending
 );
 
-  // A copy reported done can still have 29 byte times (232 cycles) on the
-  // wire: transmit FIFO, FCS delay line, FCS and gap
+  // A copy reported done can still have 25 byte times (200 cycles) on the
+  // wire: transmit FIFO, the byte being sent, FCS and gap
   localparam logic [TIME_W-1:0] START_ALLOWANCE = TIME_W'(256);
   localparam logic [LEN_W:0]    WIRE_OVERHEAD   = (LEN_W+1)'(24);
 
