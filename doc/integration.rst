@@ -263,8 +263,8 @@ specification, section 9.2, and the Sangay-TSN interface, section 7.
 
 While ``rst_n`` is low, and until the free list is built, the chip receives and sends no
 frame, holds ``rmiiN_tx_en``, ``rmiiN_txd``, ``irq``, ``pps_out`` and ``mdc`` low and
-releases ``mdio``. After any reset a MAC ignores its receive pins until
-``rmiiN_crs_dv`` has been low.
+releases ``mdio``. How a MAC takes up its receive pins after a reset is given in the
+Sangay-TSN interface, section 7.4.
 
 5.3 Other resets
 ----------------

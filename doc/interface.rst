@@ -188,6 +188,9 @@ every flop directly. In functional mode ``test_mode`` and ``scan_en`` must be 0.
 
 The ports run RMII at 100 Mb/s, two bits per ``ref_clk`` cycle, least significant bit
 first. A received frame starts with preamble and the start-of-frame delimiter (0xD5).
+A carrier without a dibit 01 followed by a dibit 11 counts nothing. Otherwise the dibits
+after the first such pair are taken as a frame, and one that ends before its first whole
+byte counts nothing.
 Its length L, counted from the destination address to the end of the payload without
 the FCS, must be 60 to 1,532 bytes (64 to 1,536 with the FCS), and its FCS must be
 correct. The header fields are read at the offsets below.
@@ -216,9 +219,10 @@ frame (untagged, or VLAN ID of 512 or above) uses its port's PORT_DEFAULT entry.
 entry gives the egress mask, the stream handle, the traffic class and the recovery
 enable. A class value at or above ``NUM_TC`` is taken as ``NUM_TC``-1. The final mask is
 the entry's mask without the ingress port and without every port that is disabled or in
-reset. One descriptor is then reserved for each port of the mask. When too few are free,
-the highest-numbered ports leave the mask until the rest fit. A frame whose final mask is
-empty is dropped.
+reset. An entry that is not valid, or a final mask that is empty, drops the frame before
+its header pass, counted in CNT_DROP_NOBUF; only ports left out for lack of descriptors
+leave after it. One descriptor is then reserved for each port of the mask. When too few
+are free, the highest-numbered ports leave the mask until the rest fit.
 
 3.3 Sequence recovery
 ---------------------
@@ -238,7 +242,9 @@ was bad.
 A frame accepted at its end gets one copy in the queue of (port, class) on each port of
 its final mask. Each queue sends in the order in which its copies were linked. A copy is
 released only when its class's gate is open and its whole transmission (length + 24 bytes
-of FCS, preamble and gap, at 80 ns a byte) ends before that gate closes. The candidate of
+of FCS, preamble and gap, at 80 ns a byte) ends before that gate closes, so the last bit
+of its FCS leaves the pins before the gate closes; the gap after it may run past the
+close. The candidate of
 a port is its highest class that is open and not empty. After a failed check of a class,
 the port's next candidate is the highest open non-empty class below it, so a class whose
 head copy doesn't fit never holds back a lower class whose copy fits. A check fails only
@@ -246,7 +252,8 @@ when the class is found open and its copy does not fit. A class found closed at 
 check, as it is for a short time after its gate opens while the chip looks ahead for its
 next close, is not a failed check, and a lower class of the port waits for it. When one
 gate entry opens several classes, the highest of them is therefore sent first if its copy
-fits. A head copy longer than MAX_SDU of its port and class is not sent. With GATE_CTRL
+fits. A head copy longer than MAX_SDU of its port and class is not sent. It is drained
+as soon as the port's egress is idle, whatever the state of its gate. With GATE_CTRL
 bit 0 at 0 every gate of the port is open and never closes.
 
 3.5 Outcomes and counters
@@ -269,14 +276,15 @@ listed below.
        cut by clearing the enable bit or by a reset of its port
      - Dropped
      - None
-   * - Bad FCS, L below 60 or above 1,532, or ``rmiiN_rx_er`` during the frame
+   * - Bad FCS, L below 60 or above 1,532, or ``rmiiN_rx_er`` in a dibit after the SFD
+       (it is ignored in the preamble and the SFD)
      - Dropped
      - CNT_RX_BAD of the ingress port
    * - Any other frame
      - Received
      - CNT_RX_GOOD of the ingress port
    * - Entry not valid (bit 21 = 0)
-     - Dropped at the header
+     - Dropped at the header, before its header pass
      - CNT_DROP_NOBUF of the ingress port
    * - Duplicate, at the header or at the end
      - Dropped, its cells freed if it was stored
@@ -288,7 +296,7 @@ listed below.
      - No copy on those ports
      - CNT_DROP_NOBUF of the ingress port, once per frame
    * - Final mask empty
-     - Dropped at the header
+     - Dropped at the header, before its header pass
      - CNT_DROP_NOBUF of the ingress port
    * - No free cell while the frame is stored
      - Dropped, its cells freed
@@ -299,7 +307,7 @@ listed below.
    * - Copy queued or released on a port that is reset
      - Not sent, its cells released
      - None
-   * - Copy sent to its end
+   * - Copy whose last byte has entered its MAC's transmit FIFO (section 7.2)
      - Forwarded
      - CNT_TX of the egress port
 
@@ -478,7 +486,8 @@ list entry (0 to 63).
      - FREE_CELLS
      - R
      - 0x02000200
-     - [9:0] free cells, [25:16] free descriptors not reserved
+     - [9:0] free cells, [25:16] free descriptors not reserved. A frame of L bytes
+       takes ceil(L/64) cells, and its FCS is not stored
    * - 0x0100 + 16p
      - PORT_CTRL[p]
      - RW
@@ -499,7 +508,7 @@ list entry (0 to 63).
      - GATE_CHANGE[p]
      - RW
      - 0
-     - Change time, in ns of TOD_NS
+     - [31:0] change time in ns, of which [29:0] is compared with TOD_NS
    * - 0x0104 + 16p
      - CNT_RX_GOOD[p]
      - R
@@ -588,9 +597,11 @@ Bit    Event
 5.3 Time of day and PPS
 -----------------------
 
-TOD_NS counts up by 10 every cycle. When it reaches 1,000,000,000 it returns to 0 and
-TOD_SEC counts up by one. A write sets the field, and software writes TOD_NS as a
-multiple of 10 below 1,000,000,000. TOD_NS and TOD_SEC are read in two transactions, so
+TOD_NS counts up by 10 every cycle. A count or a step that takes it to 1,000,000,000 or
+more folds it into the next second with the remainder, and TOD_SEC counts up by one; a
+step below 0 folds it into the previous second (1,000,000,000 added), and TOD_SEC counts
+down by one. A write sets the field, and software writes TOD_NS as a multiple of 10
+below 1,000,000,000. TOD_NS and TOD_SEC are read in two transactions, so
 software reads TOD_SEC again to detect a carry between them.
 
 At every rising edge of ``pps_in`` the chip stamps TOD_NS into PPS_OFFSET and sets
@@ -601,10 +612,14 @@ TOD_NS restarts from the latency of the edge, and a stamp at or above it as an e
 after which TOD_NS and TOD_SEC carry into the next second. The signed value of TOD_ADJUST
 is added to TOD_NS once, at the first ``pps_in`` edge after TOD_ADJUST was written,
 whether or not the discipline is enabled, so that software can also steer the time by
-itself.
+itself. TOD_ADJUST may take any signed 16-bit value, and after one that is not a
+multiple of 10 TOD_NS runs off the 10 ns grid. When the discipline's step and an
+adjustment fall on one edge, the chip makes both: the step onto the second boundary and
+then the adjustment.
 
-With PPS_CTRL bit 1 set, ``pps_out`` rises in the cycle in which TOD_NS returns to 0 and
-stays high for PPS_CTRL [31:8] cycles. A width of 0 gives no pulse.
+With PPS_CTRL bit 1 set, ``pps_out`` rises in the cycle of each fold of TOD_NS into the
+next second, by count or by step, and stays high for PPS_CTRL [31:8] cycles. A width of
+0 gives no pulse.
 
 5.4 MDIO
 --------
@@ -622,9 +637,12 @@ during the turnaround and data of a read.
 
 PORT_CTRL bit 0 enables the port. A disabled port drops every frame it receives without
 counting it, and no new copy is released on it. A frame being received when the bit is
-cleared is cut and dropped without counting. Copies already released are sent, and
-copies already queued wait until the port is enabled again or reset. PORT_CTRL bit 1
-resets the port (section 7.2).
+cleared is cut and dropped without counting. The chip receives or drops a frame by bit 0
+as it stands when the frame's first byte reaches the core, 6 byte times (0.48 us) after
+the end of its SFD on the pins plus a few cycles, so a frame that starts while the port
+is disabled is received if the enable takes effect before then. Copies already released
+are sent, and copies already queued wait until the port is enabled again or reset.
+PORT_CTRL bit 1 resets the port (section 7.2).
 
 PORT_DEFAULT holds the entry used by untagged frames and by frames with a VLAN ID of 512
 or above, in the format of STREAM.
@@ -637,7 +655,8 @@ already passed in the current second is reached in the next one. At the swap the
 list becomes operational and starts at its entry 0, the old operational list becomes
 pending, field [21:16] is copied into [13:8], and IRQ_STATUS bit 4 is set. The swap
 takes place whether or not the gates are enabled. Field [13:8] may be written only while
-the gates are disabled. A gate engine reads its lists only after its first swap.
+the gates are disabled. A gate engine reads its lists only after its first swap, and
+with the gates enabled before that swap every gate of the port stays closed until it.
 
 Each list runs cyclically, from entry 0 to the entry given by its length field, each
 entry for its interval. MAX_SDU[p][t] holds the largest copy length, in bytes without
@@ -683,7 +702,9 @@ accepted in every other case. A frame accepted at its end updates the word as fo
 
 With AGING_PERIOD above 0 the chip visits one handle every AGING_PERIOD cycles, in
 turn, and adds one to its age, up to 15. A visit takes a read and a write slot of the
-history memory, which come in pairs of two cycles, so a period of 1 acts as 2. When the age reaches 15, take_any is set.
+history memory, which come in pairs of two cycles, so a period of 1 acts as 2. Every
+visit that leaves the age at 15 sets take_any, also for a word written with age 15 and
+take_any 0.
 
 A write of the low half is held in the chip. A write of the high half writes both halves
 into the history word as one update. Each half read is a separate read of the word, so
@@ -743,7 +764,10 @@ without a request. A frame in progress when the reset ends is not received (sect
 --------------
 
 Setting PORT_CTRL[p] bit 1 resets port p alone. The port stops sending at once (a frame
-being sent is cut), a frame being received is dropped without counting, and
+being sent is cut). A copy that the reset cuts in about its last 13 byte times (1.04 us)
+on the pins stays counted in CNT_TX, since its last byte had entered the MAC: at most 8
+bytes in the transmit FIFO, the byte being sent and the 4-byte FCS lie behind it. A
+frame being received is dropped without counting, and
 frames classified from then on leave the port out of their mask without counting it.
 Every copy queued or released for the port is then drained: its cells are released for
 this port without being sent, and a cell also held by other ports stays theirs. Copies

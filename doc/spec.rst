@@ -131,7 +131,10 @@ rate. It parses the destination, source, VLAN tag (TPID 0x8100) and redundancy t
 (EtherType 0xF1C1 with a 16-bit sequence number), and sends a header request to
 ``classifier``, which serves the ports in round robin. ``classifier`` reads the stream
 table at the VLAN ID. A frame that is untagged or has a VLAN ID of 512 or above uses its
-port's default entry instead. ``classifier`` then asks ``seq_recovery`` for the header
+port's default entry instead. An entry that is not valid, or a final mask (the entry's
+mask without the ingress port, disabled ports and ports in reset) that is empty, drops
+the frame before its header pass, counted in CNT_DROP_NOBUF; only ports left out for lack
+of descriptors leave after it. ``classifier`` then asks ``seq_recovery`` for the header
 pass (section 5), and for an accepted frame reserves one copy descriptor for each port of
 the egress mask other than the ingress port (section 6.1). A rejected frame is discarded
 before any descriptor is reserved or any cell is taken. An accepted frame is written cell by cell through the crossbar with
@@ -289,8 +292,9 @@ Bits       Field             Meaning
 -------------------------------------------------
 
 Cell ``c`` (0 to 511) lives in bank ``c[1:0]`` at rows ``{c[8:2], word[2:0]}``. Word
-``w`` holds bytes 8w to 8w+7 of the cell, with byte 8w in bits [7:0]. A frame of the
-largest size (1,532 bytes) takes 24 cells.
+``w`` holds bytes 8w to 8w+7 of the cell, with byte 8w in bits [7:0]. A frame of L bytes
+takes ceil(L/64) cells, since its FCS is not stored, so one of the largest size (1,532
+bytes) takes 24.
 
 The cell link word (16 bits) at address ``c`` holds the next cell of the chain in [8:0]
 and the reference count in [12:9]. Bits [15:13] are zero. The reference count holds at
@@ -575,7 +579,9 @@ in-flight table. Each port uses only its own record.
 ------------------------
 
 The aging sweep visits one handle every AGING_PERIOD cycles (0 turns it off, and 1 acts
-as 2 because a visit needs a read and a write slot) and adds one to its age, saturating. When the age reaches 15, take_any is set. A stream with no
+as 2 because a visit needs a read and a write slot) and adds one to its age, saturating
+at 15. Every visit that leaves the age at 15 sets take_any, also for a word written with
+age 15 and take_any 0. A stream with no
 accepted frame therefore gets take_any between 14 and 15 full sweeps after its last
 accepted frame, a sweep taking 512 x AGING_PERIOD cycles. The SPI reads and writes a
 history word as two 32-bit halves, and the write of the high half commits both halves
@@ -593,8 +599,10 @@ without the ingress port and without ports that are disabled or in reset) by cou
 from the count at the next edge, and a descriptor or reservation that is given back is
 added to it one cycle late, so the count is never above the free list. When the count is
 below the number needed, the highest-numbered ports leave the mask until it fits, and the
-frame is counted once on its ingress port. A frame left with an empty mask is dropped
-before storage and counted. Any drop after the header returns the reservation. A good
+frame is counted once on its ingress port. A frame whose mask is empty never reaches the
+reservation, since it is dropped before its header pass (section 2.2), and one that
+keeps no port for lack of descriptors is dropped before storage. Both are counted in
+CNT_DROP_NOBUF. Any drop after the header returns the reservation. A good
 frame therefore always finds its descriptors at its end, and 512 descriptors never run
 out under multicast.
 
@@ -631,8 +639,9 @@ each cell sends a decrement.
 A head copy longer than its class's longest gate window would never be released, so it
 would block its queue for good and then fill the buffer. Each (port, class) therefore has
 a maximum SDU (MAX_SDU, reset to 1,532 bytes). A head copy longer than it is handed to
-``port_egress`` for draining, which walks its cells with the normal decrement and sends
-nothing, and it is counted (CNT_DROP_OVERSIZE on the egress port). Software sets the
+``port_egress`` for draining as soon as the port's egress is idle, whatever the state of
+its gate. ``port_egress`` walks its cells with the normal decrement and sends nothing,
+and the copy is counted (CNT_DROP_OVERSIZE on the egress port). Software sets the
 maximum SDU from its own gate list, as the longest window of the class less the frame
 overhead. The chip does not derive it from the list. A written value takes effect one
 cycle after the write, since the oversize test of each head copy is registered.
@@ -984,7 +993,7 @@ and variation to everything below it. It is carried to the slow and fast corners
 ratio of the tree's delay there to its delay at typical (1.55 and 0.68 in run 007),
 which gives 0.23 ns and 0.10 ns. Wires set most of a tree's slew, though, and slow the
 edge at the fast corner nearly as much as at the slow one, so the tree is built to
-0.15 ns at the slow corner.
+0.13 ns at the slow corner.
 
 The tree builder balances the tree and sizes its buffers. Three things that it leaves
 are put right after it, before timing repair. The MAC regions are placement groups, and
