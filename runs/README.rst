@@ -19,7 +19,8 @@ the routing stage alone, and its figures are those of the unchanged copy. Run 01
 two trials judged the same way, and its figures are those of its RTL trial with the
 first placement seed. Run 016 holds routing-stage global routes on run 015's database,
 and its figure is that of the unchanged route. Run 017 rebuilt run 015's layout byte for
-byte from a clean checkout, and its record check matched runs/signoff.csv.
+byte from a clean checkout, and its record check matched runs/signoff.csv. Run 018 did
+the same on the replaced 2.4 GHz host, for release 1.4.
 
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
 Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2    Record
@@ -41,4 +42,5 @@ Run    Commit    Stage    WNS ns  TNS ns    Hold ns    Overflow  DRC    Area mm2
 015    d360cf0   signoff  +0.82   0         +0.12      2         0      2.37        015_release.rst
 016    d360cf0   groute   --      --        --         2         --     --          016_routing_stage_trials.rst
 017    1d99e42   signoff  +0.82   0         +0.12      2         0      2.37        017_clean_checkout_signoff.rst
+018    c6a6832   signoff  +0.82   0         +0.12      2         0      2.37        018_release.rst
 =====  ========  =======  ======  ========  =========  ========  =====  ==========  ===========================
