@@ -101,14 +101,14 @@ module reset_xcheck_tb;
     if (checking && $isunknown(outputs)) begin
       errors++;
       if (errors <= 10) begin
-        $display("unknown control output at %0t ns: txd %b tx_en %b pps_out %b mdc %b mdio %b irq %b",
+        $display("unknown control output at %0t: txd %b tx_en %b pps_out %b mdc %b mdio %b irq %b",
                  $time, txd, tx_en, pps_out, mdc, mdio, irq);
       end
     end
     if (checking && !spi_cs_n && $isunknown(spi_miso)) begin
       errors++;
       if (errors <= 10) begin
-        $display("unknown spi_miso at %0t ns", $time);
+        $display("unknown spi_miso at %0t", $time);
       end
     end
   end
@@ -128,6 +128,8 @@ module reset_xcheck_tb;
 
   // Sequence
   initial begin
+    // Times in messages in ns, not in the simulation's 1 ps steps
+    $timeformat(-9, 0, " ns", 0);
     errors   = 0;
     checking = 1'b0;
 
