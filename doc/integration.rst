@@ -436,8 +436,9 @@ is therefore limited to what functional traffic can reach.
 9 Known limitations
 ===================
 
-The chip is not signed off. The open items of the README, section 2 (What is open), and
-those found in this document are listed below, with their row in signoff/pending where there is one.
+The chip is not signed off. The open items of the README, section 2 (What is closed and
+what is open), and those found in this document are listed below, with their row in
+signoff/pending where there is one.
 
 .. list-table::
    :header-rows: 1
@@ -450,27 +451,27 @@ those found in this document are listed below, with their row in signoff/pending
        as 70 nets above Metal5. No signal wire runs above Metal5.
      - none, a fault of the check
      - ``sangay_chip:routing:top_layer``
-   * - The testbench catches 24 of 30 mutants over all modules (bar 85%).
+   * - Four mutants of the all-modules draw survive (16, 17, 18 and 24), each with the
+       reason that no test was found (record of run 003, section 8); the draw meets its
+       bar at 26 of 30.
      - none at the pins
-     - ``sangay_chip:mutants:all``
+     - none
    * - The sign-off's antenna check does not see the pads' inputs or nets across the
-       SRAMs' edges. A strict run of the kit's deck by hand on the GDS of run 007 found
-       no violation.
+       SRAMs' edges. ``make antenna-strict``, the kit's deck without its diode credit,
+       found no violation on the GDS of run 015, which is the layout of release 1.4.
      - none known
      - none
-   * - The density fill is not in the parasitics from which timing is read.
-     - routed slack leaves out the fill's capacitance
+   * - The sign-off's parasitics leave out the density fill. ``make fill-timing`` times
+       it as grounded metal, with setup and hold met (+0.410 and +0.111 ns, run 018).
+     - none known
      - none
    * - The per-class maximum SDU is set by software from its gate list.
      - software must write MAX_SDU
      - none
-   * - The testbench runs only ``NUM_TC`` = 4, the value the chip is built with.
-     - none for this chip
+   * - The testbench's nine runs take 43 to 47 s together on the 2.4 GHz host against
+       the 40 s aimed at (run 018 and its CI run).
      - none
-   * - Two model counterexample cases cannot be set up from the pins, and the bench
-       runs take 49 to 59 s against 40 s aimed at.
-     - none
-     - none
+     - ``bench-time``
    * - No capture mode is timed and there are no test patterns (section 6.4). The SRAMs
        are not tested (section 8).
      - production test not prepared
@@ -489,8 +490,8 @@ those found in this document are listed below, with their row in signoff/pending
        floorplan, section 8).
      - drop along the pad ring not analysed
      - none
-   * - The global route of the routing stage ends 20 tracks over on 18 gcell edges,
-       none short of tracks, in the west flank beside bank 0 and the spine above
-       bank 3, and the detailed router resolves it (Sangay-TSN floorplan, section 9.2).
-     - none in the routed layout of run 009
-     - none
+   * - The global route of the routing stage ends 2 tracks over on 2 Metal2 gcell edges
+       at bank 0's north-west corner, none short of tracks, and the detailed router
+       leaves no violation (Sangay-TSN floorplan, section 9.2).
+     - none in the routed layout of run 018
+     - ``global-route``
