@@ -8,8 +8,8 @@ Sangay-TSN hand-off views
 The chip is handed to integration as the views below, all made from the final layout
 database by ``make handoff`` into ``$(CHIP)/handoff`` (``HANDOFF`` names another
 folder). Nothing in the folder is kept in the repository. The figures in this document
-come from the layout of run 011. Run 012, the release, repeats that layout and gave the
-same figures.
+come from the layout of run 011. Runs 012, 015, 017 and 018 (releases 1.2 to 1.4)
+repeat that layout, and run 018 gave the same model differences (18.2, 10.6 and 4.7 ps).
 
 The following table lists each view, how it is made and what it leaves out.
 

@@ -14,8 +14,8 @@ what the package, the board and the test floor need. Figures of the layout (pads
 keep-out, scan chains, routing) come from run 009, the release 1.0 layout built from a
 clean checkout with the queue-manager fix and the channel and grid settings of the
 record of run 008. Run 011 (release 1.1) has the same pads, keep-out and netlist, and
-the power and drop below are its own. Run 012 (release 1.2) repeats its layout and gave
-the same power and drop. The pin margins and the
+the power and drop below are its own. Runs 012, 015, 017 and 018 (releases 1.2 to 1.4)
+repeat its layout and gave the same power and drop. The pin margins and the
 clock-tree figures come from run 007, the frozen RTL built to GDS and run through the
 whole sign-off command, where they are so named. Every figure names its run. The chip is not signed off, and the items that remain open are listed in
 section 9.
