@@ -458,7 +458,7 @@ signoff/pending where there is one.
      - none
    * - The sign-off's antenna check does not see the pads' inputs or nets across the
        SRAMs' edges. ``make antenna-strict``, the kit's deck without its diode credit,
-       found no violation on the GDS of run 015, which is the layout of release 1.4.
+       found no violation on the GDS of run 018, release 1.4.
      - none known
      - none
    * - The sign-off's parasitics leave out the density fill. ``make fill-timing`` times

@@ -101,8 +101,13 @@ The clean-clone CI run of commit 9db064a on this host, before this run, passed 1
 steps in 11 minutes (the bench group 658 s, the other steps 359 s). Its bench's nine
 runs took 43 s, and its mutant step proved mutant 13 and read 26 of 30.
 
-6 Not run
-=========
+6 Strict antenna deck
+=====================
 
-The strict antenna deck (``make antenna-strict``) had not ended on this run's GDS when
-this record was written.
+``make antenna-strict THREADS=4`` ran on this run's final GDS after ``make signoff``, from
+15:43 to 17:11 UTC (87 minutes, nearly all on one core), and found no violation of the
+deck's 31 rules.
+
+.. code-block:: text
+
+   PASS antenna-strict: no violation of the 31 rules
