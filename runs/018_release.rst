@@ -101,6 +101,12 @@ The clean-clone CI run of commit 9db064a on this host, before this run, passed 1
 steps in 11 minutes (the bench group 658 s, the other steps 359 s). Its bench's nine
 runs took 43 s, and its mutant step proved mutant 13 and read 26 of 30.
 
+After this run, the clean-clone CI runs of commit 3d0d69b, the first without the
+mutant row in signoff/pending, and of commit b1093ce passed 18 of 18 steps in 11.5 and
+11.4 minutes. Their mutant steps proved mutant 13 (the two proof steps in 21.5 and
+23.4 s, and in 22.1 and 22.0 s) and read 26 of 30, and their benches' runs took 45 and
+47 s.
+
 6 Strict antenna deck
 =====================
 
