@@ -468,8 +468,8 @@ signoff/pending where there is one.
    * - The per-class maximum SDU is set by software from its gate list.
      - software must write MAX_SDU
      - none
-   * - The testbench's nine runs take 43 to 47 s together on the 2.4 GHz host against
-       the 40 s aimed at (run 018 and its CI run).
+   * - The testbench's nine runs take 43 to 58 s together on the 2.4 GHz host against
+       the 40 s aimed at (run 018 and the CI runs around it).
      - none
      - ``bench-time``
    * - No capture mode is timed and there are no test patterns (section 6.4). The SRAMs

@@ -48,7 +48,7 @@ The limitations below stand in this release.
   reason in the record of run 003. The draw reads 26 of 30 against the bar of 26.
 * Global routing ends 2 tracks over the adjusted capacity before detailed routing, at
   bank 0's north-west corner, none of them short of tracks.
-* The testbench's runs take 43 to 47 s together on the 2.4 GHz host (49 to 75 s on the
+* The testbench's runs take 43 to 58 s together on the 2.4 GHz host (49 to 75 s on the
   2.0 GHz host) against the 40 s aimed at.
 * The per-class maximum SDU is set by software, and the SRAM BIST ports are tied
   inactive.

@@ -105,7 +105,8 @@ After this run, the clean-clone CI runs of commit 3d0d69b, the first without the
 mutant row in signoff/pending, and of commit b1093ce passed 18 of 18 steps in 11.5 and
 11.4 minutes. Their mutant steps proved mutant 13 (the two proof steps in 21.5 and
 23.4 s, and in 22.1 and 22.0 s) and read 26 of 30, and their benches' runs took 45 and
-47 s.
+47 s. That of commit 920589d, which added the lines above, passed 18 of 18 in
+12.1 minutes, with mutant 13 proved (24.1 and 24.9 s) and its bench's runs at 58 s.
 
 6 Strict antenna deck
 =====================
