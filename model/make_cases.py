@@ -898,6 +898,15 @@ def spi():
     case.write_cut(IRQ_MASK, 0x1F, 30)
     case.status(0x80, 0xC0)
     case.read(IRQ_MASK)
+
+    # A chip reset returns PPS_OFFSET from the last stamp to its reset value
+    stamp = case.chip.pps_offset
+    if stamp < 1000:
+        raise RuntimeError("spi: the last stamp does not differ from the reset value")
+    case.read_range(PPS_OFFSET, stamp - 100, stamp + 100, 0x3FFFFFFF)
+    case.chip_reset(100)
+    case.wait_ready(case.t + FIRST_ACCESS_NS)
+    case.read(PPS_OFFSET)
     return case
 
 

@@ -504,6 +504,8 @@ class Chip:
         self.irq_status   = 0
         self.irq_mask     = 0
         self.aging_period = 0
+        self.pps_offset   = 0
+        self.pps_stamped  = False
         self.plain        = {}
         self.in_flight    = {}
         self.history_hold = 0
@@ -584,6 +586,7 @@ class Chip:
         stamp = self.tod_ns(t + PPS_LATENCY)
         self.irq_status |= 0x04
         self.pps_offset = stamp
+        self.pps_stamped = True
         ns, sec = self.tod_ns(t), self.tod_sec(t)
         before = sec * NS_PER_SECOND + ns
         if self.plain.get(PPS_CTRL, 0) & 1:
@@ -727,6 +730,8 @@ class Chip:
             return self.aging_period
         if addr == TOD_SEC:
             return self.tod_sec(t)
+        if addr == PPS_OFFSET and not self.pps_stamped:
+            return 0
         if addr in PLAIN_REGISTERS:
             return self.plain.get(addr, 0)
         if 0x0100 <= addr < 0x0180:
