@@ -468,8 +468,9 @@ signoff/pending where there is one.
    * - The per-class maximum SDU is set by software from its gate list.
      - software must write MAX_SDU
      - none
-   * - The testbench's nine runs take 43 to 58 s together on the 2.4 GHz host against
-       the 40 s aimed at (run 018 and the CI runs around it).
+   * - The testbench's nine runs take 43 to 64 s together on the 2.4 GHz host against
+       the 40 s aimed at (run 018 and the CI runs around it, and the clean-clone CI
+       run of commit 8c6de6b, whose spi run is 24 us longer).
      - none
      - ``bench-time``
    * - No capture mode is timed and there are no test patterns (section 6.4). The SRAMs
